@@ -1,0 +1,487 @@
+Connection-ID matcher interface
+===============================
+
+The matcher ``cid_matcher`` takes the bytes that follow the flags byte of a
+QUIC short header and returns the flow handle of the longest stored
+connection ID that they begin with. Entries are written and removed through
+the learn port. Class lengths are set and counters are read through an
+AHB-Lite slave on the fabric clock. This document gives everything that is
+seen at the ports and registers, and is the reference for the testbench and
+the reference model.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Range
+     - Value
+     - Meaning
+   * - ``CLASSES``
+     - 3 to 5
+     - 4
+     - Number of length classes, and so of probes per bucket side for each header
+   * - ``SCAN_CHAINS``
+     - fixed
+     - 24
+     - Width of ``scan_in`` and ``scan_out``
+
+Ports
+-----
+
+All ports of the core domain are sampled and driven on the rising edge of
+``clk``. The AHB-Lite ports and ``hresetn`` are sampled and driven on the
+rising edge of ``hclk``. The two clocks are asynchronous.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 1.125 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low, asynchronous assertion, synchronized inside
+   * - ``hdr_valid``, ``hdr_ready``
+     - in, out
+     - 1, 1
+     - ``clk``
+     - Header handshake
+   * - ``hdr_data``
+     - in
+     - 192
+     - ``clk``
+     - Header (see `Header`_)
+   * - ``res_valid``, ``res_ready``
+     - out, in
+     - 1, 1
+     - ``clk``
+     - Result handshake
+   * - ``res_data``
+     - out
+     - 40
+     - ``clk``
+     - Result (see `Result`_)
+   * - ``lrn_valid``, ``lrn_ready``
+     - in, out
+     - 1, 1
+     - ``clk``
+     - Learn request handshake
+   * - ``lrn_data``
+     - in
+     - 192
+     - ``clk``
+     - Learn request (see `Learn request`_)
+   * - ``lrsp_valid``, ``lrsp_ready``
+     - out, in
+     - 1, 1
+     - ``clk``
+     - Learn response handshake
+   * - ``lrsp_data``
+     - out
+     - 32
+     - ``clk``
+     - Learn response (see `Learn response`_)
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - Fabric clock, 250 MHz
+   * - ``hresetn``
+     - in
+     - 1
+     - ``hclk``
+     - Fabric reset, active low, synchronous to ``hclk``
+   * - ``ahb_hsel``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_haddr[11:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     -
+     - ``hclk``
+     - AHB-Lite slave inputs
+   * - ``ahb_hreadyout``, ``ahb_hrdata[31:0]``, ``ahb_hresp``
+     - out
+     -
+     - ``hclk``
+     - AHB-Lite slave outputs
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     -
+     - Scan shift enable and test mode, held low in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 24, 24
+     -
+     - Scan chain ends. In the RTL ``scan_out`` is driven low, and the chains
+       are stitched in the layout.
+
+A transfer takes place on a rising edge where both valid and ready are high.
+A source keeps valid and its data steady until the transfer. Ready may rise
+and fall without a valid. Every input is registered before it is used, and
+every output comes from a register. The one exception is that ``hdr_ready``
+and ``lrn_ready`` are forced low while the core reset is asserted or a table
+clear is running.
+
+Header
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``hdr_data``
+     - Field
+     - Meaning
+   * - 191:32
+     - ``window``
+     - The 20 bytes after the flags byte. Byte 0 is in bits 191:184, byte 19 in bits 39:32.
+   * - 31:16
+     - ``mask``
+     - Bit *c* enables class *c* for this header. Bits at and above ``CLASSES`` are ignored.
+   * - 15:0
+     - ``tag``
+     - Returned unchanged with the result
+
+A class is probed for a header when its mask bit is set and the class is
+enabled in its ``CLASS`` register with a length from 1 to 20. A header for
+which no class is probed still gets a result, a miss, in its turn.
+
+Result
+------
+
+Results leave in exactly the order in which their headers were accepted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``res_data``
+     - Field
+     - Meaning
+   * - 39
+     - ``hit``
+     - 1 when an entry matched
+   * - 38:34
+     - ``length``
+     - Length in bytes of the class that matched, 0 on a miss
+   * - 33:16
+     - ``handle``
+     - Flow handle of the entry that matched, 0 on a miss
+   * - 15:0
+     - ``tag``
+     - The header's tag
+
+Lookup rule
+-----------
+
+For each probed class *c* with length *L(c)*:
+
+1. The key is the window with bytes *L(c)* to 19 set to zero.
+2. CRC A is the CRC-32 with polynomial 0x04C11DB7 and CRC B the CRC-32 with
+   polynomial 0x1EDC6F41, both over the 20 key bytes, byte 0 first and each
+   byte most significant bit first, with a zero initial value, no reflection
+   and no final inversion.
+3. The fingerprint is ``{A[31:12], B[31:12]}`` (40 bits).
+4. The bucket rows are ``A[7:0]`` and ``B[7:0]``.
+5. The bank offsets *oA* and *oB* are ``A[9:8]`` and ``B[9:8]`` of the key
+   of the shortest enabled class (the one with the smallest length, the lower
+   class number on a tie), computed from the same window. Bucket A of class
+   *c* lies in bank ``(oA + c) mod 4`` and bucket B in bank
+   ``4 + ((oB + c) mod 4)``. All probes of one header therefore reach
+   different banks on each side for up to four classes.
+6. An entry matches when it is valid, its length equals *L(c)* and its
+   fingerprint equals the key's.
+
+A class hits when an entry in bucket A, bucket B or the overflow store
+matches. The result reports the hit of the class with the greatest length.
+When two hitting classes have the same length, the lower class number is
+reported. The lengths, enables and offsets used for a header are those in
+force on the cycle in which the header was accepted.
+
+Since the bank offset depends on which classes are enabled and on their
+lengths, a stored entry is found only while the class configuration is the
+one under which it was inserted. After any write that changes a class's
+length or enable, software must clear the table (``CTRL.TABLE_CLEAR``) and
+insert the entries again.
+
+Storage
+-------
+
+Each of the eight banks holds 256 rows of two 64-bit entries. Entry 0 is in
+bits 63:0 of the row and entry 1 in bits 127:64. The overflow store holds 16
+entries of the same format. In total 4,112 entries can be stored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of an entry
+     - Field
+   * - 63
+     - valid
+   * - 62:58
+     - length in bytes
+   * - 57:18
+     - fingerprint
+   * - 17:0
+     - handle
+
+Learn request
+-------------
+
+The learn engine performs one request at a time. ``lrn_ready`` stays low
+from the transfer of a request until its response has been taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``lrn_data``
+     - Field
+     - Meaning
+   * - 191:32
+     - ``window``
+     - Key bytes, as in the header. Bytes at and beyond ``length`` are ignored.
+   * - 31:28
+     - ``op``
+     - 1 insert, 2 delete. Other codes are refused with status ``BAD_REQUEST``.
+   * - 27:23
+     - ``length``
+     - Key length in bytes. It must equal the length of an enabled class.
+   * - 22:18
+     - reserved
+     - Ignored
+   * - 17:0
+     - ``handle``
+     - Flow handle for an insert, ignored for a delete
+
+An insert first looks for the key (same length and fingerprint) in its two
+buckets and in the overflow store. A key that is found has its handle
+replaced, status ``UPDATED``. Otherwise the entry is written into the bucket
+with fewer valid entries, bucket A when both hold the same number. When both
+buckets are full it is written into the lowest free entry of the overflow
+store. When that is full too, nothing is written and the status is
+``FULL``. A delete clears the valid bit of the matching entry, or answers
+``NOT_FOUND``. When the key is stored more than once, the first match in the
+order bucket A entry 0, bucket A entry 1, bucket B entry 0, bucket B entry 1,
+overflow store from entry 0 upwards is the one updated or deleted.
+
+A request whose length does not equal the length of an enabled class, or
+whose length is 0 or above 20, is refused with ``BAD_REQUEST``, as is an
+unknown operation. Nothing is written for a refused request.
+
+Learn response
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``lrsp_data``
+     - Field
+     - Meaning
+   * - 31:28
+     - ``status``
+     - See below
+   * - 27:26
+     - ``place``
+     - 0 bucket A, 1 bucket B, 2 overflow store, 3 none
+   * - 25:22
+     - ``slot``
+     - Entry number within the bucket (0 or 1) or the overflow store (0 to 15), 0 with place 3
+   * - 21:18
+     - reserved
+     - 0
+   * - 17:0
+     - ``handle``
+     - For an insert the new handle. For a delete the handle of the entry removed, 0 when none was.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status
+     - Name
+     - Meaning
+   * - 0
+     - ``INSERTED``
+     - A new entry was written
+   * - 1
+     - ``UPDATED``
+     - The key was stored already and its handle was replaced
+   * - 2
+     - ``DELETED``
+     - The entry was removed
+   * - 3
+     - ``NOT_FOUND``
+     - Delete of a key that is not stored, nothing changed
+   * - 4
+     - ``FULL``
+     - Both buckets and the overflow store are full, nothing changed
+   * - 5
+     - ``BAD_REQUEST``
+     - Unknown operation or a length of no enabled class, nothing changed
+
+The response is sent only after its write has been made in the bank or in
+the overflow store. Every header accepted in a cycle after the response
+transfer sees the change. A header accepted before it may see the table
+either before or after the change, and which one is not specified.
+
+Learn accesses take priority over header probes at every bank, so header
+traffic cannot hold off learning. An operation takes at most 24 cycles from
+its transfer to its response when ``lrsp_ready`` is high.
+
+Registers
+---------
+
+The AHB-Lite slave supports 32-bit single transfers. Burst types are taken
+as single transfers. A transfer with ``ahb_hsize`` other than 2 (word), an
+address with bits 1:0 not zero, or an address that is not listed answers
+with a two-cycle ERROR response and has no effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Domain
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - read
+     - fabric
+     - 0x4349_4401
+     - Block identifier and version
+   * - 0x004
+     - ``STATUS``
+     - read
+     - fabric
+     - none
+     - Bit 0 ``CORE_DOWN``: the core domain is in reset or has not yet seen the end of a request cut by its reset
+   * - 0x008
+     - ``CTRL``
+     - read, write
+     - core
+     - 0
+     - Bit 0 ``TABLE_CLEAR``: write 1 to clear the table, reads 1 while a clear runs. Bit 1 ``COUNT_CLEAR``: write 1 to zero all counters, reads 0.
+   * - 0x010 + 4 *c*
+     - ``CLASS`` *c*, *c* below ``CLASSES``
+     - read, write
+     - core
+     - 0
+     - Bits 4:0 ``LENGTH`` in bytes, bit 8 ``ENABLE``. A class is used only when enabled with a length from 1 to 20.
+   * - 0x040
+     - ``HIT_COUNT``
+     - read
+     - core
+     - 0
+     - Results returned with a hit
+   * - 0x044
+     - ``MISS_COUNT``
+     - read
+     - core
+     - 0
+     - Results returned with a miss
+   * - 0x048
+     - ``CONFLICT_COUNT``
+     - read
+     - core
+     - 0
+     - Cycles in which at least one header probe lost its bank
+   * - 0x04C
+     - ``OVERFLOW_COUNT``
+     - read
+     - core
+     - 0
+     - Inserts written into the overflow store
+   * - 0x050
+     - ``FAIL_COUNT``
+     - read
+     - core
+     - 0
+     - Inserts answered ``FULL``
+   * - 0x054
+     - ``STORE_USED``
+     - read
+     - core
+     - 0
+     - Valid entries in the overflow store, 0 to 16
+
+Counters are 32 bits wide and wrap. Result counters advance on the result
+transfer. Writes to read-only registers are ignored and answer OKAY.
+
+A core-domain register is reached through a request and acknowledge
+handshake between the clocks, so such a transfer is extended by wait states
+(``ahb_hreadyout`` low), about eight ``hclk`` cycles. A counter read returns
+the value at one core cycle during the transfer. While ``STATUS.CORE_DOWN``
+is set, a transfer to a core-domain register answers ERROR without wait
+states for the handshake, and has no effect.
+
+A write to ``CLASS`` *c* changes the configuration for headers accepted from
+some cycle after the write completes. Headers already accepted keep the
+configuration that they were accepted with. A write of ``TABLE_CLEAR`` stops
+accepting headers and learn requests, lets every accepted header return its
+result and any learn operation its response, and then clears all rows and
+the overflow store. Ready returns when the clear ends.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it resets
+     - What it leaves
+   * - ``rst_n`` low
+     - The whole core domain: headers and learn requests in flight are
+       dropped, results and responses not yet taken are lost, counters and
+       ``CLASS`` and ``CTRL`` return to 0. After the release the table clear
+       runs (about 260 cycles), during which ``hdr_ready`` and ``lrn_ready``
+       stay low. The first transfer after ready rises is taken.
+     - The fabric domain. AHB accesses to fabric registers go on.
+       Core-domain accesses answer ERROR while ``STATUS.CORE_DOWN`` is set.
+   * - ``hresetn`` low
+     - The AHB slave. ``ahb_hreadyout`` stays high and ``ahb_hresp`` low
+       during the reset. A transfer whose address phase falls in the first
+       cycle after ``hresetn`` rises is taken.
+     - The core domain, its table, counters and configuration
+
+``rst_n`` is taken through two synchronizing stages, so the core reset
+takes effect two ``clk`` cycles after ``rst_n`` falls and ends two cycles
+after it rises. ``clk`` must run while ``rst_n`` is low. ``STATUS`` follows
+the core through a synchronizer that ``hresetn`` does not reset. ``hresetn`` must be
+synchronous to ``hclk``. ``STATUS.CORE_DOWN`` is set by the core reset and
+clears once the core has seen the handshake request low after the reset,
+so that a core reset shorter than one ``hclk`` period during a core-domain
+transfer gives an ERROR response and no change, never a change with an
+ERROR or an OKAY without a change.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Header probes of several headers for one bank in one cycle
+     - The oldest header wins, the others retry the next cycle. Results keep accept order.
+   * - A learn access and header probes for one bank in one cycle
+     - The learn access wins
+   * - A learn write to a row that a header in flight also reads
+     - The header sees the row either before or after the write (order free), unless it was accepted after the learn response
+   * - A ``CLASS`` write while headers are in flight
+     - Each header uses the configuration of its accept cycle
+   * - Two classes with the same length
+     - Both are probed, and the lower class number is reported on a hit
+   * - ``TABLE_CLEAR`` while headers or a learn operation are in flight
+     - They complete first, then the table is cleared
+   * - An AHB transfer during a core-domain transfer's wait states
+     - Not possible in AHB-Lite, since the bus is held
