@@ -253,7 +253,8 @@ from the transfer of a request until its response has been taken.
      - 1 insert, 2 delete. Other codes are refused with status ``BAD_REQUEST``.
    * - 27:23
      - ``length``
-     - Key length in bytes. It must equal the length of an enabled class.
+     - Key length in bytes. It must equal the length of an enabled class. The
+       key's banks are those of the lowest enabled class with this length.
    * - 22:18
      - reserved
      - Ignored
@@ -263,8 +264,9 @@ from the transfer of a request until its response has been taken.
 
 An insert first looks for the key (same length and fingerprint) in its two
 buckets and in the overflow store. A key that is found has its handle
-replaced, status ``UPDATED``. Otherwise the entry is written into the bucket
-with fewer valid entries, bucket A when both hold the same number. When both
+replaced, status ``UPDATED``. Otherwise the entry is written into the lowest
+free entry of the bucket with fewer valid entries, bucket A when both hold the
+same number. When both
 buckets are full it is written into the lowest free entry of the overflow
 store. When that is full too, nothing is written and the status is
 ``FULL``. A delete clears the valid bit of the matching entry, or answers
@@ -299,7 +301,7 @@ Learn response
      - 0
    * - 17:0
      - ``handle``
-     - For an insert the new handle. For a delete the handle of the entry removed, 0 when none was.
+     - For an insert (``INSERTED``, ``UPDATED`` or ``FULL``) the request's handle. For a delete the handle of the entry removed, 0 for ``NOT_FOUND``. 0 for ``BAD_REQUEST``.
 
 .. list-table::
    :header-rows: 1
