@@ -1,0 +1,616 @@
+Connection-ID matcher plan
+==========================
+
+The connection-ID matcher (``cid_matcher``) finds the flow handle of a QUIC
+short-header packet from the bytes that follow its flags byte. A short header
+does not carry the length of its connection ID, so the matcher probes every
+enabled length class at once and returns the longest stored match. The ASIC
+taps eight 400GbE ports and has one matcher for each. A matcher takes one
+header every two core cycles, which is 562 Mpps at the 1.125 GHz core clock
+and covers one port of minimum-size short-header frames. The block is
+implemented and signed off flat, as one level, in ASAP7 with eight
+``fakeram_256x128`` SRAMs as its table.
+
+What is seen at the ports and registers is specified in "Connection-ID
+matcher interface", and what chip integration needs is given in
+"Connection-ID matcher integration notes". This document describes how the
+block meets them.
+
+Lookup
+------
+
+A length class *c* has a programmable length L(c) of 1 to 20 bytes and an
+enable. For each class that a header probes, the ID window is cut to L(c)
+bytes and hashed with two CRC-32 polynomials. Each CRC gives one bucket
+address, and the upper 20 bits of both form a 40-bit fingerprint. The exact
+rule is in "Connection-ID matcher interface", section Lookup rule.
+
+The table follows "A Parallel Multiple Hashing Architecture for IP Address
+Lookup" (Lim and Jung). Every length is an exact-match search, all of them run
+in parallel and a priority select keeps the longest hit (Sections IV.A and
+IV.E). CRC serves as the hash function (Section IV.B). Two hash functions
+index buckets of two entries, an insert goes to the less-loaded bucket and to
+the first table on a tie, and what fits in neither goes to a small overflow
+store that is searched with the tables (Sections III, IV.C and IV.D). The
+matcher departs from the paper in two points. Its classes share one table
+instead of a table for each length, because every entry carries its length
+and the length is part of the match. The overflow store is 16 entries of flops
+instead of a TCAM.
+
+A bucket is one 128-bit SRAM row of two 64-bit entries. The eight banks of 256
+rows hold 4,096 entries, and the overflow store holds 16 more. Bucket A always
+lies in banks 0 to 3 and bucket B in banks 4 to 7, so the two probes of one
+class never meet in a bank.
+
+Bank selection
+~~~~~~~~~~~~~~
+
+The banks of all probes of a header are set by the key of the shortest enabled
+class and rotated by the class number. Bucket A of class *c* lies in bank
+(oA + c) mod 4 and bucket B in bank 4 + ((oB + c) mod 4), where oA and oB are
+bits 9:8 of CRC A and CRC B of that shortest key. Rows are bits 7:0 of each
+class's own CRC. At up to four classes the probes of one header therefore fall
+in four different banks on each side. Spreading lookups over parallel memories
+by bits of the key is the method of "A Parallel IP Lookup Algorithm for Terabit
+Router" (Zheng, Lu and Liu), Section III.B.
+
+The first plan drew the bank bits from each class's own CRC. The window of a
+flow is the same in every packet, so a burst of one flow then repeats one bank
+pattern in every header. When three or four of a header's four A probes fall
+in one bank, that bank needs three or more cycles for each header, and the
+flow runs at 0.33 headers per cycle or less (375 Mpps against 562). Of the 256
+patterns of four classes over four banks, 52 place three or more probes in one
+bank. A flow falls below the rate when either side has such a pattern, which
+is 1 - (204/256)^2, about 36% of flows. With the rotation a header never
+conflicts with itself at three or four classes. At five classes class 4 shares
+a bank with class 0 on each side, which the five-class rate below includes.
+
+The price is that the bank of an entry depends on which class is the shortest
+enabled one. A change of any class length or enable moves entries to other
+banks, so it requires a table clear (``CTRL.TABLE_CLEAR``) and a reload.
+
+Capacity
+~~~~~~~~
+
+Inserts follow the requirement's rule: the less-loaded of the two buckets,
+bucket A on a tie, then the overflow store, with no relocation of stored
+entries. A table of this kind is full in practice well before every entry is
+used. Lim and Jung load their two-entry buckets to half of all entries and
+report an overflow of 0.52% of the prefixes (Section V, Table 1).
+
+The project's model (``model/capacity.py``) fills the table with random
+distinct keys under this rule until the first insert fails. The usable
+capacity is stated from that run as the median entry count at the first
+failure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - First failed insert, median
+     - to be filled from the model run
+     - ``model/capacity.py``
+   * - First failed insert, lowest seen
+     - to be filled from the model run
+     - ``model/capacity.py``
+
+The median is a planning figure and not a guarantee, so software must handle
+``FULL`` at any count.
+
+Learn
+~~~~~
+
+The learn engine performs one operation at a time. It hashes the key with its
+own hash lane, reads both buckets through the bank arbiters and searches the
+overflow store. A stored key has its handle replaced. A new key is written
+into the bucket with fewer valid entries, then into the lowest free entry of
+the overflow store, or is refused with ``FULL``. The SRAM has no write mask,
+so every write is a read-modify-write of the whole row. The learn engine is
+the only writer and has one operation open at a time, so no read-modify-write
+can overwrite another's change.
+
+Learn accesses take priority over header probes at every bank arbiter. With
+learn served last, one flow whose probes keep a bank busy every cycle would
+hold off an insert for as long as its burst lasts, and the one-at-a-time
+engine would then stop all learning. Learn takes under 5% of bank cycles and
+at most one access per bank at a time, so the priority costs header throughput
+little (the model's rates below include it).
+
+The learn response is sent only after its write has been made in the bank or
+in the overflow store. A header accepted after the response transfer reaches
+the banks at least four cycles later (see Pipeline) and searches the overflow
+store at least three cycles later, so it sees the change. Without this the
+handshake tracker could reuse a handle while a header accepted after the
+response still read the old row. A header accepted earlier may see the row
+before or after the write.
+
+Pipeline
+--------
+
+Header accept to result valid, with no bank conflict and ``res_ready`` high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Place
+   * - 0
+     - Input register
+     - West edge of the middle band
+   * - 1, 2
+     - Key masks and CRC matrices for every class, then the bank offsets of
+       the shortest enabled class, and bank numbers, rows and fingerprints
+       written into a router slot
+     - Middle band, west half
+   * - 3
+     - Bank arbitration, grant and hold, request registered, overflow store
+       search
+     - Middle band, centre
+   * - 4
+     - Request transported and registered at the bank
+     - Spine
+   * - 5
+     - SRAM read
+     - Bank
+   * - 6
+     - Two-entry compare beside the SRAM, result registered
+     - Bank
+   * - 7
+     - Result transported to the resolver
+     - Spine
+   * - 8
+     - Longest-hit select, result register drives ``res_data``
+     - Middle band, east half
+
+The latency is 8 cycles against the requirement's bound of 11, which is fixed
+by the flow-state engine. The three spare cycles are kept for stages that
+placed timing may show to be needed. Because the compare is made beside each
+SRAM, only a hit, a handle and a probe tag travel back along the spine.
+
+Probe router
+~~~~~~~~~~~~
+
+The router holds the probes of three headers, which is 24 probe slots at four
+classes. Each of the eight bank arbiters grants one access a cycle, the learn
+engine first and then the oldest header. A probe that loses stays in its slot
+and requests again in the next cycle. Grant and hold are computed in the
+router's own cycle from its registered slots, and a bank accepts every request
+that it is sent, so the grant-and-hold loop stays inside the router in the
+centre of the band and does not span the strip.
+
+Admission and stall are decided from registered state, so no grant fans out
+into the hash pipeline in the same cycle. A slot that empties in cycle *t* is
+refilled at the end of *t* + 1 and bids in *t* + 2. With two headers in the
+router that idle cycle holds four classes to 0.47 headers per cycle (529
+Mpps), which is why the router holds three. Zheng, Lu and Liu show that the
+queueing delay in front of parallel memories stays small while the load of
+each memory stays below about 0.8 (Section III.C). At the full rate a bank
+is busy for 0.5 of its cycles with probes and 0.05 with learn.
+
+The project's router model (``model/router_model.py``) runs random headers
+from a saturating source, with 5% of bank cycles taken by learn and the
+refill gap included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Classes
+     - Headers per cycle
+     - Mpps
+     - Required
+   * - 3
+     - to be filled from the model run
+     -
+     - 562
+   * - 4
+     - to be filled from the model run
+     -
+     - 562
+   * - 5
+     - to be filled from the model run
+     -
+     - 450
+
+The rate in Mpps is the rate in headers per cycle times 1,125. The sustained
+testbench run measures the same figure on the RTL.
+
+Resolver
+~~~~~~~~
+
+Every header gets a sequence number at acceptance, and the resolver collects
+the results of its probes and of the overflow store search under that number,
+as the lookup units of Zheng, Lu and Liu return results with a sequence number
+to restore their order (Section III.B). Headers leave strictly in accept
+order. The resolver keeps the hit of the greatest length, and the lower class
+number when two classes have the same length. It has an entry for every header
+that can be in flight, and admission waits for a free entry, so a stalled
+``res_ready`` stops acceptance instead of dropping or reordering a result.
+
+Configuration in flight
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The class lengths and enables in force when a header is accepted, and the
+bank offsets derived from them, travel with the header through the router and
+the resolver. A ``CLASS`` write while headers are in flight therefore never
+mixes two configurations in one result, and a class enabled in flight never
+leaves the resolver waiting for a probe that was not sent.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - Estimate at four classes, cells
+   * - Hash unit
+     - Four class lanes and the learn lane, key masks and CRC matrices
+     - 20,000
+   * - Probe router
+     - 24 slots, 8 arbiters, request buses
+     - 9,000
+   * - Bank controllers
+     - Eight, with request register, key, compare and read-modify-write
+     - 5,000
+   * - Overflow store
+     - 16 entries in flops, searched with every class key
+     - 5,500
+   * - Resolver
+     - Result table, longest-hit select, result buffer
+     - 3,000
+   * - Learn engine
+     - One operation at a time, response
+     - 1,000
+   * - AHB slave and registers
+     - Slave, clock-domain handshake, counters, configuration
+     - 1,500
+   * - Clock tree, repair and scan
+     -
+     - 6,000
+   * - Total
+     -
+     - about 51,000
+
+The estimate is replaced by the count at the first synthesis, and
+``CLASSES`` is then set within 3 to 5 to come nearest to 50,000 cells after
+scan insertion. The specification's cell ceiling is 100,000, twice the
+estimate. SRAMs, clock gates, synchronizers and the reset synchronizer stand
+behind wrappers.
+
+The kit's behavioral model of the SRAM ORs a write into the row, so a handle
+update, a delete or an insert over a freed entry would leave old bits set. The
+project simulates with its own model of ``fakeram_256x128``, with the same
+ports, in which a write replaces the row and an unknown address or enable
+corrupts the array as the kit's model does.
+
+Sizes
+-----
+
+At an average of about 0.12 um2 a cell, 51,000 cells take about 6,000 um2. One
+SRAM is 16.72 um by 84 um (1,404.5 um2), so the eight take 11,236 um2. At the
+specification's starting utilization of 50% the core is
+
+    (6,000 + 11,236) / 0.5 = 34,472 um2.
+
+The aspect ratio of 5:1 is height over width, so the width is the square root
+of 34,472 / 5, which is 83 um, and the height is 415 um. The exact outline is
+derived at RTL freeze from the synthesized area and then held as a goal on
+the die area.
+
+Floorplan
+---------
+
+The block is a tall strip in the port lane, held to the SerDes pitch. The
+handshake tracker lies to the north, the port statistics block to the south,
+the header source to the west and the result sink to the east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place
+     - Contents
+   * - West column
+     - x 0 to 16.7 um
+     - Four SRAMs, flipped (FN) so that their pins face the spine
+   * - East column
+     - x 66.3 to 83 um
+     - Four SRAMs, unflipped (N), pins facing the spine
+   * - Spine
+     - x 16.7 to 66.3 um, full height
+     - Bank controllers beside their SRAM's pin edge, request and result
+       buses
+   * - Middle band
+     - About 75 um high across the full width, at mid-height
+     - Input register, hash unit, router, overflow store, resolver, learn
+       engine
+   * - Spine beside the band
+     - About 25 um of the spine north and south of the band
+     - The same logic as the band
+   * - North end of the spine
+     -
+     - Learn port registers
+   * - South end of the spine
+     -
+     - AHB slave, handshake, scan ports
+
+Two SRAMs sit north and two south of the band in each column. Four SRAMs are
+336 um high, which leaves 79 um of the 415 for the band and the spacing
+around it. Macros keep the N or FN orientation, because the kit's FinFET
+devices must not be rotated. The SRAM pins all lie on one 84 um edge on M4,
+and the SRAMs block M1 to M4, so the spine carries the crossbar between the
+two columns on the layers above and beside them.
+
+The logic region is the band (83 um by 75 um, 6,225 um2) and 25 um of the
+49.6 um wide spine on each side of it (2,480 um2), about 8,700 um2 in all.
+The hash unit, router, overflow store, resolver and learn engine hold about
+85% of the cell area, 5,100 um2, which gives the region a density near 59%.
+The band alone would be at 82%, which leaves no room for the B0 buffers. The
+rest of the spine carries the bank controllers and the buses at a low density.
+
+Pins
+~~~~
+
+Header pins lie on the west edge and result pins on the east edge, both
+within the band, since the SRAMs fill the rest of those edges. The table
+takes the learn and test ports within the spine's width at the north and south
+ends, which is the tightest case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Span, um
+     - Pitch, um
+   * - West
+     - 196
+     - 75
+     - 0.38
+   * - East
+     - 42
+     - 75
+     - 1.8
+   * - North
+     - 228
+     - 49.6
+     - 0.22
+   * - South
+     - 138
+     - 49.6
+     - 0.36
+
+The tightest edge, the north, needs a pin every 0.22 um, which is between
+four and five tracks of M5 (48 nm pitch). The ports on each edge are listed
+in "Connection-ID matcher integration notes", section Ports by edge.
+
+Bank paths
+~~~~~~~~~~
+
+Each SRAM's address and control pins lie in the top 5 um of its pin edge, and
+its read data in the bottom 37 um. The router sits at the centre of the band,
+near (41.5, 207.5). The farthest address pins are those of the northernmost
+SRAMs, near y = 412 um on the spine's face, so the far request path is about
+205 um north and 25 um across, about 230 um. The farthest read data is that of
+the southernmost SRAMs, near y = 0, and the resolver sits in the east half of
+the band near (62, 207), so the far result path is about 207 um north and 45
+um across, about 250 um. One transport stage covers each of them at SS, as
+the budgets below show.
+
+Stage budgets
+~~~~~~~~~~~~~
+
+A cycle is 889 ps, less 27 ps of setup uncertainty. A flop at SS gives its
+output about 90 ps after the clock (RVT, 20 ps input transition, 3 fF load)
+and needs about 40 ps of setup, which leaves 732 ps for logic and wire. The
+5% OCV derate on the data path brings that to about 697 ps. The SRAM figures
+come from the kit's typical-only view, derated by 10% (240 ps from clock to
+read data, 55 ps setup), and are estimates. The SRAM clock pins arrive 40 ps
+early (see Clocking).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Path
+     - Distance, um
+     - Available for logic and wire, ps
+   * - 1, 2
+     - Key mask and CRC, an XOR of up to 160 bits for each CRC bit, then the
+       offset select and bank add
+     - Local
+     - 697
+   * - 3
+     - Arbitration, grant and hold, request register
+     - About 40
+     - 697
+   * - 4
+     - Request transport to the far bank
+     - 230
+     - 697, or 3.0 ps per um
+   * - 5
+     - Bank register to SRAM address and control
+     - Under 10
+     - 889 - 27 - 40 - 90 - 55 = 677
+   * - 6
+     - SRAM read data to the compare register
+     - Under 40
+     - 889 - 27 + 40 - 240 - 40 = 622
+   * - 7
+     - Result transport from the far bank
+     - 250
+     - 697, or 2.8 ps per um
+   * - 8
+     - Longest-hit select, result register
+     - Local
+     - 697
+
+A repeated wire on the upper signal layers is expected to need well under 2.8
+ps per um at SS, so neither transport path should need a second stage. The
+placed timing of the far request and result paths at SS checks this and
+decides whether any of the three spare cycles is spent.
+
+Clocking
+--------
+
+The core clock ``clk`` enters at the west edge within the band, so that both
+halves of the strip see the same tree depth. The fabric clock ``hclk`` enters
+at the south edge and serves only the AHB slave and its side of the
+handshake. The clocks are asynchronous, and every crossing goes through a
+synchronizer wrapper or through data held steady by the request and
+acknowledge handshake. Neither clock is divided inside the block.
+
+The SRAM clock pins are given a planned early arrival against the bank
+registers. The SRAM needs 50 ps of hold in its typical view, 55 ps derated.
+At B0's 10 ps hold uncertainty a bank register at FF, with about 45 ps from
+clock to output and a short wire, reaches the SRAM about 15 ps too early
+with a balanced clock. The SRAM clock therefore arrives 40 ps early, which
+meets hold with 25 ps to spare and takes 40 ps from the cycle-5 budget above.
+The read data paths gain the same 40 ps, and their hold is met by the SRAM's
+240 ps from clock to output.
+
+Clock gates are placed on the overflow store entries, the router slots and the
+resolver table, each with its test enable on ``scan_en``. The clock
+constraints by mode are given in "Connection-ID matcher integration notes",
+section Constraints by mode.
+
+Resets
+------
+
+Every flop has a synchronous reset, because no ASAP7 scan flop has an
+asynchronous one. ``rst_n`` is used only by the core domain's reset
+synchronizer. ``hresetn`` is a synchronous input of the fabric domain, taken
+directly by the AHB slave's flops, so that a transfer in the first cycle
+after the fabric reset is taken. A synchronized copy would leave the slave's
+address-phase flops in reset on that cycle while the master's address phase
+completes.
+
+After every core reset each bank controller writes zeros to all 256 rows, the
+eight banks in parallel, and the overflow store is cleared. The clear takes
+about 260 cycles, during which the header and learn ports stay not ready. Gate
+simulation starts the SRAMs at all ones or at random, and without the clear
+every bucket would read as two valid entries. ``CTRL.TABLE_CLEAR`` runs the
+same clear without a reset, after the block has drained.
+
+The core domain sends the fabric side a ``CORE_DOWN`` status that its reset
+sets and that clears only once the core has seen the handshake request low.
+While it is set the fabric side answers core-domain accesses with ERROR and
+the core performs no request, so a core reset shorter than an ``hclk`` period
+can never make the AHB response disagree with the core's registers. The
+write-data and snapshot holding registers have no reset. The observable
+behavior of each reset is in "Connection-ID matcher interface", section
+Resets.
+
+Power
+-----
+
+The grid's upper straps run on M8 and M9, and these straps are the block's
+supply pins. Signal routing uses M1 to M7. Static IR drop is held to 3% of
+0.63 V on each rail, which is 18.9 mV on VDD and 18.9 mV on VSS, counted from
+the block's straps.
+
+Each SRAM is taken at 5 mW at full rate, 7.9 mA at 0.63 V, so the eight draw
+63 mA. Against 18.9 mV that allows about 2.4 ohm from the straps to the M4
+supply pins of an SRAM, taken alone. The SRAM figures rest on the typical-only view and are
+estimates. The power of the logic is taken from the activity of the sustained
+testbench run, which has not yet been run. The share of the chip's IR drop
+budget that the block takes is given in "Connection-ID matcher integration
+notes", section Power.
+
+Test
+----
+
+The block has full scan with clock gating. Scan shift runs at 100 MHz, with
+both clocks at 10 ns in the scan shift mode. The SRAMs are not on the chains.
+
+The flops are estimated at about 7,000, of which the overflow store holds
+1,024, the bank request registers about 1,500 and the router slots about 850.
+At most 500 flops may share a chain, so at least 14 chains are needed in the
+core domain. The block has 24 chains: 23 in the core domain, at about 300 flops
+each, and one in the fabric domain, which holds about 150 flops. The core
+count allows 60% more flops than estimated before any chain reaches 500.
+Every chain stays within one clock domain, and no chain ends on a
+synchronizer's first stage. A chain of 500 flops shifts in 5 us.
+
+Margins for B0
+--------------
+
+B0 raises the hold uncertainty from 5 ps to 10 ps and lowers the transition
+limit from 120 ps to 90 ps. It is an ECO on A0's routed database with the
+clock tree, SRAMs, pins and outline frozen, so A0 is built to keep it small.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Margin
+     - Derivation
+   * - Instances changed
+     - 5% of about 51,000 instances, about 2,550 added, resized or moved
+   * - Hold buffer area
+     - Under 8% of 6,000 um2, which is 480 um2 or about 8,200 of the
+       smallest hold cell (HB1xp67, 0.058 um2), so the instance limit binds
+       first
+   * - SRAM input hold
+     - Met at 10 ps by the 40 ps early SRAM clock, with no delay cells
+   * - Transition
+     - A0's design repair runs with a slew margin of 25%, which repairs to
+       90 ps against the 120 ps limit, so few A0 nets exceed 90 ps
+   * - Room for buffers
+     - The logic region at about 59% density leaves about 3,500 um2 of free
+       sites beside the paths, and the spine outside it is sparse
+
+The short paths that B0 must fix are the SRAM inputs and the port inputs. The
+first are covered by the SRAM clock advance. The port registers are placed
+beside their pins on short clock branches, to keep each port input to about
+one hold cell.
+
+Verification
+------------
+
+The testbench is self-checking and written from "Connection-ID matcher
+interface" against the reference model. Its runs are selected with
+``+test=``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``lookup``
+     - Longest hit, equal lengths, miss, headers with no class probed
+   * - ``learn``
+     - Insert, update, delete, refused requests, update-then-probe,
+       delete-then-probe, insert into a freed entry, visibility after the
+       response
+   * - ``fill``
+     - Fill from reset until ``FULL``, overflow store spill, from all-ones and
+       random SRAM contents
+   * - ``conflict``
+     - Bank conflicts between headers and with learn, learn progress under a
+       one-flow burst
+   * - ``backpressure``
+     - ``res_ready`` and ``lrsp_ready`` held low, order and no loss
+   * - ``config``
+     - ``CLASS`` writes with headers in flight, table clear
+   * - ``core_reset``
+     - Core reset in mid-traffic, short core resets during AHB transfers,
+       first transfer after ready rises
+   * - ``fabric_reset``
+     - Fabric reset in mid-traffic, transfer in the first cycle after it
+   * - ``ahb``
+     - Registers, ERROR responses, counters
+   * - ``random``
+     - Random headers, learn operations and stalls against the model
+   * - ``workload``
+     - Sustained traffic at 5% learn, prints ``FIGURE mpps`` and writes the
+       activity for power
+
+The model runs are ``model/router_model.py`` for the router rates and
+``model/capacity.py`` for the usable capacity. None of the testbench runs,
+no synthesis and no layout had been made when this plan was written, so all
+cell counts, areas and timing budgets above are estimates. The model figures
+name their run.
