@@ -22,9 +22,10 @@ the second.
      - High
      - Three header slots (24 probe slots at four classes), still admitted
        from registered state.
-     - ``model/router_model.py`` at 3, 4 and 5 classes with the refill gap;
-       ``+test=workload`` against 562 Mpps
-     - Model run, testbench planned
+     - * ``model/router_model.py`` at 3, 4 and 5 classes with the refill gap
+       * ``+test=workload`` against 562 Mpps
+     - Model run, 0.892 headers per cycle (1,004 Mpps) at four classes.
+       Testbench planned
    * - R2. Only learn writes the SRAMs. From the all-ones start of gate
        simulation every bucket holds two valid entries and every insert after
        the sixteenth fails, and a core reset leaves stale bucket entries.
@@ -32,17 +33,17 @@ the second.
      - After every core reset the eight banks write zeros to all 256 rows in
        parallel and the overflow store is cleared, with the header and learn
        ports not ready until the clear ends.
-     - ``+test=fill`` from all-ones and random SRAM contents;
-       ``+test=core_reset`` in mid-traffic, with a stored key missing after
-       it
+     - * ``+test=fill`` from all-ones and random SRAM contents
+       * ``+test=core_reset`` in mid-traffic, with a stored key missing after
+         it
      - Planned
    * - R3. The kit's SRAM model ORs a write into the row, so a handle update
        from 1 to 2 stores 3 and a delete cannot clear the valid bit.
      - High
      - The project's own model of the SRAM, with the same ports, in which a
        write replaces the row.
-     - ``+test=learn``: update then probe, delete then probe, insert into a
-       freed entry
+     - ``+test=learn`` with update then probe, delete then probe and insert
+       into a freed entry
      - Planned
    * - R4. With ``hresetn`` synchronized, the AHB slave is still in reset on
        the first edge after release and drops a transfer whose address phase
@@ -50,8 +51,9 @@ the second.
      - High
      - The slave's flops take ``hresetn`` directly as a synchronous reset,
        and ``ahb_hreadyout`` stays high during it.
-     - ``+test=fabric_reset``: write in the first cycle after release, then
-       read back; ``+test=ahb``
+     - * ``+test=fabric_reset`` with a write in the first cycle after release
+         and a read back
+       * ``+test=ahb``
      - Planned
    * - R5. A class length rewritten while a header is in flight makes the
        resolver report a length that was never probed, and a class enabled in
@@ -59,8 +61,8 @@ the second.
      - Medium
      - The class lengths and enables in force at acceptance travel with the
        header.
-     - ``+test=config``: ``CLASS`` writes with headers in flight, each result
-       checked against its accept-cycle configuration
+     - ``+test=config`` with ``CLASS`` writes while headers are in flight,
+       each result checked against its accept-cycle configuration
      - Planned
    * - R6. A core reset shorter than the fabric side's synchronizer delay lets
        the core perform a write that the fabric side answers with ERROR, or
@@ -69,8 +71,8 @@ the second.
      - ``STATUS.CORE_DOWN`` is set by the core reset and clears only after
        the core has seen the request low. While it is set the core performs no
        request and the fabric side answers ERROR.
-     - ``+test=core_reset``: resets shorter than an ``hclk`` period during a
-       pending write and a counter read
+     - ``+test=core_reset`` with resets shorter than an ``hclk`` period during
+       a pending write and during a counter read
      - Planned
    * - R7. The insert rule has no relocation, so random keys first fail at a
        median of 2,023 entries out of 4,096.
@@ -78,45 +80,50 @@ the second.
      - Bucket A in banks 0 to 3 and bucket B in banks 4 to 7. The storage and
        the rule stay as required, and the plan states the usable capacity
        that the model measures.
-     - ``model/capacity.py`` over many seeds; ``+test=fill`` up to ``FULL``,
-       with the overflow store spill
-     - Model run, testbench planned
-   * - R8. The logic was given a band of about 6,200 um2, 81% dense before
+     - * ``model/capacity.py`` over 300 seeds
+       * ``+test=fill`` up to ``FULL``, with the overflow store spill
+     - Model run, median 2,214 entries at four classes and lowest 1,972.
+       Testbench planned
+   * - R8. The logic was given a band of about 6,200 um2, over 80% dense before
        any B0 buffers, and the far bank paths were taken as 170 um instead of
        about 230 um (request) and 250 um (result).
      - Medium
      - The logic region is the band and 25 um of the spine on each side of
        it, about 8,700 um2 near 60% density. The stage budgets use 230 and
        250 um with one transport stage each.
-     - The floorplan check's density of the logic region at placement; placed
-       timing at SS of the far request and result paths
+     - * The floorplan check's density of the logic region at placement
+       * Placed timing at SS of the far request and result paths
      - Planned
    * - S1. With bank bits from each class's own CRC, a burst of one flow
        repeats one bank pattern. When three or four A probes share a bank the
        flow runs at 0.33 headers per cycle or less (375 Mpps), which is about
-       36% of flows.
+       36% of flows. Two probes in one bank already hold a flow to 0.5.
      - High
      - Banks are set by the shortest enabled class's key and rotated by class
        number, so a header's probes never share a bank at up to four classes.
        A class change then needs ``CTRL.TABLE_CLEAR`` and a reload.
-     - ``model/router_model.py`` one-flow bursts; ``+test=conflict``;
-       ``+test=config`` for the clear and reload; ``+test=workload``
-     - Model run, testbench planned
+     - * ``model/router_model.py`` with one-flow bursts
+       * ``+test=conflict``
+       * ``+test=config`` for the clear and reload
+       * ``+test=workload``
+     - Model run, worst one-flow burst 0.890 at four classes against 0.236
+       under the earlier rule. Testbench planned
    * - S2. With learn served last, one flow that keeps a bank busy every cycle
        holds off an insert for its whole burst, and the one-at-a-time learn
        engine then stops all learning.
      - Medium
      - Learn accesses take priority over header probes at every bank arbiter.
        Learn is under 5% of bank cycles, so headers lose little.
-     - ``+test=conflict``: learn under a one-flow burst; the router model's
-       rates, which include the priority
-     - Model run, testbench planned
+     - * ``+test=conflict`` with learn under a one-flow burst
+       * ``model/router_model.py``, whose rates include the priority
+     - Model run, no learn access waited for its bank. Testbench planned
    * - S3. The learn response did not say whether later headers see the
        change, so the tracker could reuse a handle while a header accepted
        after the response still read the old row.
      - Medium
      - The response is sent only after the write has been made, and every
        header accepted after the response transfer sees the change.
-     - ``+test=learn``: a header accepted in the cycle after the response;
-       ``+test=random``
+     - * ``+test=learn`` with a header accepted in the cycle after the
+         response
+       * ``+test=random``
      - Planned

@@ -60,10 +60,13 @@ pattern in every header. When three or four of a header's four A probes fall
 in one bank, that bank needs three or more cycles for each header, and the
 flow runs at 0.33 headers per cycle or less (375 Mpps against 562). Of the 256
 patterns of four classes over four banks, 52 place three or more probes in one
-bank. A flow falls below the rate when either side has such a pattern, which
-is 1 - (204/256)^2, about 36% of flows. With the rotation a header never
-conflicts with itself at three or four classes. At five classes class 4 shares
-a bank with class 0 on each side, which the five-class rate below includes.
+bank, so about 36% of flows (1 - (204/256)^2) fall that far on one side or
+the other. Two probes in one bank already limit a flow to 0.5 headers per
+cycle before learn takes its share. In the project's model run the earlier
+rule left 99.1% of one-flow bursts at four classes below 0.5, the worst at
+0.236 (266 Mpps). With the rotation a header never conflicts with itself at
+three or four classes. At five classes class 4 shares a bank with class 0 on
+each side, which the five-class rates below include.
 
 The price is that the bank of an entry depends on which class is the shortest
 enabled one. A change of any class length or enable moves entries to other
@@ -78,26 +81,30 @@ entries. A table of this kind is full in practice well before every entry is
 used. Lim and Jung load their two-entry buckets to half of all entries and
 report an overflow of 0.52% of the prefixes (Section V, Table 1).
 
-The project's model (``model/capacity.py``) fills the table with random
-distinct keys under this rule until the first insert fails. The usable
-capacity is stated from that run as the median entry count at the first
-failure:
+The project's capacity model (``model/capacity.py``, run by
+``model/run_model.py``) inserts random distinct keys under this rule until the
+first ``FULL``, over 300 seeds. The usable capacity is the number of entries
+stored at that point, out of 4,112:
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - Value
-     - Run
-   * - First failed insert, median
-     - to be filled from the model run
-     - ``model/capacity.py``
-   * - First failed insert, lowest seen
-     - to be filled from the model run
-     - ``model/capacity.py``
+   * - Keys
+     - Median
+     - 5th percentile
+     - Lowest
+   * - One class, 8 bytes
+     - 2,226
+     - 2,083
+     - 1,957
+   * - Four classes, 4, 8, 14 and 20 bytes
+     - 2,214
+     - 2,091
+     - 1,972
 
-The median is a planning figure and not a guarantee, so software must handle
-``FULL`` at any count.
+The usable capacity is therefore about 2,200 entries, a little over half of
+the storage. The median is a planning figure and not a guarantee, so software
+must handle ``FULL`` at any count.
 
 Learn
 ~~~~~
@@ -115,8 +122,8 @@ Learn accesses take priority over header probes at every bank arbiter. With
 learn served last, one flow whose probes keep a bank busy every cycle would
 hold off an insert for as long as its burst lasts, and the one-at-a-time
 engine would then stop all learning. Learn takes under 5% of bank cycles and
-at most one access per bank at a time, so the priority costs header throughput
-little (the model's rates below include it).
+at most one access per bank at a time, so headers keep well above the required
+rate with the priority in place (see Probe router, whose rates include it).
 
 The learn response is sent only after its write has been made in the bank or
 in the overflow store. A header accepted after the response transfer reaches
@@ -183,39 +190,47 @@ centre of the band and does not span the strip.
 
 Admission and stall are decided from registered state, so no grant fans out
 into the hash pipeline in the same cycle. A slot that empties in cycle *t* is
-refilled at the end of *t* + 1 and bids in *t* + 2. With two headers in the
-router that idle cycle holds four classes to 0.47 headers per cycle (529
-Mpps), which is why the router holds three. Zheng, Lu and Liu show that the
-queueing delay in front of parallel memories stays small while the load of
-each memory stays below about 0.8 (Section III.C). At the full rate a bank
+refilled at the end of *t* + 1 and bids in *t* + 2. Under the earlier bank
+rule that idle cycle held two headers in the router to 0.499 headers per cycle
+at four classes in the project's model run (0.47 in the first estimate), just
+under the rate, and three headers carried 0.628. The router holds three
+headers. With the specified rule two would carry 0.779, so the third slot is
+kept as margin for bursts, learn and the five-class case. Zheng, Lu and Liu
+show that the queueing delay in front of parallel memories stays small while
+the load of each memory stays below about 0.8 (Section III.C). At the full rate a bank
 is busy for 0.5 of its cycles with probes and 0.05 with learn.
 
-The project's router model (``model/router_model.py``) runs random headers
-from a saturating source, with 5% of bank cycles taken by learn and the
-refill gap included:
+The project's router model (``model/router_model.py``, run by
+``model/run_model.py``) runs three headers in the router with the specified
+bank rule, a saturating header source, learn on 5% of every bank's cycles
+with priority over probes, and the refill gap. Random flows are the mean of
+4 seeds of 40,000 cycles. One flow repeats one header, and every pair of
+offsets is run.
 
 .. list-table::
    :header-rows: 1
 
    * - Classes
-     - Headers per cycle
-     - Mpps
-     - Required
+     - Random flows, headers per cycle (Mpps)
+     - One flow, worst (Mpps)
+     - Required, Mpps
    * - 3
-     - to be filled from the model run
-     -
+     - 0.959 (1,079)
+     - 0.900 (1,013)
      - 562
    * - 4
-     - to be filled from the model run
-     -
+     - 0.892 (1,004)
+     - 0.890 (1,001)
      - 562
    * - 5
-     - to be filled from the model run
-     -
+     - 0.658 (740)
+     - 0.469 (528)
      - 450
 
-The rate in Mpps is the rate in headers per cycle times 1,125. The sustained
-testbench run measures the same figure on the RTL.
+The rate in Mpps is the rate in headers per cycle times 1,125. Every case
+meets its rate. With the learn engine run back to back (4.7% of bank cycles)
+four classes carry 0.889 headers per cycle, and no learn access waited for its
+bank. The sustained testbench run measures the rate on the RTL.
 
 Resolver
 ~~~~~~~~
@@ -342,8 +357,8 @@ Two SRAMs sit north and two south of the band in each column. Four SRAMs are
 336 um high, which leaves 79 um of the 415 for the band and the spacing
 around it. Macros keep the N or FN orientation, because the kit's FinFET
 devices must not be rotated. The SRAM pins all lie on one 84 um edge on M4,
-and the SRAMs block M1 to M4, so the spine carries the crossbar between the
-two columns on the layers above and beside them.
+and the SRAMs block M1 to M4, so the crossbar runs in the spine and any wire
+over an SRAM uses M5 to M7.
 
 The logic region is the band (83 um by 75 um, 6,225 um2) and 25 um of the
 49.6 um wide spine on each side of it (2,480 um2), about 8,700 um2 in all.
@@ -610,7 +625,8 @@ interface" against the reference model. Its runs are selected with
        activity for power
 
 The model runs are ``model/router_model.py`` for the router rates and
-``model/capacity.py`` for the usable capacity. None of the testbench runs,
-no synthesis and no layout had been made when this plan was written, so all
-cell counts, areas and timing budgets above are estimates. The model figures
-name their run.
+``model/capacity.py`` for the usable capacity, both run by
+``model/run_model.py``, and every model figure in this document comes from
+that run. No testbench run, synthesis or layout had been made when this plan
+was written, so the cell counts, areas, flop counts and timing budgets above
+are estimates.
