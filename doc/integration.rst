@@ -152,8 +152,7 @@ After both resets are released, software brings the block up in this order:
    enable. Every class is disabled after the core reset, so headers sent
    before this step all miss.
 3. Load the entries through the learn port. ``lrn_ready`` rises once the
-   table clear after the core reset has ended, about 260 ``clk`` cycles after
-   the release.
+   table clear that follows the core reset has ended.
 4. Send headers.
 
 Changing the classes
@@ -212,9 +211,11 @@ Scan
 ----
 
 The block has full scan with clock gating, in 24 chains from ``scan_in[n]`` to
-``scan_out[n]``. Chains 0 to 22 are in the ``clk`` domain and chain 23 is in
-the ``hclk`` domain. No chain is longer than 500 flops, so a load takes at
-most 500 shift cycles, 5 us at 100 MHz. The SRAMs are not on the chains.
+``scan_out[n]``. Every chain lies within one clock domain. The ``hclk`` domain
+takes one chain and the ``clk`` domain the other 23. Which chain numbers fall
+in which domain is fixed at scan insertion, which lists every chain with its
+clock and length. No chain is longer than 500 flops, so a load takes at most
+500 shift cycles, 5 us at 100 MHz. The SRAMs are not on the chains.
 
 The test controller holds ``test_mode`` high for the whole test and
 ``scan_en`` high during shift, which also opens every clock gate. Both clocks

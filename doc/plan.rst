@@ -548,8 +548,8 @@ At most 500 flops may share a chain, so at least 14 chains are needed in the
 core domain. The block has 24 chains: 23 in the core domain, at about 300 flops
 each, and one in the fabric domain, which holds about 150 flops. The core
 count allows 60% more flops than estimated before any chain reaches 500.
-Every chain stays within one clock domain, and no chain ends on a
-synchronizer's first stage. A chain of 500 flops shifts in 5 us.
+Every chain stays within one clock domain, and the first stage of every
+synchronizer is left off the chains. A chain of 500 flops shifts in 5 us.
 
 Margins for B0
 --------------
