@@ -506,10 +506,10 @@ completes.
 
 After every core reset each bank controller writes zeros to all 256 rows, the
 eight banks in parallel, and the overflow store is cleared. The clear takes
-about 260 cycles, during which the header and learn ports stay not ready. Gate
-simulation starts the SRAMs at all ones or at random, and without the clear
-every bucket would read as two valid entries. ``CTRL.TABLE_CLEAR`` runs the
-same clear without a reset, after the block has drained.
+about 260 cycles, during which the header and learn ports stay not ready.
+Without the clear, gate simulation's all-ones start would make every bucket
+hold two valid entries. ``CTRL.TABLE_CLEAR`` runs the same clear without a
+reset, after the block has drained.
 
 The core domain sends the fabric side a ``CORE_DOWN`` status that its reset
 sets and that clears only once the core has seen the handshake request low.
