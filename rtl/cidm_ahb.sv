@@ -50,6 +50,19 @@ module cidm_ahb #(
         .q   (core_down_seen)
     );
 
+    // A fabric reset can drop a request that the core then starts and acknowledges
+    // anyway. The first request after reset waits 7 hclk cycles so that such a stale
+    // acknowledge is gone and cannot complete the new transfer.
+    logic [2:0] settle_count;
+
+    always_ff @(posedge hclk) begin
+        if (!hresetn) begin
+            settle_count <= '0;
+        end else if (settle_count != 3'd7) begin
+            settle_count <= settle_count + 3'd1;
+        end
+    end
+
     // address phase decode
     logic [9:0]  word;
     logic        transfer;
@@ -108,7 +121,7 @@ module cidm_ahb #(
                     if (core_down_seen) begin
                         state <= ERROR;
                         ahb_hresp <= 1'b1;
-                    end else if (!acknowledge_seen) begin
+                    end else if (!acknowledge_seen && settle_count == 3'd7) begin
                         state <= WAIT;
                         request <= 1'b1;
                     end
