@@ -395,7 +395,7 @@ with a two-cycle ERROR response and has no effect.
      - read
      - core
      - 0
-     - Cycles in which at least one header probe lost its bank
+     - Cycles in which at least one header probe lost its bank, to an older header or to a learn access
    * - 0x04C
      - ``OVERFLOW_COUNT``
      - read
@@ -457,7 +457,8 @@ Resets
 
 ``rst_n`` is taken through two synchronizing stages, so the core reset
 takes effect two ``clk`` cycles after ``rst_n`` falls and ends two cycles
-after it rises. ``clk`` must run while ``rst_n`` is low. ``STATUS`` follows
+after it rises. ``clk`` must run while ``rst_n`` is low, and ``rst_n`` must
+stay low for at least two ``clk`` cycles. ``STATUS`` follows
 the core through a synchronizer that ``hresetn`` does not reset. ``hresetn`` must be
 synchronous to ``hclk``. ``STATUS.CORE_DOWN`` is set by the core reset and
 clears once the core has seen the handshake request low after the reset,
