@@ -420,7 +420,10 @@ transfer. Writes to read-only registers are ignored and answer OKAY.
 
 A core-domain register is reached through a request and acknowledge
 handshake between the clocks, so such a transfer is extended by wait states
-(``ahb_hreadyout`` low), about eight ``hclk`` cycles. A counter read returns
+(``ahb_hreadyout`` low), about eight ``hclk`` cycles. The first such transfer
+after a fabric reset waits about seven cycles more, so that an acknowledge of
+a request that the reset cut short cannot complete it. ``ahb_hrdata`` is
+defined only in the data phase of a read that answers OKAY. A counter read returns
 the value at one core cycle during the transfer. While ``STATUS.CORE_DOWN``
 is set, a transfer to a core-domain register answers ERROR without wait
 states for the handshake, and has no effect.
@@ -461,7 +464,9 @@ after it rises. ``clk`` must run while ``rst_n`` is low, and ``rst_n`` must
 stay low for at least two ``clk`` cycles. ``STATUS`` follows
 the core through a synchronizer that ``hresetn`` does not reset. ``hresetn`` must be
 synchronous to ``hclk``. ``STATUS.CORE_DOWN`` is set by the core reset and
-clears once the core has seen the handshake request low after the reset,
+clears once the core has seen the handshake request low after the reset and
+at least 16 ``clk`` cycles have passed since the reset ended (this assumes
+that ``hclk`` runs at no less than 100 MHz while ``clk`` runs at 1.125 GHz),
 so that a core reset shorter than one ``hclk`` period during a core-domain
 transfer gives an ERROR response and no change, never a change with an
 ERROR or an OKAY without a change.
