@@ -1,0 +1,51 @@
+create_clock -name clk -period 889 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 5 [get_clocks clk]
+
+create_clock -name hclk -period 4000 [get_ports hclk]
+set_clock_uncertainty -setup 120 [get_clocks hclk]
+set_clock_uncertainty -hold 5 [get_clocks hclk]
+
+# scan and test mode are off in functional operation
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+source [file join [file dirname [info script]] cid_matcher_common.sdc]
+
+# port budgets
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set fabric_outside [at_mean_arrival hclk]
+
+set header_in [get_ports {hdr_valid hdr_data[*]}]
+set header_out [get_ports hdr_ready]
+set_input_delay {*}$core_outside -max 400 $header_in
+set_input_delay {*}$core_outside -min 0 $header_in
+set_output_delay {*}$core_outside -max 400 $header_out
+set_output_delay {*}$core_outside -min 0 $header_out
+
+set result_in [get_ports res_ready]
+set result_out [get_ports {res_valid res_data[*]}]
+set_input_delay {*}$core_outside -max 445 $result_in
+set_input_delay {*}$core_outside -min 0 $result_in
+set_output_delay {*}$core_outside -max 445 $result_out
+set_output_delay {*}$core_outside -min 0 $result_out
+
+set learn_in [get_ports {lrn_valid lrn_data[*] lrsp_ready}]
+set learn_out [get_ports {lrn_ready lrsp_valid lrsp_data[*]}]
+set_input_delay {*}$core_outside -max 355 $learn_in
+set_input_delay {*}$core_outside -min 0 $learn_in
+set_output_delay {*}$core_outside -max 355 $learn_out
+set_output_delay {*}$core_outside -min 0 $learn_out
+
+set bus_in [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready hresetn}]
+set bus_out [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
+set_input_delay {*}$fabric_outside -max 2000 $bus_in
+set_input_delay {*}$fabric_outside -min 0 $bus_in
+set_output_delay {*}$fabric_outside -max 2000 $bus_out
+set_output_delay {*}$fabric_outside -min 0 $bus_out
+
+# the chains shift only in scan_shift, where their ports are timed
+set_false_path -from [get_ports {scan_in[*]}]
+# the chains shift only in scan_shift, where their ports are timed
+set_false_path -to [get_ports {scan_out[*]}]
