@@ -1,0 +1,70 @@
+include flow/config.mk
+include tools/tools.mk
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -ec
+
+RESULTS_DIR = build/$(DESIGN_NAME)
+export RESULTS_DIR
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+CONSTRAINTS = $(wildcard constraints/*.sdc)
+SETTINGS = flow/config.mk flow/setup.tcl
+
+.PHONY: all synth floorplan place picture model clean FORCE
+all: place
+
+# A stage is redone only when the contents of its inputs change: its stamp holds their sums
+# and is rewritten only when these differ.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo "$(1)"; md5sum $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+synth: $(RESULTS_DIR)/synth.v
+floorplan: $(RESULTS_DIR)/2_2_scan.odb
+place: $(RESULTS_DIR)/3_place.odb
+picture: $(RESULTS_DIR)/place.png
+
+$(RESULTS_DIR)/synth.stamp: FORCE
+	$(call stamp,CLASSES=$(CLASSES),$(RTL_FILES) tools/synth.tcl $(CONSTRAINTS))
+
+$(RESULTS_DIR)/synth.v: $(RESULTS_DIR)/synth.stamp
+	$(SYNTHESIZE) $(RESULTS_DIR) $(CLASSES) $(RTL_FILES) 2>&1 | tee $(RESULTS_DIR)/synth.log
+	awk '$$3 ~ /_ASAP7_75t_/ { split($$3, name, "_75t_"); count[name[2]] += $$1; total += $$1 } \
+	     END { printf "cells %d LVT %d RVT %d SLVT %d SLVT share %.1f%%\n", total, count["L"], count["R"], count["SL"], 100 * count["SL"] / total }' \
+	    $(RESULTS_DIR)/synth_cells.rpt | tee $(RESULTS_DIR)/synth_vt.rpt
+
+$(RESULTS_DIR)/1_floorplan.stamp: FORCE
+	$(call stamp,,$(RESULTS_DIR)/synth.v flow/floorplan.tcl $(SETTINGS) $(CONSTRAINTS))
+
+$(RESULTS_DIR)/1_floorplan.odb: $(RESULTS_DIR)/1_floorplan.stamp $(RESULTS_DIR)/synth.v
+	$(LAYOUT) flow/floorplan.tcl 2>&1 | tee $(RESULTS_DIR)/1_floorplan.log
+
+$(RESULTS_DIR)/2_1_pdn.stamp: FORCE
+	$(call stamp,,$(RESULTS_DIR)/1_floorplan.odb flow/pdn.tcl $(SETTINGS))
+
+$(RESULTS_DIR)/2_1_pdn.odb: $(RESULTS_DIR)/2_1_pdn.stamp $(RESULTS_DIR)/1_floorplan.odb
+	$(LAYOUT) flow/pdn.tcl 2>&1 | tee $(RESULTS_DIR)/2_1_pdn.log
+
+$(RESULTS_DIR)/2_2_scan.stamp: FORCE
+	$(call stamp,,$(RESULTS_DIR)/2_1_pdn.odb flow/scan_swap.tcl $(SETTINGS))
+
+$(RESULTS_DIR)/2_2_scan.odb: $(RESULTS_DIR)/2_2_scan.stamp $(RESULTS_DIR)/2_1_pdn.odb
+	$(LAYOUT) flow/scan_swap.tcl 2>&1 | tee $(RESULTS_DIR)/2_2_scan.log
+
+$(RESULTS_DIR)/3_place.stamp: FORCE
+	$(call stamp,,$(RESULTS_DIR)/2_2_scan.odb flow/place.tcl flow/scan_stitch.tcl $(SETTINGS) $(CONSTRAINTS))
+
+$(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/3_place.stamp $(RESULTS_DIR)/2_2_scan.odb
+	$(LAYOUT) flow/place.tcl 2>&1 | tee $(RESULTS_DIR)/3_place.log
+
+$(RESULTS_DIR)/place.png: $(RESULTS_DIR)/3_place.odb flow/picture.tcl
+	PICTURE_DEF=$(RESULTS_DIR)/3_place.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(RESULTS_DIR)/picture.log
+
+model:
+	python3 model/run_model.py
+
+clean:
+	rm -rf $(RESULTS_DIR)

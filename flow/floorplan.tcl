@@ -1,0 +1,93 @@
+source flow/setup.tcl
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach tag {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x128.lef
+set results $::env(RESULTS_DIR)
+
+read_verilog $results/synth.v
+link_design $::env(DESIGN_NAME)
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# outline from the synthesized area
+set cell_area 0.0
+set banks {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master getName] eq "fakeram_256x128"} {
+        regexp {(\d+)} [$inst getName] -> index
+        dict set banks $index $inst
+    }
+}
+if {[dict size $banks] != 8} {
+    error "expected 8 SRAM banks, found [dict size $banks]"
+}
+
+set site_width 0.054
+set row_height 0.27
+set core_area [expr {$cell_area * 100.0 / $::env(CORE_UTILIZATION)}]
+set width [expr {$site_width * round(sqrt($core_area / $::env(CORE_ASPECT_RATIO)) / $site_width)}]
+set height [expr {$row_height * round($width * $::env(CORE_ASPECT_RATIO) / $row_height)}]
+puts [format "cell area %.1f um2, core %.3f x %.3f um" $cell_area $width $height]
+
+initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# SRAM columns
+# Macro corners go on a 2.16 um grid in y and 0.432 um in x, the common multiples of the row height,
+# the site and the M3 to M5 track pitches, so that every SRAM pin lies on a routing track.
+set ram_master [[lindex [dict values $banks] 0] getMaster]
+set ram_width [expr {double([$ram_master getWidth]) / $dbu}]
+set ram_height [expr {double([$ram_master getHeight]) / $dbu}]
+set grid_x 0.432
+set grid_y 2.16
+set gap $::env(MACRO_GAP)
+set north_outer [expr {$grid_y * floor(($height - $ram_height) / $grid_y)}]
+set north_inner [expr {$grid_y * floor(($north_outer - $gap - $ram_height) / $grid_y)}]
+set south_outer 0.0
+set south_inner [expr {$grid_y * ceil(($ram_height + $gap) / $grid_y)}]
+set rows_y [list $north_outer $north_inner $south_inner $south_outer]
+set east_x [expr {$grid_x * floor(($width - $ram_width) / $grid_x)}]
+
+dict for {index inst} $banks {
+    set y [lindex $rows_y [expr {$index % 4}]]
+    if {$index < 4} {
+        place_macro -macro_name [$inst getName] -location "0 $y" -orientation MY -exact
+    } else {
+        place_macro -macro_name [$inst getName] -location "$east_x $y" -orientation R0 -exact
+    }
+    $inst setPlacementStatus FIRM
+}
+
+set band_bottom [expr {$south_inner + $ram_height + $::env(MACRO_HALO)}]
+set band_top [expr {$north_inner - $::env(MACRO_HALO)}]
+set spine_left [expr {$ram_width + $::env(MACRO_HALO)}]
+set spine_right [expr {$east_x - $::env(MACRO_HALO)}]
+puts [format "middle band %.2f to %.2f um (%.2f um high), spine %.2f to %.2f um" \
+          $band_bottom $band_top [expr {$band_top - $band_bottom}] $spine_left $spine_right]
+
+# taps, with rows kept clear of the SRAM edges
+tapcell -distance $::env(TAP_DISTANCE) \
+    -tapcell_master TAPCELL_ASAP7_75t_R \
+    -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x $::env(MACRO_HALO) \
+    -halo_width_y $::env(MACRO_HALO)
+
+# pins by edge
+set band "[format %.2f $band_bottom]-[format %.2f $band_top]"
+set spine "[format %.2f $spine_left]-[format %.2f $spine_right]"
+set_io_pin_constraint -region left:$band -pin_names [get_ports {clk rst_n hdr_*}]
+set_io_pin_constraint -region right:$band -pin_names [get_ports {res_*}]
+set_io_pin_constraint -region top:$spine -pin_names [get_ports {lrn_* lrsp_*}]
+set_io_pin_constraint -region bottom:$spine -pin_names [get_ports {ahb_* hclk hresetn scan_*}]
+place_pins -hor_layers M4 -ver_layers M5
+
+write_db $results/1_floorplan.odb
+write_def $results/1_floorplan.def
