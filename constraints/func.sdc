@@ -45,7 +45,23 @@ set_input_delay {*}$fabric_outside -min 0 $bus_in
 set_output_delay {*}$fabric_outside -max 2000 $bus_out
 set_output_delay {*}$fabric_outside -min 0 $bus_out
 
-# the chains shift only in scan_shift, where their ports are timed
-set_false_path -from [get_ports {scan_in[*]}]
-# the chains shift only in scan_shift, where their ports are timed
-set_false_path -to [get_ports {scan_out[*]}]
+# chain 23 holds the fabric domain's flops, the others the core domain's
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 23} {incr chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+set core_scan_in [get_ports $core_scan_in]
+set core_scan_out [get_ports $core_scan_out]
+set_input_delay {*}$core_outside -max 400 $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max 400 $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+
+set fabric_scan_in [get_ports {scan_in[23]}]
+set fabric_scan_out [get_ports {scan_out[23]}]
+set_input_delay {*}$fabric_outside -max 400 $fabric_scan_in
+set_input_delay {*}$fabric_outside -min 0 $fabric_scan_in
+set_output_delay {*}$fabric_outside -max 400 $fabric_scan_out
+set_output_delay {*}$fabric_outside -min 0 $fabric_scan_out

@@ -16,6 +16,7 @@ source flow/scan_stitch.tcl
 global_placement -skip_io -timing_driven -density $::env(PLACE_DENSITY)
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup
 detailed_placement
 improve_placement
 check_placement
@@ -29,7 +30,8 @@ file mkdir $reports
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format end > $reports/3_place_endpoints.rpt
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/3_place_setup.rpt
-report_wns -digits 1 > $reports/3_place_summary.rpt
+report_worst_slack -max -digits 1 > $reports/3_place_summary.rpt
+report_wns -digits 1 >> $reports/3_place_summary.rpt
 report_tns -digits 1 >> $reports/3_place_summary.rpt
 report_design_area >> $reports/3_place_summary.rpt
 report_check_types -max_slew -max_capacitance -violators >> $reports/3_place_summary.rpt
@@ -39,6 +41,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cells 0
 set cell_area 0.0
+set thresholds {}
 set band_bottom 0
 set band_top [[$block getDieArea] yMax]
 foreach inst [$block getInsts] {
@@ -55,6 +58,8 @@ foreach inst [$block getInsts] {
     }
     if {[string match TAPCELL* [$master getName]]} continue
     incr cells
+    regexp {_75t_(L|R|SL)$} [$master getName] -> vt
+    dict incr thresholds $vt
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
 }
 set band_area 0.0
@@ -70,6 +75,8 @@ set die_width [[$block getDieArea] dx]
 set band_density [expr {100.0 * $band_area / ($die_width * double($band_top - $band_bottom))}]
 set summary [open $reports/3_place_summary.rpt a]
 puts $summary [format "standard cells %d, area %.1f um2" $cells [expr {$cell_area / $dbu / $dbu}]]
+puts $summary [format "LVT %d, RVT %d, SLVT %d, SLVT share %.1f%%" [dict get $thresholds L] \
+                   [dict get $thresholds R] [dict get $thresholds SL] [expr {100.0 * [dict get $thresholds SL] / $cells}]]
 puts $summary [format "middle band %.2f to %.2f um, density %.1f%%" \
                    [expr {double($band_bottom) / $dbu}] [expr {double($band_top) / $dbu}] $band_density]
 close $summary

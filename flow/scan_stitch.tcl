@@ -53,9 +53,12 @@ for {} {$chains_left > 0} {incr chains_left -1} {
 }
 
 # order each domain in a snake of horizontal strips, then cut it into chains
+# Domains go in name order, so the core domain (clk) takes the first chains and the fabric
+# domain (hclk) the last one, as the constraints expect.
 set strip [expr {round(4.32 * $dbu)}]
 set chains {}
-dict for {clock flops} $domains {
+foreach clock [lsort [dict keys $domains]] {
+    set flops [dict get $domains $clock]
     set keyed {}
     foreach inst $flops {
         lassign [$inst getLocation] x y
