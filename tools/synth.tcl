@@ -15,7 +15,6 @@ read_liberty $lib_dir/fakeram_256x128.lib
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* SDF* ICGx*DC_*}
 
 set_thread_count 8
-set_layout_estimate -figures {leak_price 0.3}
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
