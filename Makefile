@@ -35,25 +35,25 @@ $(RESULTS_DIR)/synth.v: $(RESULTS_DIR)/synth.stamp
 	     END { printf "cells %d LVT %d RVT %d SLVT %d SLVT share %.1f%%\n", total, count["L"], count["R"], count["SL"], 100 * count["SL"] / total }' \
 	    $(RESULTS_DIR)/synth_cells.rpt | tee $(RESULTS_DIR)/synth_vt.rpt
 
-$(RESULTS_DIR)/1_floorplan.stamp: FORCE
+$(RESULTS_DIR)/1_floorplan.stamp: $(RESULTS_DIR)/synth.v FORCE
 	$(call stamp,,$(RESULTS_DIR)/synth.v flow/floorplan.tcl $(SETTINGS) $(CONSTRAINTS))
 
 $(RESULTS_DIR)/1_floorplan.odb: $(RESULTS_DIR)/1_floorplan.stamp $(RESULTS_DIR)/synth.v
 	$(LAYOUT) flow/floorplan.tcl 2>&1 | tee $(RESULTS_DIR)/1_floorplan.log
 
-$(RESULTS_DIR)/2_1_pdn.stamp: FORCE
+$(RESULTS_DIR)/2_1_pdn.stamp: $(RESULTS_DIR)/1_floorplan.odb FORCE
 	$(call stamp,,$(RESULTS_DIR)/1_floorplan.odb flow/pdn.tcl $(SETTINGS))
 
 $(RESULTS_DIR)/2_1_pdn.odb: $(RESULTS_DIR)/2_1_pdn.stamp $(RESULTS_DIR)/1_floorplan.odb
 	$(LAYOUT) flow/pdn.tcl 2>&1 | tee $(RESULTS_DIR)/2_1_pdn.log
 
-$(RESULTS_DIR)/2_2_scan.stamp: FORCE
+$(RESULTS_DIR)/2_2_scan.stamp: $(RESULTS_DIR)/2_1_pdn.odb FORCE
 	$(call stamp,,$(RESULTS_DIR)/2_1_pdn.odb flow/scan_swap.tcl $(SETTINGS))
 
 $(RESULTS_DIR)/2_2_scan.odb: $(RESULTS_DIR)/2_2_scan.stamp $(RESULTS_DIR)/2_1_pdn.odb
 	$(LAYOUT) flow/scan_swap.tcl 2>&1 | tee $(RESULTS_DIR)/2_2_scan.log
 
-$(RESULTS_DIR)/3_place.stamp: FORCE
+$(RESULTS_DIR)/3_place.stamp: $(RESULTS_DIR)/2_2_scan.odb FORCE
 	$(call stamp,,$(RESULTS_DIR)/2_2_scan.odb flow/place.tcl flow/scan_stitch.tcl $(SETTINGS) $(CONSTRAINTS))
 
 $(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/3_place.stamp $(RESULTS_DIR)/2_2_scan.odb
