@@ -170,7 +170,7 @@ module cidm_hash_tb;
   initial begin
     string path;
     if (!$value$plusargs("vectors=%s", path)) begin
-      path = "build/rtl_a/crc_vectors.txt";
+      path = "build/unit/crc_vectors.txt";
     end
     repeat (3) @(negedge clk);
     rst = 1'b0;
