@@ -8,6 +8,7 @@ export CORE_UTILIZATION = 50
 export CORE_ASPECT_RATIO = 5
 export MACRO_GAP = 1.08
 export MACRO_HALO = 1.0
+export SRAM_STRIP = 4.0
 export TAP_DISTANCE = 25
 
 # routing

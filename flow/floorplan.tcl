@@ -80,6 +80,22 @@ tapcell -distance $::env(TAP_DISTANCE) \
     -halo_width_x $::env(MACRO_HALO) \
     -halo_width_y $::env(MACRO_HALO)
 
+# The SRAM inputs need about 50 ps of hold at every corner, so global placement leaves a strip along
+# each pin edge free for the hold buffers that come after the clock tree. The blockage is soft,
+# so the later legalizations can put those buffers there.
+set end_cap [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_R] getWidth]
+set near [expr {round($::env(MACRO_HALO) * $dbu) + 2 * $end_cap}]
+set far [expr {$near + round($::env(SRAM_STRIP) * $dbu)}]
+dict for {index inst} $banks {
+    set box [$inst getBBox]
+    if {$index < 4} {
+        set blockage [odb::dbBlockage_create $block [expr {[$box xMax] + $near}] [$box yMin] [expr {[$box xMax] + $far}] [$box yMax]]
+    } else {
+        set blockage [odb::dbBlockage_create $block [expr {[$box xMin] - $far}] [$box yMin] [expr {[$box xMin] - $near}] [$box yMax]]
+    }
+    $blockage setSoft
+}
+
 # pins by edge
 set band "[format %.2f $band_bottom]-[format %.2f $band_top]"
 set spine "[format %.2f $spine_left]-[format %.2f $spine_right]"
