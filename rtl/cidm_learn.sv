@@ -375,12 +375,14 @@ module cidm_learn
   always_ff @(posedge clk) begin
     case (state)
       IDLE: begin
-        request_op <= lrn_data[REQUEST_OP_HI:REQUEST_OP_LO];
-        request_length <= lrn_data[REQUEST_LENGTH_HI:REQUEST_LENGTH_LO];
-        request_handle <= lrn_data[HANDLE_BITS-1:0];
-        window <= lrn_data[191:32];
-        class_length <= cfg_length;
-        class_enable <= cfg_enable;
+        if (lrn_valid) begin
+          request_op <= lrn_data[REQUEST_OP_HI:REQUEST_OP_LO];
+          request_length <= lrn_data[REQUEST_LENGTH_HI:REQUEST_LENGTH_LO];
+          request_handle <= lrn_data[HANDLE_BITS-1:0];
+          window <= lrn_data[191:32];
+          class_length <= cfg_length;
+          class_enable <= cfg_enable;
+        end
       end
 
       CHECK: begin

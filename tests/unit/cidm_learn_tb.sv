@@ -460,6 +460,39 @@ module cidm_learn_tb;
       learn(request_of(1 + $urandom % 2, $urandom % 48, 18'($urandom)));
     end
 
+    // reset in the middle of an operation, then a request in the first ready cycle
+    max_read_latency = 6;
+    for (int n = 0; n < 20; n++) begin
+      lrn_valid = 1'b1;
+      lrn_data = request_of(1, $urandom % 48, 18'($urandom));
+      while (!lrn_ready) begin
+        @(negedge clk);
+      end
+      @(negedge clk);
+      lrn_valid = 1'b0;
+      repeat ($urandom % 20) @(negedge clk);
+      rst = 1'b1;
+      lrsp_ready = ($urandom % 2 == 0);
+      @(negedge clk);
+      read_ready.delete();
+      read_data.delete();
+      write_apply = -1;
+      if (lrn_ready) begin
+        fail("lrn_ready high in reset");
+      end
+      @(negedge clk);
+      rst = 1'b0;
+      lrsp_ready = 1'b0;
+      if (lrsp_valid || bank_request_valid || write_valid || !learn_idle) begin
+        fail("operation left after reset");
+      end
+      empty_table(1'b0, 0);
+      seen_overflow = expect_overflow;
+      seen_fail = expect_fail;
+      learn(request_of(1, $urandom % 48, 18'($urandom)));
+      learn(request_of(2, $urandom % 48, 18'($urandom)));
+    end
+
     repeat (4) @(negedge clk);
     if (seen_overflow != expect_overflow || seen_fail != expect_fail) begin
       fail($sformatf("events overflow %0d fail %0d, expected %0d %0d", seen_overflow, seen_fail,
