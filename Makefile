@@ -59,7 +59,10 @@ $(RESULTS_DIR)/3_place.stamp: $(RESULTS_DIR)/2_2_scan.odb FORCE
 $(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/3_place.stamp $(RESULTS_DIR)/2_2_scan.odb
 	$(LAYOUT) flow/place.tcl 2>&1 | tee $(RESULTS_DIR)/3_place.log
 
-$(RESULTS_DIR)/place.png: $(RESULTS_DIR)/3_place.odb flow/picture.tcl
+$(RESULTS_DIR)/picture.stamp: $(RESULTS_DIR)/3_place.odb FORCE
+	$(call stamp,,$(RESULTS_DIR)/3_place.def flow/picture.tcl $(SETTINGS))
+
+$(RESULTS_DIR)/place.png: $(RESULTS_DIR)/picture.stamp $(RESULTS_DIR)/3_place.odb
 	PICTURE_DEF=$(RESULTS_DIR)/3_place.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(RESULTS_DIR)/picture.log
 

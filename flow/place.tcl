@@ -19,6 +19,11 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup
 detailed_placement
 improve_placement
+
+# the wire changes of the last two steps leave a few nets over the transition limit
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
 check_placement
 
 write_db $results/3_place.odb
