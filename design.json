@@ -1,6 +1,25 @@
 {
   "top": "cid_matcher",
-  "files": [],
+  "files": [
+    "rtl/cidm_pkg.sv",
+    "rtl/cidm_sync.sv",
+    "rtl/cidm_reset_sync.sv",
+    "rtl/cidm_clock_gate.sv",
+    "rtl/cidm_ahb.sv",
+    "rtl/cidm_csr.sv",
+    "rtl/cidm_control.sv",
+    "rtl/cidm_crc_frame.sv",
+    "rtl/cidm_hash.sv",
+    "rtl/cidm_store.sv",
+    "rtl/cidm_learn.sv",
+    "rtl/cidm_input.sv",
+    "rtl/cidm_router.sv",
+    "rtl/cidm_sram.sv",
+    "rtl/cidm_bank.sv",
+    "rtl/cidm_resolver.sv",
+    "rtl/cidm_clear.sv",
+    "rtl/cid_matcher.sv"
+  ],
   "inc": [],
   "clocks": [
     {"port": "clk", "period_ns": 0.889, "target_ns": 0.889},
