@@ -6,7 +6,7 @@ SHELL = /bin/bash
 
 RESULTS_DIR = build/$(DESIGN_NAME)
 export RESULTS_DIR
-RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS = $(wildcard constraints/*.sdc)
 SETTINGS = flow/config.mk flow/setup.tcl
 
