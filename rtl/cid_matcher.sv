@@ -119,7 +119,7 @@ module cid_matcher #(
   logic [15:0]             header_tag;
   logic [CLASSES-1:0][4:0] header_length;
   logic [CLASSES-1:0]      header_enable;
-  logic [1:0]              router_release;
+  logic [3:0]              router_release;
   logic                    resolver_release;
 
   cidm_input #(.CLASSES(CLASSES)) u_input (
@@ -235,7 +235,7 @@ module cid_matcher #(
     .bank_read_valid     (learn_read_valid),
     .bank_read_data      (learn_read_data),
     .bank_write_done     (write_done),
-    .release_count       (router_release),
+    .released            (router_release),
     .event_conflict      (event_conflict)
   );
 

@@ -127,8 +127,19 @@ module cidm_bank (
     result_handle <= match[0] ? handle[0] : handle[1];
   end
 
-  // raw row for the learn engine, zero unless it asked
-  assign learn_read_valid = compare_learn_read;
-  assign learn_read_data = read_data & {128{compare_learn_read}};
+  // raw row for the learn engine
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      learn_read_valid <= 1'b0;
+    end else begin
+      learn_read_valid <= compare_learn_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (compare_learn_read) begin
+      learn_read_data <= read_data;
+    end
+  end
 
 endmodule

@@ -12,7 +12,7 @@ module cidm_input #(
   input  logic [CLASSES-1:0]      cfg_enable,
   input  logic                    block,
 
-  input  logic [1:0]              router_release,
+  input  logic [3:0]              router_release,
   input  logic                    resolver_release,
 
   output logic                    header_valid,
@@ -71,7 +71,16 @@ module cidm_input #(
   logic [2:0] router_next;
   logic [3:0] resolver_next;
 
-  assign router_next = router_count + 3'(header_valid) - 3'(router_release);
+  logic [2:0] router_left;
+
+  always_comb begin
+    router_left = '0;
+    for (int h = 0; h < 4; h++) begin
+      router_left = router_left + 3'(router_release[h]);
+    end
+  end
+
+  assign router_next = router_count + 3'(header_valid) - router_left;
   assign resolver_next = resolver_count + 4'(header_valid) - 4'(resolver_release);
 
   always_ff @(posedge clk) begin

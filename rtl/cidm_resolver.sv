@@ -32,12 +32,75 @@ module cidm_resolver #(
 );
 
   localparam int ENTRIES = 8;
+  localparam int PAIRS = CLASSES * (CLASSES - 1) / 2;
+
+  // Bank and store results come a long way, so they are registered on
+  // arrival before any decode. Allocation is registered too, since it is
+  // needed long before the first result.
+  logic                     take_valid;
+  logic [2:0]               take_sequence;
+  logic [15:0]              take_tag;
+  logic [CLASSES-1:0]       take_probe;
+  logic [CLASSES-1:0][4:0]  take_length;
+  logic [7:0]               arrived_valid;
+  logic [7:0][2:0]          arrived_sequence;
+  logic [7:0][2:0]          arrived_class;
+  logic [7:0]               arrived_hit;
+  logic [7:0][17:0]         arrived_handle;
+  logic                     found_valid;
+  logic [2:0]               found_sequence;
+  logic [CLASSES-1:0]       found_hit;
+  logic [CLASSES-1:0][17:0] found_handle;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      take_valid <= 1'b0;
+      arrived_valid <= '0;
+      found_valid <= 1'b0;
+    end else begin
+      take_valid <= allocate_valid;
+      arrived_valid <= bank_valid;
+      found_valid <= store_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    take_sequence <= allocate_sequence;
+    take_tag <= allocate_tag;
+    take_probe <= allocate_probe;
+    take_length <= allocate_length;
+    arrived_sequence <= bank_sequence;
+    arrived_class <= bank_class;
+    arrived_hit <= bank_hit;
+    arrived_handle <= bank_handle;
+    found_sequence <= store_sequence;
+    found_hit <= store_hit;
+    found_handle <= store_handle;
+  end
+
+  // For every pair of classes, whether the lower one is reported when both
+  // hit. The lengths are known at allocation, so the select at the head only
+  // has to look at hits.
+  function automatic int pair(input int high, input int low);
+    return high * (high - 1) / 2 + low;
+  endfunction
+
+  logic [PAIRS-1:0] take_lower_wins;
+
+  always_comb begin
+    for (int c = 1; c < CLASSES; c++) begin
+      for (int d = 0; d < c; d++) begin
+        take_lower_wins[pair(c, d)] = take_length[d] >= take_length[c];
+      end
+    end
+  end
 
   // table, one entry per sequence number
   logic [ENTRIES-1:0]                           entry_valid;
   logic [ENTRIES-1:0][15:0]                     entry_tag;
   logic [ENTRIES-1:0][CLASSES-1:0]              entry_probe;
   logic [ENTRIES-1:0][CLASSES-1:0][4:0]         entry_length;
+  logic [ENTRIES-1:0][PAIRS-1:0]                entry_lower_wins;
   logic [ENTRIES-1:0][CLASSES-1:0]              entry_pending_a;
   logic [ENTRIES-1:0][CLASSES-1:0]              entry_pending_b;
   logic [ENTRIES-1:0]                           entry_store_done;
@@ -64,21 +127,21 @@ module cidm_resolver #(
         handle_a[e][c] = '0;
         handle_b[e][c] = '0;
         for (int b = 0; b < 8; b++) begin
-          if (bank_valid[b] && (bank_sequence[b] == 3'(e)) && (bank_class[b] == 3'(c))) begin
+          if (arrived_valid[b] && (arrived_sequence[b] == 3'(e)) && (arrived_class[b] == 3'(c))) begin
             if (b < 4) begin
               arrive_a[e][c] = 1'b1;
-              hit_a[e][c] = hit_a[e][c] | bank_hit[b];
-              handle_a[e][c] = handle_a[e][c] | bank_handle[b];
+              hit_a[e][c] = hit_a[e][c] | arrived_hit[b];
+              handle_a[e][c] = handle_a[e][c] | arrived_handle[b];
             end else begin
               arrive_b[e][c] = 1'b1;
-              hit_b[e][c] = hit_b[e][c] | bank_hit[b];
-              handle_b[e][c] = handle_b[e][c] | bank_handle[b];
+              hit_b[e][c] = hit_b[e][c] | arrived_hit[b];
+              handle_b[e][c] = handle_b[e][c] | arrived_handle[b];
             end
           end
         end
       end
-      arrive_store[e] = store_valid && (store_sequence == 3'(e));
-      entry_write[e] = (allocate_valid && (allocate_sequence == 3'(e))) || arrive_store[e] || (arrive_a[e] != '0) || (arrive_b[e] != '0);
+      arrive_store[e] = found_valid && (found_sequence == 3'(e));
+      entry_write[e] = (take_valid && (take_sequence == 3'(e))) || arrive_store[e] || (arrive_a[e] != '0) || (arrive_b[e] != '0);
     end
   end
 
@@ -98,6 +161,7 @@ module cidm_resolver #(
     logic [15:0]              tag_q;
     logic [CLASSES-1:0]       probe_q;
     logic [CLASSES-1:0][4:0]  length_q;
+    logic [PAIRS-1:0]         lower_wins_q;
     logic [CLASSES-1:0]       pending_a_q;
     logic [CLASSES-1:0]       pending_b_q;
     logic                     store_done_q;
@@ -106,12 +170,13 @@ module cidm_resolver #(
     logic [CLASSES-1:0][17:0] handle_q;
 
     always_ff @(posedge entry_clk) begin
-      if (allocate_valid && (allocate_sequence == 3'(e))) begin
-        tag_q <= allocate_tag;
-        probe_q <= allocate_probe;
-        length_q <= allocate_length;
-        pending_a_q <= allocate_probe;
-        pending_b_q <= allocate_probe;
+      if (take_valid && (take_sequence == 3'(e))) begin
+        tag_q <= take_tag;
+        probe_q <= take_probe;
+        length_q <= take_length;
+        lower_wins_q <= take_lower_wins;
+        pending_a_q <= take_probe;
+        pending_b_q <= take_probe;
         store_done_q <= 1'b0;
         hit_q <= '0;
         from_store_q <= '0;
@@ -130,10 +195,10 @@ module cidm_resolver #(
             hit_q[c] <= 1'b1;
             from_store_q[c] <= 1'b0;
             handle_q[c] <= handle_b[e][c];
-          end else if (arrive_store[e] && store_hit[c] && !hit_q[c]) begin
+          end else if (arrive_store[e] && found_hit[c] && !hit_q[c]) begin
             hit_q[c] <= 1'b1;
             from_store_q[c] <= 1'b1;
-            handle_q[c] <= store_handle[c];
+            handle_q[c] <= found_handle[c];
           end
         end
       end
@@ -142,6 +207,7 @@ module cidm_resolver #(
     assign entry_tag[e] = tag_q;
     assign entry_probe[e] = probe_q;
     assign entry_length[e] = length_q;
+    assign entry_lower_wins[e] = lower_wins_q;
     assign entry_pending_a[e] = pending_a_q;
     assign entry_pending_b[e] = pending_b_q;
     assign entry_store_done[e] = store_done_q;
@@ -149,49 +215,47 @@ module cidm_resolver #(
     assign entry_handle[e] = handle_q;
   end
 
-  // head of the table
-  logic [2:0]                  head;
-  logic                        head_ready;
-  logic [15:0]                 head_tag;
-  logic [CLASSES-1:0]          head_hit;
-  logic [CLASSES-1:0][4:0]     head_length;
-  logic [CLASSES-1:0][17:0]    head_handle;
+  // Every entry forms its own result, longest hit and lower class on equal
+  // length, so that only the finished word is chosen at the head.
+  logic [ENTRIES-1:0]              entry_complete;
+  logic [ENTRIES-1:0][39:0]        entry_result;
+  logic [ENTRIES-1:0][CLASSES-1:0] hits;
+  logic [ENTRIES-1:0][CLASSES-1:0] wins;
+  logic [ENTRIES-1:0][4:0]         best_length;
+  logic [ENTRIES-1:0][17:0]        best_handle;
 
   always_comb begin
-    head_ready = entry_valid[head] && (entry_pending_a[head] == '0) && (entry_pending_b[head] == '0) && entry_store_done[head];
-    head_tag = entry_tag[head];
-    head_hit = entry_hit[head] & entry_probe[head];
-    head_length = entry_length[head];
-    head_handle = entry_handle[head];
-  end
-
-  // Longest hit, lower class on equal length. Every pair is compared at
-  // once to keep the select shallow.
-  logic [CLASSES-1:0] wins;
-  logic               any_hit;
-  logic [4:0]         best_length;
-  logic [17:0]        best_handle;
-
-  always_comb begin
-    for (int c = 0; c < CLASSES; c++) begin
-      wins[c] = head_hit[c];
-      for (int d = 0; d < CLASSES; d++) begin
-        if (d < c) begin
-          wins[c] = wins[c] & !(head_hit[d] && (head_length[d] >= head_length[c]));
-        end
-        if (d > c) begin
-          wins[c] = wins[c] & !(head_hit[d] && (head_length[d] > head_length[c]));
+    for (int e = 0; e < ENTRIES; e++) begin
+      entry_complete[e] = entry_valid[e] && (entry_pending_a[e] == '0) && (entry_pending_b[e] == '0) && entry_store_done[e];
+      hits[e] = entry_hit[e] & entry_probe[e];
+      for (int c = 0; c < CLASSES; c++) begin
+        wins[e][c] = hits[e][c];
+        for (int d = 0; d < CLASSES; d++) begin
+          if (d < c) begin
+            wins[e][c] = wins[e][c] & !(hits[e][d] && entry_lower_wins[e][pair(c, d)]);
+          end
+          if (d > c) begin
+            wins[e][c] = wins[e][c] & !(hits[e][d] && !entry_lower_wins[e][pair(d, c)]);
+          end
         end
       end
-    end
-    any_hit = |head_hit;
-    best_length = '0;
-    best_handle = '0;
-    for (int c = 0; c < CLASSES; c++) begin
-      best_length = best_length | (head_length[c] & {5{wins[c]}});
-      best_handle = best_handle | (head_handle[c] & {18{wins[c]}});
+      best_length[e] = '0;
+      best_handle[e] = '0;
+      for (int c = 0; c < CLASSES; c++) begin
+        best_length[e] = best_length[e] | (entry_length[e][c] & {5{wins[e][c]}});
+        best_handle[e] = best_handle[e] | (entry_handle[e][c] & {18{wins[e][c]}});
+      end
+      entry_result[e] = {(hits[e] != '0), best_length[e], best_handle[e], entry_tag[e]};
     end
   end
+
+  // head of the table
+  logic [2:0]  head;
+  logic        head_ready;
+  logic [39:0] head_result;
+
+  assign head_ready = entry_complete[head];
+  assign head_result = entry_result[head];
 
   // Two-entry output buffer, so that the head moves on from registered
   // state alone and res_ready only steers the buffer.
@@ -203,7 +267,7 @@ module cidm_resolver #(
 
   assign push = head_ready && !tail_valid;
   assign pop = res_valid && res_ready;
-  assign push_data = {any_hit, best_length, best_handle, head_tag};
+  assign push_data = head_result;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -246,7 +310,7 @@ module cidm_resolver #(
       release_entry <= 1'b0;
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
-        if (allocate_valid && (allocate_sequence == 3'(e))) begin
+        if (take_valid && (take_sequence == 3'(e))) begin
           entry_valid[e] <= 1'b1;
         end else if (push && (head == 3'(e))) begin
           entry_valid[e] <= 1'b0;

@@ -43,7 +43,7 @@ module cidm_router #(
   input  logic [7:0][127:0]           bank_read_data,
   input  logic [7:0]                  bank_write_done,
 
-  output logic [1:0]                  release_count,
+  output logic [3:0]                  released,
   output logic                        event_conflict
 );
 
@@ -364,7 +364,7 @@ module cidm_router #(
   always_comb begin
     read_merge = '0;
     for (int b = 0; b < 8; b++) begin
-      read_merge = read_merge | bank_read_data[b];
+      read_merge = read_merge | (bank_read_data[b] & {128{bank_read_valid[b]}});
     end
   end
 
@@ -382,22 +382,13 @@ module cidm_router #(
 
   assign learn_write_done = |bank_write_done;
 
-  // events and credit return
-  logic [2:0] done_count;
-
-  always_comb begin
-    done_count = '0;
-    for (int h = 0; h < HEADERS; h++) begin
-      done_count = done_count + 3'(header_done[h]);
-    end
-  end
-
+  // events and credit return, one bit for every header that left
   always_ff @(posedge clk) begin
     if (rst) begin
-      release_count <= '0;
+      released <= '0;
       event_conflict <= 1'b0;
     end else begin
-      release_count <= done_count[1:0];
+      released <= header_done;
       event_conflict <= conflict;
     end
   end

@@ -208,7 +208,7 @@ module cid_matcher_smoke_tb;
     lookup(probe_window, 16'h0003, 16'hbeef, result, latency);
     check("hit result", 64'(result), {24'd0, 1'b1, 5'd8, 18'h2_5a5a, 16'hbeef});
     $display("result valid %0d cycles after the accepting edge", latency);
-    check("conflict-free latency", 64'(latency), 64'd8);
+    check("conflict-free latency", 64'(latency), 64'd9);
 
     // delete, then the same header misses
     learn(key, 4'd2, 5'd8, 18'd0, response);
