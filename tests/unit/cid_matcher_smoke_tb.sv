@@ -112,6 +112,7 @@ module cid_matcher_smoke_tb;
 
   task automatic learn(input logic [159:0] window, input logic [3:0] op, input logic [4:0] length,
                        input logic [17:0] handle, output logic [31:0] response);
+    int accepted;
     if (clk) begin
       @(negedge clk);
     end
@@ -124,6 +125,7 @@ module cid_matcher_smoke_tb;
       end
       @(negedge clk);
     end
+    accepted = cycle;
     @(negedge clk);
     lrn_valid <= 1'b0;
     forever begin
@@ -134,6 +136,11 @@ module cid_matcher_smoke_tb;
       @(negedge clk);
     end
     response = lrsp_data;
+    $display("learn operation %0d answered %0d cycles after its transfer", op, cycle - accepted - 1);
+    if (cycle - accepted - 1 > 24) begin
+      $display("BENCH FAIL learn operation took over 24 cycles");
+      errors++;
+    end
     @(negedge clk);
   endtask
 
