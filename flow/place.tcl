@@ -16,6 +16,13 @@ source flow/scan_stitch.tcl
 global_placement -skip_io -timing_driven -density $::env(PLACE_DENSITY)
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
+
+# endpoints that the logic and wires alone miss, before setup repair
+set reports $results/reports
+file mkdir $reports
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format end > $reports/3_place_before_repair.rpt
+report_tns -digits 1 >> $reports/3_place_before_repair.rpt
+
 repair_timing -setup
 detailed_placement
 improve_placement
@@ -30,8 +37,6 @@ write_db $results/3_place.odb
 write_def $results/3_place.def
 
 # reports
-set reports $results/reports
-file mkdir $reports
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format end > $reports/3_place_endpoints.rpt
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/3_place_setup.rpt
