@@ -1,11 +1,11 @@
 source flow/setup.tcl
+set results $::env(RESULTS_DIR)
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach tag {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
 }
 read_lef $platform/lef/fakeram_256x128.lef
-set results $::env(RESULTS_DIR)
 
 read_verilog $results/synth.v
 link_design $::env(DESIGN_NAME)
