@@ -192,7 +192,7 @@ module cidm_router #(
     header_done[INCOMING] = header_valid && (left_a[INCOMING] == '0) && (left_b[INCOMING] == '0);
   end
 
-  // the arriving header takes the lowest free slot; admission keeps one free
+  // the arriving header parks in the lowest free slot
   logic [SLOTS-1:0] load;
   logic             parked;
 

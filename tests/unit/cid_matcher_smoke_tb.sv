@@ -113,9 +113,7 @@ module cid_matcher_smoke_tb;
   task automatic learn(input logic [159:0] window, input logic [3:0] op, input logic [4:0] length,
                        input logic [17:0] handle, output logic [31:0] response);
     int accepted;
-    if (clk) begin
-      @(negedge clk);
-    end
+    @(negedge clk);
     lrn_data <= {window, op, length, 5'd0, handle};
     lrn_valid <= 1'b1;
     forever begin
@@ -147,9 +145,7 @@ module cid_matcher_smoke_tb;
   task automatic lookup(input logic [159:0] window, input logic [15:0] mask, input logic [15:0] tag,
                         output logic [39:0] result, output int latency);
     int accepted;
-    if (clk) begin
-      @(negedge clk);
-    end
+    @(negedge clk);
     hdr_data <= {window, mask, tag};
     hdr_valid <= 1'b1;
     forever begin
@@ -229,6 +225,58 @@ module cid_matcher_smoke_tb;
     check("HIT_COUNT", 64'(read_value), 64'd1);
     ahb_access(1'b0, 12'h044, 32'd0, read_value, error);
     check("MISS_COUNT", 64'(read_value), 64'd1);
+
+    // results held back by res_ready keep their order
+    learn(key, 4'd1, 5'd8, 18'h1_0203, response);
+    check("second insert status", 64'(response[31:28]), 64'd0);
+    res_ready <= 1'b0;
+    fork
+      begin
+        for (int n = 0; n < 12; n++) begin
+          hdr_data <= {(n % 2 == 0) ? probe_window : ~probe_window, 16'h0003, 16'(n)};
+          hdr_valid <= 1'b1;
+          forever begin
+            #3;
+            if (hdr_ready) begin
+              break;
+            end
+            @(negedge clk);
+          end
+          @(negedge clk);
+        end
+        hdr_valid <= 1'b0;
+      end
+      begin
+        repeat (30) @(negedge clk);
+        res_ready <= 1'b1;
+        for (int n = 0; n < 12; n++) begin
+          forever begin
+            #3;
+            if (res_valid) begin
+              break;
+            end
+            @(negedge clk);
+          end
+          check("held result", 64'(res_data), (n % 2 == 0) ? {24'd0, 1'b1, 5'd8, 18'h1_0203, 16'(n)} : {24'd0, 1'b0, 5'd0, 18'd0, 16'(n)});
+          @(negedge clk);
+        end
+      end
+    join
+
+    // table clear, during which both ports are held off
+    ahb_access(1'b1, 12'h008, 32'd1, read_value, error);
+    check("TABLE_CLEAR write response", 64'(error), 64'd0);
+    ahb_access(1'b0, 12'h008, 32'd0, read_value, error);
+    check("CTRL while clearing", 64'(read_value[0]), 64'd1);
+    check("header port during the clear", 64'(hdr_ready), 64'd0);
+    waited = 0;
+    while (read_value[0] && waited < 100) begin
+      ahb_access(1'b0, 12'h008, 32'd0, read_value, error);
+      waited++;
+    end
+    check("CTRL after the clear", 64'(read_value[0]), 64'd0);
+    lookup(probe_window, 16'h0003, 16'hf00d, result, latency);
+    check("result after the clear", 64'(result), {24'd0, 1'b0, 5'd0, 18'd0, 16'hf00d});
 
     if (errors == 0) begin
       $display("BENCH PASS");
