@@ -74,6 +74,11 @@ foreach clock [lsort [dict keys $domains]] {
     }
 }
 
+# the constraints time the last chain's ports on hclk
+if {[lindex $chains end 0] ne "hclk" || [dict get $chain_count hclk] != 1} {
+    error "the fabric domain must fill exactly the last scan chain"
+}
+
 # stitch from scan_in to scan_out
 set index 0
 foreach chain $chains {
