@@ -178,6 +178,8 @@ module cid_matcher_smoke_tb;
   logic         error;
   int           latency;
   int           waited;
+  int           class_set;
+  int           first_accept;
 
   initial begin
     key = {32'h0123_4567, 32'h89ab_cdef, 32'h5a5a_1234, 32'hdead_beef, 32'h0f1e_2d3c};
@@ -277,6 +279,70 @@ module cid_matcher_smoke_tb;
     check("CTRL after the clear", 64'(read_value[0]), 64'd0);
     lookup(probe_window, 16'h0003, 16'hf00d, result, latency);
     check("result after the clear", 64'(result), {24'd0, 1'b0, 5'd0, 18'd0, 16'hf00d});
+
+    // Core reset in mid-traffic. The class is set again during the clear
+    // that follows, so the header taken in the first ready cycle misses only
+    // because the reset emptied the table.
+    learn(key, 4'd1, 5'd8, 18'h0_0777, response);
+    check("insert before the reset", 64'(response[31:28]), 64'd0);
+    res_ready <= 1'b0;
+    hdr_data <= {probe_window, 16'h0001, 16'h1111};
+    hdr_valid <= 1'b1;
+    lrn_data <= {~key, 4'd1, 5'd8, 5'd0, 18'h0_0888};
+    lrn_valid <= 1'b1;
+    repeat (6) @(negedge clk);
+    rst_n <= 1'b0;
+    repeat (3) @(negedge clk);
+    rst_n <= 1'b1;
+    lrn_valid <= 1'b0;
+    hdr_data <= {probe_window, 16'h0001, 16'h2222};
+    res_ready <= 1'b1;
+    fork
+      begin
+        error = 1'b1;
+        for (int attempt = 0; attempt < 20 && error; attempt++) begin
+          ahb_access(1'b1, 12'h010, 32'h0000_0108, read_value, error);
+        end
+        check("CLASS0 write after the reset", 64'(error), 64'd0);
+        class_set = cycle;
+      end
+      begin
+        waited = 0;
+        forever begin
+          #3;
+          if (hdr_ready || waited > 2000) begin
+            break;
+          end
+          check("result during the reset clear", 64'(res_valid), 64'd0);
+          @(negedge clk);
+          waited++;
+        end
+        first_accept = cycle;
+        @(negedge clk);
+        hdr_valid <= 1'b0;
+        forever begin
+          #3;
+          if (res_valid || waited > 4000) begin
+            break;
+          end
+          @(negedge clk);
+          waited++;
+        end
+        check("first result after the reset", 64'(res_data), {24'd0, 1'b0, 5'd0, 18'd0, 16'h2222});
+        @(negedge clk);
+        #3;
+        check("no further result", 64'(res_valid), 64'd0);
+        check("no response for the request cut by the reset", 64'(lrsp_valid), 64'd0);
+      end
+    join
+    check("class set before the first ready cycle", 64'(class_set < first_accept), 64'd1);
+    @(negedge clk);
+    lookup(probe_window, 16'h0001, 16'h3333, result, latency);
+    check("miss after the reset", 64'(result), {24'd0, 1'b0, 5'd0, 18'd0, 16'h3333});
+    learn(key, 4'd1, 5'd8, 18'h0_0999, response);
+    check("insert after the reset", 64'(response[31:28]), 64'd0);
+    lookup(probe_window, 16'h0001, 16'h4444, result, latency);
+    check("hit after the reset", 64'(result), {24'd0, 1'b1, 5'd8, 18'h0_0999, 16'h4444});
 
     if (errors == 0) begin
       $display("BENCH PASS");
