@@ -127,7 +127,8 @@ rising edge of ``hclk``. The two clocks are asynchronous.
 
 A transfer takes place on a rising edge where both valid and ready are high.
 A source keeps valid and its data steady until the transfer. Ready may rise
-and fall without a valid. Every input is registered before it is used, and
+and fall without a valid. Every input goes to a register, through at most
+the load enable or select of that register (a valid or ready input), and
 every output comes from a register. The one exception is that ``hdr_ready``
 and ``lrn_ready`` are forced low while the core reset is asserted or a table
 clear is running.

@@ -169,11 +169,18 @@ Header accept to result valid, with no bank conflict and ``res_ready`` high:
      - Result transported to the resolver
      - Spine
    * - 8
-     - Longest-hit select, result register drives ``res_data``
+     - Result registered at the resolver, each table entry forms its own
+       result
+     - Middle band, east half
+   * - 9
+     - Longest-hit select at the head of the table, result register drives
+       ``res_data``
      - Middle band, east half
 
-The latency is 8 cycles against the requirement's bound of 11, which is fixed
-by the flow-state engine. The three spare cycles are kept for stages that
+The latency is 9 cycles against the requirement's bound of 11, which is fixed
+by the flow-state engine. The ninth cycle was spent at the first synthesis,
+where the far bank result fed the resolver table's decode directly and the
+head select had no margin left. The two spare cycles are kept for stages that
 placed timing may show to be needed. Because the compare is made beside each
 SRAM, only a hit, a handle and a probe tag travel back along the spine.
 
@@ -460,6 +467,10 @@ early (see Clocking).
      - 250
      - 697, or 2.8 ps per um
    * - 8
+     - Result register at the resolver, entry result formed in place
+     - Local
+     - 697
+   * - 9
      - Longest-hit select, result register
      - Local
      - 697
@@ -467,7 +478,7 @@ early (see Clocking).
 A repeated wire on the upper signal layers is expected to need well under 2.8
 ps per um at SS, so neither transport path should need a second stage. The
 placed timing of the far request and result paths at SS checks this and
-decides whether any of the three spare cycles is spent.
+decides whether either of the two spare cycles is spent.
 
 Clocking
 --------
