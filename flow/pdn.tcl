@@ -37,6 +37,28 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
+
+# The straps below M8 end on the core edge, which the core shares with the die, so pdngen makes pins of
+# them too. The pin is built again from its M8 and M9 shapes alone, the block's power layers.
+foreach net {VDD VSS} {
+    set bterm [[ord::get_db_block] findBTerm $net]
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [$box getTechLayer]
+            if {[regexp {^M[89]$} [$layer getName]]} {
+                lappend shapes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    foreach shape $shapes {
+        odb::dbBox_create $bpin {*}$shape
+    }
+    $bpin setPlacementStatus FIRM
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -81,6 +81,7 @@ if {[lindex $chains end 0] ne "hclk" || [dict get $chain_count hclk] != 1} {
 
 # stitch from scan_in to scan_out
 set index 0
+set chain_list [open $::env(RESULTS_DIR)/scan_chains.txt w]
 foreach chain $chains {
     lassign $chain clock flops
     set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
@@ -102,5 +103,7 @@ foreach chain $chains {
         odb::dbNet_destroy $tie_net
     }
     puts [format "scan chain %2d: %-5s %4d flops" $index $clock [llength $flops]]
+    puts $chain_list [join [concat $clock [lmap inst $flops { $inst getName }]]]
     incr index
 }
+close $chain_list
