@@ -124,7 +124,7 @@ module cidm_learn_tb;
         write_row = int'(bank_request_row);
         write_data = bank_request_data;
       end else begin
-        int ready_cycle = cycle + 2 + int'($urandom % (max_read_latency - 1));
+        automatic int ready_cycle = cycle + 2 + int'($urandom % (max_read_latency - 1));
         if (ready_cycle <= last_read_ready) begin
           ready_cycle = last_read_ready + 1;
         end
@@ -344,11 +344,14 @@ module cidm_learn_tb;
       @(negedge clk);
     end
     latency = cycle - start + 1;
-    if (latency > max_latency) begin
-      max_latency = latency;
-    end
-    if (latency > 24 && max_read_latency <= 6) begin
-      fail($sformatf("latency %0d", latency));
+    // the limit holds for bank reads that return within six cycles
+    if (max_read_latency <= 6) begin
+      if (latency > max_latency) begin
+        max_latency = latency;
+      end
+      if (latency > 24) begin
+        fail($sformatf("latency %0d", latency));
+      end
     end
     compare_table("at response");
     lrsp_ready = 1'b0;
