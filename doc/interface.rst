@@ -202,7 +202,11 @@ For each probed class *c* with length *L(c)*:
    fingerprint equals the key's.
 
 A class hits when an entry in bucket A, bucket B or the overflow store
-matches. The result reports the hit of the class with the greatest length.
+matches. A learned key is stored in the banks of the lowest enabled class
+with its length (see `Learn request`_), so when two enabled classes have the
+same length, only the lower one finds entries in the banks, and a header
+whose mask selects only the higher one finds only entries in the overflow
+store. The result reports the hit of the class with the greatest length.
 When two hitting classes have the same length, the lower class number is
 reported. The lengths, enables and offsets used for a header are those in
 force on the cycle in which the header was accepted.
