@@ -27,7 +27,10 @@
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
-  "bench": null,
+  "bench": {"top": "cid_matcher_tb", "files": ["tb/cid_matcher_tb.sv"], "inc": [], "data": [], "seconds": 2,
+            "plusargs": ["+test=lookup", "+test=learn", "+test=fill", "+test=conflict", "+test=backpressure",
+                         "+test=config", "+test=core_reset", "+test=fabric_reset", "+test=ahb",
+                         "+test=random +seed=1", "+test=random +seed=2", "+test=workload"]},
   "spec": "doc/interface.rst",
   "model": "model/cidm_model.py",
   "macros": ["fakeram_256x128"],

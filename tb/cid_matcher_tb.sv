@@ -164,32 +164,14 @@ module cid_matcher_tb;
 
   function automatic void fail(string message);
     errors++;
-    $display("ERROR at %0t ns, cycle %0d: %s", $time, cycle, message);
+    $display("ERROR at cycle %0d: %s", cycle, message);
     if (errors >= 8) begin
       $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
       $finish;
     end
   endfunction
 
-  // CRC reference
-
-  function automatic logic [31:0] crc_bitwise(logic [159:0] key, logic [31:0] poly);
-    /* verilator no_inline_task */
-    logic [31:0] crc;
-    crc = '0;
-    for (int i = 0; i < 20; i++) begin
-      crc = crc ^ {key[159 - 8 * i -: 8], 24'h0};
-      for (int b = 0; b < 8; b++)
-        crc = crc[31] ? ((crc << 1) ^ poly) : (crc << 1);
-    end
-    return crc;
-  endfunction
-
-  // returns {crc A, crc B}
-  function automatic logic [63:0] crc_pair(logic [159:0] key);
-    /* verilator no_inline_task */
-    return {crc_bitwise(key, POLY_A), crc_bitwise(key, POLY_B)};
-  endfunction
+  // CRC check
 
   // values computed apart from the bench, with a plain bitwise CRC in Python
   function automatic void check_crc();
@@ -206,78 +188,168 @@ module cid_matcher_tb;
     keys[4] = 160'h717569632d636f6e6e656374696f6e2d69642121;
     expected[4] = 64'h2e3ded57_6a1f73ba;
     for (int i = 0; i < 5; i++) begin
-      if (crc_pair(keys[i]) != expected[i])
-        fail($sformatf("CRC of key %0d is %h, expected %h", i, crc_pair(keys[i]), expected[i]));
+      if (key_math::crc_pair(keys[i]) != expected[i])
+        fail($sformatf("CRC of key %0d is %h, expected %h", i, key_math::crc_pair(keys[i]), expected[i]));
     end
   endfunction
 
   // key, probe and entry arithmetic
 
-  function automatic logic [159:0] mask_key(logic [159:0] window, int length);
-    /* verilator no_inline_task */
-    logic [159:0] key;
-    key = window;
-    for (int i = 0; i < 20; i++)
-      if (i >= length)
-        key[159 - 8 * i -: 8] = 8'h00;
-    return key;
-  endfunction
+  // Hashing and key arithmetic are static methods, which the simulator keeps out of
+  // line. Expanded at every call site, their unrolled loops make the build far too large.
+  class key_math;
 
-  function automatic bit class_used(config_t cfg, int c);
-    return cfg.enable[c] && cfg.length[c] >= 5'd1 && cfg.length[c] <= 5'd20;
-  endfunction
+    static function logic [31:0] crc_bitwise(logic [159:0] key, logic [31:0] poly);
+      logic [31:0] crc;
+      crc = '0;
+      for (int i = 0; i < 20; i++) begin
+        crc = crc ^ {key[159 - 8 * i -: 8], 24'h0};
+        for (int b = 0; b < 8; b++)
+          crc = crc[31] ? ((crc << 1) ^ poly) : (crc << 1);
+      end
+      return crc;
+    endfunction
 
-  function automatic int shortest_class(config_t cfg);
-    int best;
-    best = -1;
-    for (int c = 0; c < CLASSES; c++)
-      if (class_used(cfg, c) && (best < 0 || cfg.length[c] < cfg.length[best]))
-        best = c;
-    return best;
-  endfunction
+    // returns {crc A, crc B}
+    static function logic [63:0] crc_pair(logic [159:0] key);
+      return {crc_bitwise(key, POLY_A), crc_bitwise(key, POLY_B)};
+    endfunction
 
-  // returns {oA, oB}
-  function automatic logic [3:0] bank_offsets(logic [159:0] window, config_t cfg);
-    /* verilator no_inline_task */
-    int          s;
-    logic [63:0] crcs;
-    s = shortest_class(cfg);
-    if (s < 0)
-      return 4'd0;
-    crcs = crc_pair(mask_key(window, int'(cfg.length[s])));
-    return {crcs[41:40], crcs[9:8]};
-  endfunction
+    static function logic [159:0] mask_key(logic [159:0] window, int length);
+      logic [159:0] key;
+      key = window;
+      for (int i = 0; i < 20; i++)
+        if (i >= length)
+          key[159 - 8 * i -: 8] = 8'h00;
+      return key;
+    endfunction
 
-  function automatic probe_t class_probe(logic [159:0] window, config_t cfg, int c, logic [3:0] offsets);
-    /* verilator no_inline_task */
-    probe_t      p;
-    logic [63:0] crcs;
-    logic [1:0]  bank_a;
-    logic [1:0]  bank_b;
-    crcs = crc_pair(mask_key(window, int'(cfg.length[c])));
-    bank_a = offsets[3:2] + 2'(c);
-    bank_b = offsets[1:0] + 2'(c);
-    p.used = 1'b1;
-    p.length = cfg.length[c];
-    p.bank_a = {1'b0, bank_a};
-    p.bank_b = {1'b1, bank_b};
-    p.row_a = crcs[39:32];
-    p.row_b = crcs[7:0];
-    p.fp = {crcs[63:44], crcs[31:12]};
-    return p;
-  endfunction
+    static function bit class_used(config_t cfg, int c);
+      return cfg.enable[c] && cfg.length[c] >= 5'd1 && cfg.length[c] <= 5'd20;
+    endfunction
 
-  function automatic probes_t make_probes(logic [159:0] window, logic [15:0] mask, config_t cfg);
-    /* verilator no_inline_task */
-    probes_t    p;
-    logic [3:0] offsets;
-    p = '0;
-    offsets = bank_offsets(window, cfg);
-    for (int c = 0; c < CLASSES; c++)
-      if (mask[c] && class_used(cfg, c))
-        p[c] = class_probe(window, cfg, c, offsets);
-    return p;
-  endfunction
+    static function int shortest_class(config_t cfg);
+      int best;
+      best = -1;
+      for (int c = 0; c < CLASSES; c++)
+        if (class_used(cfg, c) && (best < 0 || cfg.length[c] < cfg.length[best]))
+          best = c;
+      return best;
+    endfunction
+
+    // returns {oA, oB}
+    static function logic [3:0] bank_offsets(logic [159:0] window, config_t cfg);
+      int          s;
+      logic [63:0] crcs;
+      s = shortest_class(cfg);
+      if (s < 0)
+        return 4'd0;
+      crcs = crc_pair(mask_key(window, int'(cfg.length[s])));
+      return {crcs[41:40], crcs[9:8]};
+    endfunction
+
+    static function probe_t class_probe(logic [159:0] window, config_t cfg, int c, logic [3:0] offsets);
+      probe_t      p;
+      logic [63:0] crcs;
+      logic [1:0]  bank_a;
+      logic [1:0]  bank_b;
+      crcs = crc_pair(mask_key(window, int'(cfg.length[c])));
+      bank_a = offsets[3:2] + 2'(c);
+      bank_b = offsets[1:0] + 2'(c);
+      p.used = 1'b1;
+      p.length = cfg.length[c];
+      p.bank_a = {1'b0, bank_a};
+      p.bank_b = {1'b1, bank_b};
+      p.row_a = crcs[39:32];
+      p.row_b = crcs[7:0];
+      p.fp = {crcs[63:44], crcs[31:12]};
+      return p;
+    endfunction
+
+    static function probes_t make_probes(logic [159:0] window, logic [15:0] mask, config_t cfg);
+      probes_t    p;
+      logic [3:0] offsets;
+      p = '0;
+      offsets = bank_offsets(window, cfg);
+      for (int c = 0; c < CLASSES; c++)
+        if (mask[c] && class_used(cfg, c))
+          p[c] = class_probe(window, cfg, c, offsets);
+      return p;
+    endfunction
+
+    // keeps the first length bytes of the window and draws the rest
+    static function logic [159:0] with_suffix(logic [159:0] window, int length);
+      logic [159:0] result;
+      result = random_window();
+      for (int i = 0; i < 20; i++)
+        if (i < length)
+          result[159 - 8 * i -: 8] = window[159 - 8 * i -: 8];
+      return result;
+    endfunction
+
+    static function logic [159:0] random_window();
+      return {$urandom, $urandom, $urandom, $urandom, $urandom};
+    endfunction
+
+    // builds a key of the given length whose CRCs end in target_a and target_b. CRC
+    // without inversion is linear, so the first bytes are solved for over GF(2).
+    static function logic [159:0] steer_key(int length, logic [9:0] target_a, logic [9:0] target_b,
+                                               output bit found);
+      logic [19:0]  basis_vector [20];
+      logic [63:0]  basis_choice [20];
+      bit           basis_valid [20];
+      logic [19:0]  vector;
+      logic [63:0]  choice;
+      logic [63:0]  crcs;
+      logic [159:0] base;
+      logic [159:0] key;
+      int           free_bits;
+      free_bits = 8 * ((length < 5) ? length : 5);
+      for (int attempt = 0; attempt < 8; attempt++) begin
+        for (int p = 0; p < 20; p++)
+          basis_valid[p] = 1'b0;
+        for (int i = 0; i < free_bits; i++) begin
+          key = '0;
+          key[159 - i] = 1'b1;
+          crcs = crc_pair(key);
+          vector = {crcs[41:32], crcs[9:0]};
+          choice = 64'd1 << i;
+          for (int p = 19; p >= 0; p--)
+            if (vector[p] && basis_valid[p]) begin
+              vector ^= basis_vector[p];
+              choice ^= basis_choice[p];
+            end
+          for (int p = 19; p >= 0; p--)
+            if (vector[p]) begin
+              basis_valid[p] = 1'b1;
+              basis_vector[p] = vector;
+              basis_choice[p] = choice;
+              break;
+            end
+        end
+        base = mask_key(random_window(), length);
+        crcs = crc_pair(base);
+        vector = {crcs[41:32], crcs[9:0]} ^ {target_a, target_b};
+        choice = '0;
+        for (int p = 19; p >= 0; p--)
+          if (vector[p] && basis_valid[p]) begin
+            vector ^= basis_vector[p];
+            choice ^= basis_choice[p];
+          end
+        if (vector == 0) begin
+          found = 1'b1;
+          key = base;
+          for (int i = 0; i < free_bits; i++)
+            if (choice[i])
+              key[159 - i] = ~key[159 - i];
+          return key;
+        end
+      end
+      found = 1'b0;
+      return '0;
+    endfunction
+
+  endclass
 
   // model table
 
@@ -443,13 +515,13 @@ module cid_matcher_tb;
     access = 0;
     c_learn = -1;
     for (int c = CLASSES - 1; c >= 0; c--)
-      if (class_used(cfg_now, c) && cfg_now.length[c] == length)
+      if (key_math::class_used(cfg_now, c) && cfg_now.length[c] == length)
         c_learn = c;
     if ((op != OP_INSERT && op != OP_DELETE) || length == 5'd0 || length > 5'd20 || c_learn < 0) begin
       response = {ST_BAD_REQUEST, PLACE_NONE, 4'd0, 4'd0, 18'd0};
       return;
     end
-    p = class_probe(request[191:32], cfg_now, c_learn, bank_offsets(request[191:32], cfg_now));
+    p = key_math::class_probe(request[191:32], cfg_now, c_learn, key_math::bank_offsets(request[191:32], cfg_now));
     access = 2;
     if (find_entry(p, place, slot)) begin
       entry = entry_at(p, place, slot);
@@ -531,13 +603,11 @@ module cid_matcher_tb;
   change_t     learn_change = '0;
   longint      learn_cycle = 0;
   bit          learn_ready_held = 1'b0;
-  int          learn_access = 0;
   int          learn_effect [6];
 
   // observations for the tests
 
   int          status_seen [16];
-  int          place_seen [4];
   int          responses = 0;
   logic [31:0] last_response = '0;
   longint      last_response_cycle = -10;
@@ -590,9 +660,9 @@ module cid_matcher_tb;
     ring_timed[index] = latency_check && ring_tail == ring_head && !learn_busy && !lrn_valid;
     ring_candidates[index] = 0;
     ring_configs[index] = window ? 2 : 1;
-    ring_probe[index][0] = make_probes(data[191:32], data[31:16], cfg_now);
+    ring_probe[index][0] = key_math::make_probes(data[191:32], data[31:16], cfg_now);
     if (window)
-      ring_probe[index][1] = make_probes(data[191:32], data[31:16], cfg_old);
+      ring_probe[index][1] = key_math::make_probes(data[191:32], data[31:16], cfg_old);
     ring_tail++;
     add_table_state(index);
     if (learn_busy && learn_change.valid) begin
@@ -618,7 +688,6 @@ module cid_matcher_tb;
     learn_change = change;
     learn_cycle = cycle;
     learn_ready_held = 1'b1;
-    learn_access = access;
     learn_access_total += access;
     for (int i = 0; i < 6; i++)
       learn_effect[i] = 0;
@@ -653,7 +722,6 @@ module cid_matcher_tb;
     model_count[COUNT_FAIL] += 32'(learn_effect[COUNT_FAIL]);
     learn_busy = 1'b0;
     status_seen[data[31:28]]++;
-    place_seen[data[27:26]]++;
     responses++;
     last_response = data;
     last_response_cycle = cycle;
@@ -855,30 +923,36 @@ module cid_matcher_tb;
 
   // AHB-Lite master
 
+  // the master drives and samples 100 ps after each hclk edge, so that a value read
+  // there is the one that the slave and master sample at the next edge
+  localparam real BUS_SKEW_NS = 0.1;
+
+  task automatic bus_edge();
+    @(posedge hclk);
+    #(BUS_SKEW_NS);
+  endtask
+
   task automatic bus_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
-                            input logic [2:0] size, input logic [1:0] trans, input bit align,
-                            output logic [31:0] rdata, output bit error, output int waits);
+                              input logic [2:0] size, input logic [1:0] trans, input bit align,
+                              output logic [31:0] rdata, output bit error, output int waits);
     bit error_first;
     if (align)
-      @(posedge hclk);
-    ahb_hsel <= 1'b1;
-    ahb_htrans <= trans;
-    ahb_hwrite <= write;
-    ahb_hsize <= size;
-    ahb_haddr <= addr;
-    do
-      @(posedge hclk);
-    while (!ahb_hreadyout);
-    ahb_hsel <= 1'b0;
-    ahb_htrans <= 2'd0;
-    ahb_hwrite <= 1'b0;
-    ahb_hwdata <= write ? wdata : 32'h0;
+      bus_edge();
+    ahb_hsel = 1'b1;
+    ahb_htrans = trans;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+    ahb_haddr = addr;
+    while (!ahb_hreadyout)
+      bus_edge();
+    bus_edge();
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'd0;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = write ? wdata : 32'h0;
     waits = 0;
     error_first = 1'b0;
-    forever begin
-      @(posedge hclk);
-      if (ahb_hreadyout)
-        break;
+    while (!ahb_hreadyout) begin
       if (error_first)
         fail($sformatf("ERROR response to %h longer than two cycles", addr));
       error_first = ahb_hresp;
@@ -887,6 +961,7 @@ module cid_matcher_tb;
         fail($sformatf("AHB transfer to %h never completes", addr));
         break;
       end
+      bus_edge();
     end
     error = ahb_hresp;
     rdata = ahb_hrdata;
@@ -894,6 +969,7 @@ module cid_matcher_tb;
       fail($sformatf("ERROR response to %h without its first cycle", addr));
     if (!error && error_first)
       fail($sformatf("first ERROR cycle to %h ends with OKAY", addr));
+    bus_edge();
   endtask
 
   function automatic bit core_register(logic [11:0] addr);
@@ -1089,22 +1165,6 @@ module cid_matcher_tb;
 
   // stimulus helpers
 
-  function automatic logic [159:0] random_window();
-    /* verilator no_inline_task */
-    return {$urandom, $urandom, $urandom, $urandom, $urandom};
-  endfunction
-
-  // keeps the first length bytes of the window and draws the rest
-  function automatic logic [159:0] with_suffix(logic [159:0] window, int length);
-    /* verilator no_inline_task */
-    logic [159:0] result;
-    result = random_window();
-    for (int i = 0; i < 20; i++)
-      if (i < length)
-        result[159 - 8 * i -: 8] = window[159 - 8 * i -: 8];
-    return result;
-  endfunction
-
   task automatic send_header(logic [159:0] window, logic [15:0] mask);
     hdr_queue.push_back({window, mask, next_tag});
     next_tag++;
@@ -1186,73 +1246,14 @@ module cid_matcher_tb;
   task automatic start_up();
     rst_n = 1'b0;
     hresetn = 1'b0;
-    repeat (6) @(posedge hclk);
-    hresetn <= 1'b1;
+    repeat (6) bus_edge();
+    hresetn = 1'b1;
     repeat (4) @(posedge clk);
     #(period_ns / 3.0);
     rst_n = 1'b1;
     wait_ready();
     wait_core_up();
   endtask
-
-  // builds a key of the given length whose CRCs end in target_a and target_b. CRC
-  // without inversion is linear, so the first bytes are solved for over GF(2).
-  function automatic logic [159:0] steer_key(int length, logic [9:0] target_a, logic [9:0] target_b,
-                                             output bit found);
-    /* verilator no_inline_task */
-    logic [19:0]  basis_vector [20];
-    logic [63:0]  basis_choice [20];
-    bit           basis_valid [20];
-    logic [19:0]  vector;
-    logic [63:0]  choice;
-    logic [63:0]  crcs;
-    logic [159:0] base;
-    logic [159:0] key;
-    int           free_bits;
-    free_bits = 8 * ((length < 5) ? length : 5);
-    for (int attempt = 0; attempt < 8; attempt++) begin
-      for (int p = 0; p < 20; p++)
-        basis_valid[p] = 1'b0;
-      for (int i = 0; i < free_bits; i++) begin
-        key = '0;
-        key[159 - i] = 1'b1;
-        crcs = crc_pair(key);
-        vector = {crcs[41:32], crcs[9:0]};
-        choice = 64'd1 << i;
-        for (int p = 19; p >= 0; p--)
-          if (vector[p] && basis_valid[p]) begin
-            vector ^= basis_vector[p];
-            choice ^= basis_choice[p];
-          end
-        for (int p = 19; p >= 0; p--)
-          if (vector[p]) begin
-            basis_valid[p] = 1'b1;
-            basis_vector[p] = vector;
-            basis_choice[p] = choice;
-            break;
-          end
-      end
-      base = mask_key(random_window(), length);
-      crcs = crc_pair(base);
-      vector = {crcs[41:32], crcs[9:0]} ^ {target_a, target_b};
-      choice = '0;
-      for (int p = 19; p >= 0; p--)
-        if (vector[p] && basis_valid[p]) begin
-          vector ^= basis_vector[p];
-          choice ^= basis_choice[p];
-        end
-      if (vector == 0) begin
-        found = 1'b1;
-        key = base;
-        for (int i = 0; i < free_bits; i++)
-          if (choice[i])
-            key[159 - i] = ~key[159 - i];
-        return key;
-      end
-    end
-    found = 1'b0;
-    return '0;
-  endfunction
 
   // stored keys for the traffic generators
   logic [159:0] key_window [$];
@@ -1262,7 +1263,7 @@ module cid_matcher_tb;
     int c;
     do
       c = $urandom_range(CLASSES - 1);
-    while (!class_used(cfg, c));
+    while (!key_math::class_used(cfg, c));
     return int'(cfg.length[c]);
   endfunction
 
@@ -1270,7 +1271,7 @@ module cid_matcher_tb;
     logic [159:0] window;
     int           length;
     for (int n = 0; n < count; n++) begin
-      window = random_window();
+      window = key_math::random_window();
       length = random_used_length(cfg);
       send_learn(OP_INSERT, length, window, 18'($urandom));
       key_window.push_back(window);
@@ -1282,9 +1283,9 @@ module cid_matcher_tb;
   function automatic logic [159:0] traffic_window(int hit_percent);
     int n;
     if (key_window.size() == 0 || !chance(hit_percent))
-      return random_window();
+      return key_math::random_window();
     n = $urandom_range(key_window.size() - 1);
-    return with_suffix(key_window[n], key_length[n]);
+    return key_math::with_suffix(key_window[n], key_length[n]);
   endfunction
 
   function automatic logic [15:0] traffic_mask();
@@ -1321,7 +1322,7 @@ module cid_matcher_tb;
     // entries at several lengths of each window
     handle = 18'h100;
     for (int w = 0; w < 24; w++) begin
-      windows[w] = random_window();
+      windows[w] = key_math::random_window();
       for (int k = 0; k < 4; k++)
         if (w < 4 ? k != 2 : chance(50)) begin
           learn_and_wait(OP_INSERT, lengths[k], windows[w], handle);
@@ -1332,12 +1333,12 @@ module cid_matcher_tb;
     // longest hit, masks, suffixes, misses
     for (int w = 0; w < 24; w++) begin
       probe(windows[w], 16'h000F);
-      probe(with_suffix(windows[w], 8), 16'h000F);
+      probe(key_math::with_suffix(windows[w], 8), 16'h000F);
       probe(windows[w], 16'($urandom_range(15)));
       probe(windows[w], 16'h0007);
     end
     for (int n = 0; n < 16; n++)
-      probe(random_window(), 16'h000F);
+      probe(key_math::random_window(), 16'h000F);
 
     // no enabled class selected
     probe(windows[0], 16'h0000);
@@ -1359,7 +1360,7 @@ module cid_matcher_tb;
       probe(windows[w], 16'h000F);
       probe(windows[w], 16'h0004);
       probe(windows[w], 16'h0006);
-      probe(with_suffix(windows[w], 8), 16'h000D);
+      probe(key_math::with_suffix(windows[w], 8), 16'h000D);
     end
     configure(cfg_unique);
     learn_and_wait(OP_DELETE, 8, windows[0], 18'h0);
@@ -1401,12 +1402,12 @@ module cid_matcher_tb;
     target_a = 10'($urandom);
     target_b = 10'($urandom);
     for (int k = 0; k < 4; k++) begin
-      filler[k] = steer_key(8, target_a, target_b, found);
+      filler[k] = key_math::steer_key(8, target_a, target_b, found);
       if (!found)
         fail("no key found for the chosen buckets");
     end
     for (int k = 0; k < 17; k++) begin
-      spill[k] = steer_key(8, target_a, target_b, found);
+      spill[k] = key_math::steer_key(8, target_a, target_b, found);
       if (!found)
         fail("no key found for the chosen buckets");
     end
@@ -1421,10 +1422,10 @@ module cid_matcher_tb;
     learn_and_wait(OP_INSERT, 8, filler[3], 18'h00004);
     expect_status(ST_INSERTED, PLACE_B, "fourth insert");
     for (int k = 0; k < 4; k++)
-      probe(with_suffix(filler[k], 8), 16'h000F);
+      probe(key_math::with_suffix(filler[k], 8), 16'h000F);
 
     // update, then probe
-    learn_and_wait(OP_INSERT, 8, with_suffix(filler[0], 8), 18'h2AAAA);
+    learn_and_wait(OP_INSERT, 8, key_math::with_suffix(filler[0], 8), 18'h2AAAA);
     expect_status(ST_UPDATED, PLACE_A, "update");
     probe(filler[0], 16'h000F);
     probe(filler[0], 16'h0001);
@@ -1464,15 +1465,15 @@ module cid_matcher_tb;
 
     // keys of the other classes
     for (int k = 0; k < 12; k++) begin
-      window = random_window();
+      window = key_math::random_window();
       learn_and_wait(OP_INSERT, 12 + 4 * (k % 3), window, 18'h03000 + 18'(k));
       probe(window, 16'h000F);
-      learn_and_wait(OP_DELETE, 12 + 4 * (k % 3), with_suffix(window, 12 + 4 * (k % 3)), 18'h0);
+      learn_and_wait(OP_DELETE, 12 + 4 * (k % 3), key_math::with_suffix(window, 12 + 4 * (k % 3)), 18'h0);
       probe(window, 16'h000F);
     end
 
     // refused requests
-    window = random_window();
+    window = key_math::random_window();
     learn_and_wait(4'd0, 8, window, 18'h1);
     learn_and_wait(4'd3, 8, window, 18'h2);
     learn_and_wait(4'd15, 8, window, 18'h3);
@@ -1487,7 +1488,7 @@ module cid_matcher_tb;
 
     // a header accepted in the cycle after the response sees the change
     for (int k = 0; k < 6; k++) begin
-      window = random_window();
+      window = key_math::random_window();
       hdr_after_response = 1'b1;
       send_header(window, 16'h000F);
       send_learn(OP_INSERT, 16, window, 18'h04000 + 18'(k));
@@ -1519,7 +1520,7 @@ module cid_matcher_tb;
     inserted = 0;
     stored = 0;
     for (int n = 0; n < 4200; n++) begin
-      window = random_window();
+      window = key_math::random_window();
       learn_and_wait(OP_INSERT, 12, window, 18'(n));
       if (last_response[31:28] == ST_FULL) begin
         stored = table_used();
@@ -1534,7 +1535,7 @@ module cid_matcher_tb;
     $display("FIGURE fill_first_fail %0d", stored);
     check_counters();
     for (int n = 0; n < key_window.size(); n++) begin
-      send_header(with_suffix(key_window[n], 12), 16'h0001 | 16'($urandom));
+      send_header(key_math::with_suffix(key_window[n], 12), 16'h0001 | 16'($urandom));
       if (hdr_queue.size() > 64)
         wait_cycles(32);
     end
@@ -1556,7 +1557,7 @@ module cid_matcher_tb;
     configure(cfg);
     preload(64, cfg);
     for (int f = 0; f < 4; f++) begin
-      flows[f] = random_window();
+      flows[f] = key_math::random_window();
       learn_and_wait(OP_INSERT, 20, flows[f], 18'h10000 + 18'(f));
       if (f < 2)
         learn_and_wait(OP_INSERT, 8, flows[f], 18'h20000 + 18'(f));
@@ -1586,7 +1587,7 @@ module cid_matcher_tb;
       send_header(flows[n % 2], 16'h000F);
     wait_cycles(20);
     for (int k = 0; k < 24; k++) begin
-      window = random_window();
+      window = key_math::random_window();
       send_learn(OP_INSERT, 20, window, 18'h30000 + 18'(k));
       wait_learn_done();
       if (hdr_queue.size() < 40)
@@ -1614,19 +1615,19 @@ module cid_matcher_tb;
         n = key_window.size() == 0 ? 0 : $urandom_range(key_window.size() - 1);
         case ($urandom_range(9))
           0, 1, 2, 3: begin
-            window = random_window();
+            window = key_math::random_window();
             length = random_used_length(cfg);
             send_learn(OP_INSERT, length, window, 18'($urandom));
             key_window.push_back(window);
             key_length.push_back(length);
           end
           4: if (key_window.size() != 0)
-               send_learn(OP_INSERT, key_length[n], with_suffix(key_window[n], key_length[n]), 18'($urandom));
+               send_learn(OP_INSERT, key_length[n], key_math::with_suffix(key_window[n], key_length[n]), 18'($urandom));
           5, 6: if (key_window.size() != 0)
-               send_learn(OP_DELETE, key_length[n], with_suffix(key_window[n], key_length[n]), 18'($urandom));
-          7: send_learn(OP_DELETE, random_used_length(cfg), random_window(), 18'($urandom));
-          8: send_learn(4'($urandom), $urandom_range(31), random_window(), 18'($urandom));
-          default: send_learn(OP_INSERT, $urandom_range(31), random_window(), 18'($urandom));
+               send_learn(OP_DELETE, key_length[n], key_math::with_suffix(key_window[n], key_length[n]), 18'($urandom));
+          7: send_learn(OP_DELETE, random_used_length(cfg), key_math::random_window(), 18'($urandom));
+          8: send_learn(4'($urandom), $urandom_range(31), key_math::random_window(), 18'($urandom));
+          default: send_learn(OP_INSERT, $urandom_range(31), key_math::random_window(), 18'($urandom));
         endcase
       end
     end
@@ -1649,7 +1650,7 @@ module cid_matcher_tb;
 
     // responses held back
     lrsp_percent = 0;
-    send_learn(OP_INSERT, 9, random_window(), 18'h1234);
+    send_learn(OP_INSERT, 9, key_math::random_window(), 18'h1234);
     for (int n = 0; n < 60; n++)
       send_header(traffic_window(60), traffic_mask());
     wait_cycles(120);
@@ -1685,7 +1686,7 @@ module cid_matcher_tb;
     cfg_c = make_config(4, 8, 16, 12, 4'b0111);
     configure(cfg_a);
     for (int w = 0; w < 12; w++) begin
-      windows[w] = random_window();
+      windows[w] = key_math::random_window();
       for (int k = 0; k < 4; k++)
         send_learn(OP_INSERT, 4 * (k + 1), windows[w], 18'h01000 + 18'(16 * w + k));
     end
@@ -1700,7 +1701,7 @@ module cid_matcher_tb;
     // rewrites while headers are in flight; results from a header accepted between
     // the address phase and three core cycles after completion may use either configuration
     for (int n = 0; n < 1500; n++)
-      send_header(with_suffix(windows[n % 12], 16), (n % 5 == 0) ? 16'($urandom) : 16'h000F);
+      send_header(key_math::with_suffix(windows[n % 12], 16), (n % 5 == 0) ? 16'($urandom) : 16'h000F);
     for (int k = 0; k < 3; k++) begin
       configure(cfg_a);
       reg_write(REG_CLASS + 12'd12, class_value(cfg_c, 3));
@@ -1714,7 +1715,7 @@ module cid_matcher_tb;
     // table clear with headers and a learn request waiting
     configure(cfg_a);
     for (int n = 0; n < 500; n++)
-      send_header(with_suffix(windows[n % 12], 16), 16'h000F);
+      send_header(key_math::with_suffix(windows[n % 12], 16), 16'h000F);
     wait_cycles(30);
     clears_before = clears_seen;
     reg_write(REG_CTRL, 32'h1);
@@ -1747,11 +1748,11 @@ module cid_matcher_tb;
   task automatic short_reset_access(bit write, logic [11:0] addr, logic [31:0] wdata,
                                     output bit error, output logic [31:0] rdata);
     int waits;
-    @(posedge hclk);
+    bus_edge();
     fork
       ahb_access(write, addr, wdata, 3'd2, 2'd2, 1'b0, rdata, error, waits);
       begin
-        #2.0;
+        #(2.0 - BUS_SKEW_NS);
         rst_n = 1'b0;
         #3.0;
         rst_n = 1'b1;
@@ -1771,9 +1772,9 @@ module cid_matcher_tb;
 
     // the table starts empty
     for (int n = 0; n < 20; n++)
-      send_header(random_window(), 16'h000F);
+      send_header(key_math::random_window(), 16'h000F);
     for (int k = 0; k < 16; k++) begin
-      stored[k] = random_window();
+      stored[k] = key_math::random_window();
       send_learn(OP_INSERT, int'(cfg.length[k % 4]), stored[k], 18'h00100 + 18'(k));
     end
     drain();
@@ -1787,7 +1788,7 @@ module cid_matcher_tb;
     // core reset in mid-traffic
     for (int n = 0; n < 300; n++)
       send_header(traffic_window(50), 16'h000F);
-    send_learn(OP_INSERT, 6, random_window(), 18'h00200);
+    send_learn(OP_INSERT, 6, key_math::random_window(), 18'h00200);
     wait_cycles(100 + $urandom_range(40));
     #(period_ns * 0.37);
     rst_n = 1'b0;
@@ -1865,14 +1866,14 @@ module cid_matcher_tb;
     for (int n = 0; n < 600; n++)
       send_header(traffic_window(60), traffic_mask());
     for (int k = 0; k < 4; k++)
-      send_learn(OP_INSERT, random_used_length(cfg), random_window(), 18'h00500 + 18'(k));
+      send_learn(OP_INSERT, random_used_length(cfg), key_math::random_window(), 18'h00500 + 18'(k));
     wait_cycles(60);
-    @(posedge hclk);
-    hresetn <= 1'b0;
-    repeat (6) @(posedge hclk);
+    bus_edge();
+    hresetn = 1'b0;
+    repeat (6) bus_edge();
 
     // address phase in the first cycle after the release
-    hresetn <= 1'b1;
+    hresetn = 1'b1;
     cfg_old = cfg_now;
     cfg_now.length[3] = 5'd7;
     cfg_hold = 1'b1;
@@ -1888,10 +1889,10 @@ module cid_matcher_tb;
 
     // a second fabric reset with the core idle, then a read at once
     drain();
-    @(posedge hclk);
-    hresetn <= 1'b0;
-    repeat (3) @(posedge hclk);
-    hresetn <= 1'b1;
+    bus_edge();
+    hresetn = 1'b0;
+    repeat (3) bus_edge();
+    hresetn = 1'b1;
     ahb_access(1'b0, REG_CLASS + 12'd4, 32'h0, 3'd2, 2'd2, 1'b0, value, error, waits);
     if (error || value != class_value(cfg_now, 1))
       fail($sformatf("read in the first cycle after the fabric reset gave %h, error %0d", value, error));
@@ -2059,7 +2060,7 @@ module cid_matcher_tb;
           while (hdr_queue.size() < 8)
             send_header(traffic_window(70), 16'h000F);
           if (lrn_queue.size() == 0 && chance(3))
-            send_learn(chance(80) ? OP_INSERT : OP_DELETE, random_used_length(cfg), random_window(), 18'($urandom));
+            send_learn(chance(80) ? OP_INSERT : OP_DELETE, random_used_length(cfg), key_math::random_window(), 18'($urandom));
         end
       end
       begin
@@ -2101,8 +2102,6 @@ module cid_matcher_tb;
     end
     for (int s = 0; s < 16; s++)
       status_seen[s] = 0;
-    for (int p = 0; p < 4; p++)
-      place_seen[p] = 0;
     check_crc();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "lookup";
