@@ -153,7 +153,9 @@ Header
      - Returned unchanged with the result
 
 A class is probed for a header when its mask bit is set and the class is
-enabled in its ``CLASS`` register with a length from 1 to 20. A header for
+enabled in its ``CLASS`` register with a length from 1 to 20. A class with
+its enable set and a length of 0 or above 20 counts as disabled everywhere,
+for the bank offsets too. A header for
 which no class is probed still gets a result, a miss, in its turn.
 
 Result
@@ -202,7 +204,9 @@ For each probed class *c* with length *L(c)*:
    fingerprint equals the key's.
 
 A class hits when an entry in bucket A, bucket B or the overflow store
-matches. A learned key is stored in the banks of the lowest enabled class
+matches. Should one key be stored more than once, the handle reported is that
+of the first match in the order bucket A entry 0, bucket A entry 1, bucket B
+entry 0, bucket B entry 1, overflow store from entry 0 upwards. A learned key is stored in the banks of the lowest enabled class
 with its length (see `Learn request`_), so when two enabled classes have the
 same length, only the lower one finds entries in the banks, and a header
 whose mask selects only the higher one finds only entries in the overflow
@@ -242,7 +246,8 @@ Learn request
 -------------
 
 The learn engine performs one request at a time. ``lrn_ready`` stays low
-from the transfer of a request until its response has been taken.
+from the transfer of a request until its response has been taken. A request
+uses the class configuration in force on the cycle of its transfer.
 
 .. list-table::
    :header-rows: 1
@@ -335,8 +340,9 @@ Learn response
 
 The response is sent only after its write has been made in the bank or in
 the overflow store. Every header accepted in a cycle after the response
-transfer sees the change. A header accepted before it may see the table
-either before or after the change, and which one is not specified.
+transfer sees the change. A header accepted before it, or in the same cycle,
+may see the table either before or after the change, and which one is not
+specified.
 
 Learn accesses take priority over header probes at every bank, so header
 traffic cannot hold off learning. An operation takes at most 24 cycles from
@@ -421,7 +427,9 @@ with a two-cycle ERROR response and has no effect.
      - Valid entries in the overflow store, 0 to 16
 
 Counters are 32 bits wide and wrap. Result counters advance on the result
-transfer. Writes to read-only registers are ignored and answer OKAY.
+transfer. ``COUNT_CLEAR`` zeroes the five counters and leaves ``STORE_USED``,
+which is an occupancy. Bits that no field names read 0. Writes to read-only
+registers are ignored and answer OKAY.
 
 A core-domain register is reached through a request and acknowledge
 handshake between the clocks, so such a transfer is extended by wait states
@@ -433,12 +441,14 @@ the value at one core cycle during the transfer. While ``STATUS.CORE_DOWN``
 is set, a transfer to a core-domain register answers ERROR without wait
 states for the handshake, and has no effect.
 
-A write to ``CLASS`` *c* changes the configuration for headers accepted from
-some cycle after the write completes. Headers already accepted keep the
-configuration that they were accepted with. A write of ``TABLE_CLEAR`` stops
+A write to ``CLASS`` *c* applies to every header and learn request accepted
+after the AHB transfer of the write completes. One accepted during the
+transfer's wait states may use either configuration. Headers already
+accepted keep the configuration that they were accepted with. A write of ``TABLE_CLEAR`` stops
 accepting headers and learn requests, lets every accepted header return its
 result and any learn operation its response, and then clears all rows and
-the overflow store. Ready returns when the clear ends.
+the overflow store. ``CTRL.TABLE_CLEAR`` reads 1 from the write, through
+the drain, until the clear ends, and ready returns when it ends.
 
 Resets
 ------

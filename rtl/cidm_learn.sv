@@ -390,7 +390,7 @@ module cidm_learn
         response_status <= STATUS_BAD_REQUEST;
         response_place <= PLACE_NONE;
         response_slot <= '0;
-        response_handle <= request_op == OP_INSERT ? request_handle : '0;
+        response_handle <= '0;
       end
 
       HASH_KEY: begin

@@ -190,7 +190,7 @@ module cidm_learn_tb;
     end
     if ((op != 4'd1 && op != 4'd2) || length < 1 || length > 20 || key_class < 0) begin
       status_count[5]++;
-      return {STATUS_BAD_REQUEST, PLACE_NONE, 4'd0, 4'd0, op == 4'd1 ? handle : 18'd0};
+      return {STATUS_BAD_REQUEST, PLACE_NONE, 4'd0, 4'd0, 18'd0};
     end
 
     a = serial_crc(window, length, CRC_POLY_A);
