@@ -1,0 +1,219 @@
+include tools/checks.mk
+
+CHECKS_DIR = build/checks
+PLACED_DB = $(RESULTS_DIR)/3_place.odb
+PLACED_DEF = $(RESULTS_DIR)/3_place.def
+SYNTH_NETLIST = $(RESULTS_DIR)/synth.v
+CHAIN_LIST = $(RESULTS_DIR)/scan_chains.txt
+PLACED_NETLIST = $(CHECKS_DIR)/placed.v
+CHECK_THREADS = 4
+
+# signoff checks that CI runs on every landing
+FUNCTION_CHECKS = lock,design,bench
+
+.PHONY: ci function early check-floorplan check-placed equiv check-xprop check-scan check-vt \
+        check-floorplan-selftest check-placed-selftest equiv-selftest check-xprop-selftest \
+        check-scan-selftest check-vt-selftest placed-netlist cell-models
+
+CI_STEPS = function place check-floorplan check-placed equiv early check-xprop check-scan check-vt \
+           check-floorplan-selftest check-placed-selftest equiv-selftest check-xprop-selftest \
+           check-scan-selftest check-vt-selftest
+
+# every step runs, and the last line counts them
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "== $$step"; \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step THREADS=$(CHECK_THREADS); then \
+	        echo "PASS $$step ($$(( $$(date +%s) - start )) s)"; passed=$$((passed + 1)); \
+	    else \
+	        echo "FAIL $$step ($$(( $$(date +%s) - start )) s)"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# sign-off command
+function:
+	signoff run signoff/$(DESIGN_NAME).toml --only $(FUNCTION_CHECKS) --out build/ci/function -j $(CHECK_THREADS)
+
+early:
+	@test -f $(PLACED_DEF) || { echo "FAIL early: $(PLACED_DEF) missing"; exit 1; }
+	signoff run signoff/$(DESIGN_NAME).toml --early $(PLACED_DEF) --out build/ci/early -j $(CHECK_THREADS) \
+	    | tee $(CHECKS_DIR)/early.log
+	@! tail -n 1 $(CHECKS_DIR)/early.log | grep -Eq 'SIGNOFF (FAIL|ERROR)'
+
+# floorplan and scan targets
+FLOORPLAN_LEFS = $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                 --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+# The chain list is required once the stitch writes it.
+FLOORPLAN_CHAINS = $(if $(shell grep -l scan_chains.txt flow/scan_stitch.tcl),--chains $(CHAIN_LIST))
+
+check-floorplan:
+	python3 scripts/check_floorplan.py $(PLACED_DEF) $(FLOORPLAN_LEFS) --settings flow/config.mk $(FLOORPLAN_CHAINS)
+
+check-floorplan-selftest:
+	@mkdir -p $(CHECKS_DIR)/cases
+	sed -E '0,/fakeram_256x128 \+ FIXED \( (-?[0-9]+) (-?[0-9]+) \) FN ;/s//fakeram_256x128 + FIXED ( \1 \2 ) N ;/' \
+	    $(PLACED_DEF) > $(CHECKS_DIR)/cases/turned_sram.def
+	@! cmp -s $(PLACED_DEF) $(CHECKS_DIR)/cases/turned_sram.def || { echo "FAIL no SRAM turned in the copy"; exit 1; }
+	@status=0; python3 scripts/check_floorplan.py $(CHECKS_DIR)/cases/turned_sram.def $(FLOORPLAN_LEFS) \
+	    --settings flow/config.mk > $(CHECKS_DIR)/cases/turned_sram.log || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL macro .* N FIXED' $(CHECKS_DIR)/cases/turned_sram.log; then \
+	    echo "PASS check-floorplan fails on a turned SRAM"; \
+	else \
+	    echo "FAIL check-floorplan gave exit $$status on a turned SRAM"; exit 1; \
+	fi
+
+# placement, supply and constraints
+PLACED_LOG = $(CHECKS_DIR)/placed
+
+check-placed:
+	@mkdir -p $(PLACED_LOG)
+	@status=0; \
+	for mode in func scan_shift; do \
+	    CHECK_DB=$(PLACED_DB) CHECK_SDC=constraints/$$mode.sdc $(LAYOUT) scripts/check_placed.tcl \
+	        > $(PLACED_LOG)/$$mode.log 2>&1 || true; \
+	    grep -E '^(PASS|FAIL|note)' $(PLACED_LOG)/$$mode.log || true; \
+	    python3 scripts/check_log.py $(PLACED_LOG)/$$mode.log --done '^checks finished' \
+	        --forbid "constraint_objects $$mode=not found" --forbid "errors $$mode=^(\[ERROR|Error)" || status=1; \
+	done; \
+	exit $$status
+
+check-placed-selftest:
+	@mkdir -p $(CHECKS_DIR)/cases/constraints
+	cp constraints/*.sdc $(CHECKS_DIR)/cases/constraints/
+	sed -i 's/{hdr_valid hdr_data/{hdr_vaild hdr_data/' $(CHECKS_DIR)/cases/constraints/func.sdc
+	@! cmp -s constraints/func.sdc $(CHECKS_DIR)/cases/constraints/func.sdc || { echo "FAIL no port misspelled in the copy"; exit 1; }
+	CHECK_DB=$(PLACED_DB) CHECK_SDC=$(CHECKS_DIR)/cases/constraints/func.sdc $(LAYOUT) scripts/check_placed.tcl \
+	    > $(CHECKS_DIR)/cases/misspelled_port.log 2>&1 || true
+	@python3 scripts/check_log.py $(CHECKS_DIR)/cases/misspelled_port.log --done '^checks finished' \
+	    --forbid 'constraint_objects=not found' > $(CHECKS_DIR)/cases/misspelled_port.judged || true
+	@if grep -q '^FAIL constraint_objects' $(CHECKS_DIR)/cases/misspelled_port.judged; then \
+	    echo "PASS check-placed fails on a misspelled port"; \
+	else \
+	    echo "FAIL check-placed took a misspelled port"; exit 1; \
+	fi
+
+placed-netlist:
+	@mkdir -p $(CHECKS_DIR)
+	NETLIST_DB=$(PLACED_DB) NETLIST_FILE=$(PLACED_NETLIST) $(LAYOUT) scripts/write_netlist.tcl > $(CHECKS_DIR)/placed_netlist.log 2>&1 \
+	    || { tail -n 5 $(CHECKS_DIR)/placed_netlist.log; echo "FAIL placed netlist not written"; exit 1; }
+
+# equivalence of the placed netlist with the RTL
+EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+                 $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz))) \
+             $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+EQUIV_LIB_LIST = $(subst $() ,$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))
+comma = ,
+
+# The prover refuses paths through a link, so it runs in the real folder behind build/.
+define equiv_run
+	@mkdir -p $(CHECKS_DIR)/$(1)/in
+	$(EQUIV_REFERENCE) $(addprefix --lib ,$(EQUIV_LIBS)) --findings $(CHECKS_DIR)/$(1)/in/ref.findings \
+	    -o $(CHECKS_DIR)/$(1)/in/ref.v $(RTL_FILES) > $(CHECKS_DIR)/$(1)/ref.log 2>&1 \
+	    || { tail -n 5 $(CHECKS_DIR)/$(1)/ref.log; echo "FAIL reference not written"; exit 1; }
+	python3 scripts/remove_port.py $(PLACED_NETLIST) $(CHECKS_DIR)/$(1)/in/net.v --port scan_out
+	sed -e "s#@NETLIST@#net.v#" -e "s#@LIBRARIES@#$(EQUIV_LIB_LIST)#" $(EQUIV_JOB) > $(CHECKS_DIR)/$(1)/job.yaml
+endef
+
+equiv: placed-netlist
+	$(call equiv_run,equiv)
+	@cd $$(realpath $(CHECKS_DIR)/equiv) && status=0 && { $(EQUIV) job.yaml > run.log 2>&1 || status=$$?; }; \
+	tail -n 3 run.log; \
+	if [ $$status -eq 0 ]; then echo "PASS equiv: placed netlist equal to the RTL"; \
+	else echo "FAIL equiv: exit $$status, see $(CHECKS_DIR)/equiv/run.log"; exit 1; fi
+
+equiv-selftest: placed-netlist
+	$(call equiv_run,equiv_broken)
+	python3 scripts/break_netlist.py $(CHECKS_DIR)/equiv_broken/in/net.v $(CHECKS_DIR)/equiv_broken/in/net.v \
+	    --swap AND2x2_ASAP7_75t_R OR2x2_ASAP7_75t_R
+	@cd $$(realpath $(CHECKS_DIR)/equiv_broken) && status=0 && { $(EQUIV) job.yaml > run.log 2>&1 || status=$$?; }; \
+	tail -n 2 run.log; \
+	if [ $$status -ne 0 ]; then echo "PASS equiv does not prove a netlist with an OR for an AND (exit $$status)"; \
+	else echo "FAIL equiv proved a netlist with an OR for an AND"; exit 1; fi
+
+# gate simulation models
+# The kit has RVT models only, so the LVT and SLVT cells are copies with the name changed.
+CELLS_DIR = $(CHECKS_DIR)/cells
+KIT_MODELS = $(PLATFORM_DIR)/verilog/stdcell
+LOGIC_MODELS = $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,R L SL,$(CELLS_DIR)/$(group)_$(vt).v))
+FLOP_MODELS = $(foreach vt,R L SL,$(CELLS_DIR)/SEQ_$(vt).v)
+
+cell-models:
+	@mkdir -p $(CELLS_DIR)
+	@for group in AO INVBUF OA SIMPLE SEQ; do \
+	    model=$$(ls $(KIT_MODELS)/asap7sc7p5t_$${group}_RVT_TT_*.v); \
+	    cp $$model $(CELLS_DIR)/$${group}_R.v; \
+	    for vt in L SL; do \
+	        sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $(CELLS_DIR)/$${group}_$$vt.v; \
+	    done; \
+	done
+
+# control outputs from an all-unknown start
+XPROP_BENCH = $(abspath tests/xprop/cid_matcher_xprop_tb.sv)
+XPROP_MODELS = $(abspath sim/fakeram_256x128.v $(CELLS_DIR)/SEQ_R.v $(CELLS_DIR)/INVBUF_R.v)
+
+define xprop_run
+	@mkdir -p $(CHECKS_DIR)/$(1)
+	cd $(CHECKS_DIR)/$(1) && status=0 && { $(2) --top cid_matcher_xprop_tb $(XPROP_BENCH) $(3) > run.log 2>&1 || status=$$?; }; \
+	echo $$status > status; grep -E '^(PASS|FAIL)' run.log || tail -n 5 run.log
+endef
+
+check-xprop: cell-models
+	$(call xprop_run,xprop_rtl,$(SIMULATE),$(XPROP_MODELS) $(abspath $(RTL_FILES)))
+	@test -f $(SYNTH_NETLIST) || { echo "FAIL $(SYNTH_NETLIST) missing"; exit 1; }
+	$(call xprop_run,xprop_synth,$(SIMULATE_GATES),$(abspath sim/fakeram_256x128.v $(LOGIC_MODELS) $(FLOP_MODELS) $(SYNTH_NETLIST)))
+	@test "$$(cat $(CHECKS_DIR)/xprop_rtl/status)" = 0 && test "$$(cat $(CHECKS_DIR)/xprop_synth/status)" = 0
+
+# The copy loses the reset of the learn response valid flop.
+XPROP_CASE = $(CHECKS_DIR)/cases/xprop_rtl
+
+check-xprop-selftest: cell-models
+	@rm -rf $(XPROP_CASE) && mkdir -p $(XPROP_CASE)
+	cp $(RTL_FILES) $(XPROP_CASE)/
+	sed -i "0,/^ *lrsp_valid <= 1'b0;/{/^ *lrsp_valid <= 1'b0;/d}" $(XPROP_CASE)/cidm_learn.sv
+	@! cmp -s rtl/cidm_learn.sv $(XPROP_CASE)/cidm_learn.sv || { echo "FAIL no reset removed in the copy"; exit 1; }
+	$(call xprop_run,xprop_broken,$(SIMULATE),$(XPROP_MODELS) $(abspath $(addprefix $(XPROP_CASE)/,$(notdir $(RTL_FILES)))))
+	@if [ "$$(cat $(CHECKS_DIR)/xprop_broken/status)" != 0 ] && grep -q '^FAIL core outputs unknown' $(CHECKS_DIR)/xprop_broken/run.log; then \
+	    echo "PASS check-xprop fails on a flop without its reset"; \
+	else \
+	    echo "FAIL check-xprop took a flop without its reset"; exit 1; \
+	fi
+
+# scan shift through every chain
+SCAN_BENCH = $(abspath tests/scan/cid_matcher_scan_tb.sv tests/scan/scan_cells.sv)
+SCAN_MODELS = $(abspath sim/fakeram_256x128.v $(LOGIC_MODELS))
+
+define scan_run
+	@mkdir -p $(CHECKS_DIR)/$(1)
+	@test -f $(CHAIN_LIST) || { echo "FAIL $(CHAIN_LIST) missing"; exit 1; }
+	awk '{ printf "+length%d=%d\n", NR - 1, NF - 1 }' $(CHAIN_LIST) > $(CHECKS_DIR)/$(1)/lengths.f
+	cd $(CHECKS_DIR)/$(1) && status=0 && { $(SIMULATE_GATES) --top cid_matcher_scan_tb $(SCAN_BENCH) $(SCAN_MODELS) \
+	    $(abspath $(2)) -f lengths.f > run.log 2>&1 || status=$$?; }; \
+	echo $$status > status; grep -E '^(PASS|FAIL)' run.log || tail -n 5 run.log
+endef
+
+check-scan: placed-netlist cell-models
+	$(call scan_run,scan,$(PLACED_NETLIST))
+	@test "$$(cat $(CHECKS_DIR)/scan/status)" = 0
+
+check-scan-selftest: placed-netlist cell-models
+	@mkdir -p $(CHECKS_DIR)/cases
+	python3 scripts/break_netlist.py $(PLACED_NETLIST) $(CHECKS_DIR)/cases/cut_chain.v --cut-chain $(CHAIN_LIST) 0
+	$(call scan_run,scan_broken,$(CHECKS_DIR)/cases/cut_chain.v)
+	@if [ "$$(cat $(CHECKS_DIR)/scan_broken/status)" != 0 ] && grep -q '^FAIL chain 0 ' $(CHECKS_DIR)/scan_broken/run.log; then \
+	    echo "PASS check-scan fails on a cut chain"; \
+	else \
+	    echo "FAIL check-scan took a cut chain"; exit 1; \
+	fi
+
+# threshold voltage mix
+check-vt: placed-netlist
+	python3 scripts/check_vt.py $(SYNTH_NETLIST) $(PLACED_NETLIST)
+
+check-vt-selftest:
+	@status=0; python3 scripts/check_vt.py tests/cases/slvt_over_limit.v || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "PASS check-vt fails on a cell list over the limit"; \
+	else echo "FAIL check-vt gave exit $$status on a cell list over the limit"; exit 1; fi

@@ -1,0 +1,375 @@
+#!/usr/bin/env python3
+import argparse
+import gzip
+import os
+import re
+import sys
+
+ASPECT_TARGET = 5.0
+ASPECT_TOLERANCE = 0.05
+UTILIZATION_TARGET_PCT = 50.0
+LOGIC_REGION_MAX_PCT = 70.0
+BAND_HEIGHT_UM = 75.0
+SPINE_EXTENSION_UM = 25.0
+MACRO_MASTER = "fakeram_256x128"
+MACRO_COUNT = 8
+SIGNAL_TOP_LAYER = "M7"
+SUPPLY_LAYERS = ("M8", "M9")
+MAX_CHAIN_FLOPS = 500
+
+PIN_SIDES = [
+    (re.compile(r"^(hdr_|clk$|rst_n$)"), "W"),
+    (re.compile(r"^res_"), "E"),
+    (re.compile(r"^(lrn_|lrsp_)"), "N"),
+    (re.compile(r"^(ahb_|hclk$|hresetn$|scan_|test_mode$)"), "S"),
+]
+
+
+class InputError(Exception):
+    pass
+
+
+def open_text(path):
+    if not os.path.isfile(path):
+        raise InputError(f"missing file {path}")
+    if path.endswith(".gz"):
+        return gzip.open(path, "rt")
+    return open(path)
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        with open_text(path) as handle:
+            macro = None
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[macro] = (float(words[1]), float(words[3]))
+                elif macro and len(words) >= 2 and words[0] == "END" and words[1] == macro:
+                    macro = None
+    if not sizes:
+        raise InputError("no cell sizes read from the LEF files")
+    return sizes
+
+
+def read_def(path):
+    design = {"units": None, "die": None, "components": [], "pins": []}
+    with open_text(path) as handle:
+        text = handle.read()
+
+    match = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text)
+    if not match:
+        raise InputError("DEF has no UNITS line")
+    units = float(match.group(1))
+    design["units"] = units
+
+    match = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    if not match:
+        raise InputError("DEF has no DIEAREA")
+    design["die"] = tuple(int(value) / units for value in match.groups())
+
+    rows = re.findall(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)", text, re.M)
+    if not rows:
+        raise InputError("DEF has no ROW lines")
+    row_boxes = []
+    for x, y, count_x, count_y, step_x, step_y in rows:
+        x0 = int(x) / units
+        y0 = int(y) / units
+        width = int(count_x) * int(step_x) / units
+        row_boxes.append((x0, y0, x0 + width))
+    design["rows"] = row_boxes
+
+    section = re.search(r"^COMPONENTS\s+(\d+)\s*;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not section:
+        raise InputError("DEF has no COMPONENTS section")
+    for entry in section.group(2).split(";"):
+        words = entry.split()
+        if len(words) < 3 or words[0] != "-":
+            continue
+        name = words[1]
+        master = words[2]
+        placed = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry)
+        if placed:
+            location = (int(placed.group(2)) / units, int(placed.group(3)) / units, placed.group(4), placed.group(1))
+        else:
+            location = None
+        design["components"].append((name.replace("\\", ""), master, location))
+
+    section = re.search(r"^PINS\s+(\d+)\s*;(.*?)^END PINS", text, re.M | re.S)
+    if not section:
+        raise InputError("DEF has no PINS section")
+    for entry in section.group(2).split(";"):
+        words = entry.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        name = words[1]
+        placed = re.search(r"(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        layers = sorted(set(re.findall(r"LAYER\s+(\S+)", entry)))
+        use = re.search(r"USE\s+(\S+)", entry)
+        design["pins"].append({
+            "name": name,
+            "x": int(placed.group(2)) / units if placed else None,
+            "y": int(placed.group(3)) / units if placed else None,
+            "layers": layers,
+            "use": use.group(1) if use else "SIGNAL",
+        })
+    return design
+
+
+def read_settings(paths):
+    settings = {}
+    for path in paths:
+        with open_text(path) as handle:
+            for line in handle:
+                match = re.match(r"\s*(?:export\s+)?([A-Z_][A-Z0-9_]*)\s*[:?]?=\s*(.*?)\s*$", line)
+                if match:
+                    settings[match.group(1)] = match.group(2)
+    return settings
+
+
+class Report:
+    def __init__(self):
+        self.failed = 0
+        self.passed = 0
+
+    def item(self, name, good, figure):
+        state = "PASS" if good else "FAIL"
+        if good:
+            self.passed += 1
+        else:
+            self.failed += 1
+        print(f"{state} {name}: {figure}")
+
+
+def bank_number(name):
+    match = re.search(r"bank\D*(\d+)", name)
+    if not match:
+        return None
+    return int(match.group(1))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold a placed DEF and the flow settings to the floorplan and scan targets.")
+    parser.add_argument("def_file")
+    parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--settings", action="append", default=[])
+    parser.add_argument("--chains", help="file of scan chains, one line per chain: clock and flop names")
+    arguments = parser.parse_args()
+
+    try:
+        design = read_def(arguments.def_file)
+        sizes = read_lef_sizes(arguments.lef)
+        settings = read_settings(arguments.settings)
+    except (InputError, OSError, ValueError) as error:
+        print(f"ERROR {error}")
+        return 2
+
+    report = Report()
+    die_x0, die_y0, die_x1, die_y1 = design["die"]
+    rows = design["rows"]
+    core_x0 = min(row[0] for row in rows)
+    core_x1 = max(row[2] for row in rows)
+    core_y0 = min(row[1] for row in rows)
+    row_height = None
+    for component in design["components"]:
+        master = component[1]
+        if master in sizes and sizes[master][1] < 1.0:
+            row_height = sizes[master][1]
+            break
+    if row_height is None:
+        print("ERROR no standard cell found to give the row height")
+        return 2
+    core_y1 = max(row[1] for row in rows) + row_height
+    core_width = core_x1 - core_x0
+    core_height = core_y1 - core_y0
+
+    # outline
+    aspect = core_height / core_width
+    report.item("aspect_ratio", abs(aspect - ASPECT_TARGET) <= ASPECT_TARGET * ASPECT_TOLERANCE,
+                f"core {core_width:.2f} x {core_height:.2f} um, height over width {aspect:.3f} (target {ASPECT_TARGET})")
+
+    utilization_setting = settings.get("CORE_UTILIZATION")
+    if utilization_setting is None:
+        report.item("utilization_setting", False, "CORE_UTILIZATION not found in the flow settings")
+    else:
+        report.item("utilization_setting", float(utilization_setting) == UTILIZATION_TARGET_PCT,
+                    f"CORE_UTILIZATION {utilization_setting} (target {UTILIZATION_TARGET_PCT:g})")
+
+    # cell and macro area
+    unknown = sorted({master for _, master, _ in design["components"] if master not in sizes})
+    if unknown:
+        print(f"ERROR masters without a LEF size: {' '.join(unknown[:8])}")
+        return 2
+    macro_area = 0.0
+    cell_area = 0.0
+    unplaced = 0
+    for name, master, location in design["components"]:
+        width, height = sizes[master]
+        if location is None:
+            unplaced += 1
+        if master == MACRO_MASTER:
+            macro_area += width * height
+        else:
+            cell_area += width * height
+    report.item("placed", unplaced == 0, f"{unplaced} unplaced instances")
+    utilization = 100.0 * (cell_area + macro_area) / (core_width * core_height)
+    report.item("placed_utilization", utilization < 65.0,
+                f"{utilization:.1f}% of the core (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2)")
+
+    # macros
+    macros = [component for component in design["components"] if component[1] == MACRO_MASTER]
+    report.item("macro_count", len(macros) == MACRO_COUNT, f"{len(macros)} instances of {MACRO_MASTER}")
+    macro_width, macro_height = sizes[MACRO_MASTER]
+    middle_y = (core_y0 + core_y1) / 2.0
+    placed_macros = [location for _, _, location in macros if location is not None]
+    below = [y + macro_height for _, y, _, _ in placed_macros if y + macro_height <= middle_y]
+    above = [y for _, y, _, _ in placed_macros if y >= middle_y]
+    if not below or not above:
+        report.item("band", False, "no macros on both sides of the middle of the core")
+        band_y0 = middle_y - BAND_HEIGHT_UM / 2.0
+        band_y1 = middle_y + BAND_HEIGHT_UM / 2.0
+    else:
+        band_y0 = max(below)
+        band_y1 = min(above)
+        band_height = band_y1 - band_y0
+        report.item("band", abs(band_height - BAND_HEIGHT_UM) <= 0.1 * BAND_HEIGHT_UM,
+                    f"middle band {band_y0:.2f} to {band_y1:.2f} um, {band_height:.1f} um high (planned about {BAND_HEIGHT_UM:g})")
+    north = {"W": 0, "E": 0}
+    south = {"W": 0, "E": 0}
+    for name, master, location in macros:
+        bank = bank_number(name)
+        if location is None or bank is None:
+            report.item(f"macro {name}", False, "unplaced or without a bank number in its name")
+            continue
+        x, y, orientation, status = location
+        column = "W" if bank < 4 else "E"
+        wanted = "FN" if column == "W" else "N"
+        if column == "W":
+            at_edge = abs(x - core_x0) < 1.0
+        else:
+            at_edge = abs(x + macro_width - core_x1) < 1.0
+        outside_band = (y + macro_height <= middle_y) or (y >= middle_y)
+        if y >= middle_y:
+            north[column] += 1
+        else:
+            south[column] += 1
+        report.item(f"macro {name}", orientation == wanted and at_edge and outside_band and status == "FIXED",
+                    f"bank {bank} {orientation} {status} at ({x:.2f}, {y:.2f}), wanted {wanted} in the {column} column, outside the band")
+    report.item("macro_columns", north == {"W": 2, "E": 2} and south == {"W": 2, "E": 2},
+                f"north {north}, south {south}")
+
+    # logic region density: the band across the full width and the spine for 25 um beyond it
+    spine_x0 = core_x0 + macro_width
+    spine_x1 = core_x1 - macro_width
+    region_boxes = [
+        (core_x0, band_y0, core_x1, band_y1),
+        (spine_x0, band_y1, spine_x1, band_y1 + SPINE_EXTENSION_UM),
+        (spine_x0, band_y0 - SPINE_EXTENSION_UM, spine_x1, band_y0),
+    ]
+    region_area = sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1 in region_boxes)
+    region_cells = 0.0
+    for name, master, location in design["components"]:
+        if master == MACRO_MASTER or location is None:
+            continue
+        width, height = sizes[master]
+        center_x = location[0] + width / 2.0
+        center_y = location[1] + height / 2.0
+        for x0, y0, x1, y1 in region_boxes:
+            if x0 <= center_x < x1 and y0 <= center_y < y1:
+                region_cells += width * height
+                break
+    region_density = 100.0 * region_cells / region_area
+    report.item("logic_region_density", region_density <= LOGIC_REGION_MAX_PCT,
+                f"{region_density:.1f}% of {region_area:.0f} um2 (at most {LOGIC_REGION_MAX_PCT:g}%)")
+
+    # pins by edge
+    tolerance = 1.0
+    misplaced = []
+    for pin in design["pins"]:
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        if pin["x"] is None:
+            misplaced.append(f"{pin['name']} unplaced")
+            continue
+        base = re.sub(r"\[\d+\]$", "", pin["name"])
+        side = None
+        for pattern, wanted in PIN_SIDES:
+            if pattern.search(base):
+                side = wanted
+                break
+        if side is None:
+            misplaced.append(f"{pin['name']} has no planned edge")
+            continue
+        x = pin["x"]
+        y = pin["y"]
+        on_side = {
+            "W": abs(x - die_x0) <= tolerance,
+            "E": abs(x - die_x1) <= tolerance,
+            "N": abs(y - die_y1) <= tolerance,
+            "S": abs(y - die_y0) <= tolerance,
+        }[side]
+        if side in ("W", "E") and not (band_y0 <= y <= band_y1):
+            on_side = False
+        if not on_side:
+            misplaced.append(f"{pin['name']} at ({x:.2f}, {y:.2f}), wanted edge {side}")
+    signal_pins = sum(1 for pin in design["pins"] if pin["use"] not in ("POWER", "GROUND"))
+    report.item("pin_edges", not misplaced and signal_pins > 0,
+                f"{signal_pins} signal pins, {len(misplaced)} off their edge" + (f" ({'; '.join(misplaced[:4])})" if misplaced else ""))
+
+    supply_pins = [pin for pin in design["pins"] if pin["use"] in ("POWER", "GROUND")]
+    wrong_supply = sorted({layer for pin in supply_pins for layer in pin["layers"] if layer not in SUPPLY_LAYERS})
+    report.item("supply_pins", bool(supply_pins) and not wrong_supply,
+                f"{len(supply_pins)} supply pins, shapes on {' '.join(sorted({layer for pin in supply_pins for layer in pin['layers']}))}"
+                f" (only {'/'.join(SUPPLY_LAYERS)} wanted)")
+
+    # routing layers
+    top_layer = settings.get("MAX_ROUTING_LAYER")
+    report.item("routing_layers", top_layer == SIGNAL_TOP_LAYER,
+                f"MAX_ROUTING_LAYER {top_layer} (target {SIGNAL_TOP_LAYER})")
+
+    # halos
+    halo = settings.get("MACRO_HALO")
+    report.item("macro_halo", halo is not None and all(float(value) > 0 for value in halo.split()),
+                f"MACRO_HALO {halo}")
+
+    # scan chains
+    if arguments.chains:
+        try:
+            with open_text(arguments.chains) as handle:
+                chains = [line.split() for line in handle if line.strip()]
+        except InputError as error:
+            print(f"ERROR {error}")
+            return 2
+        longest = max((len(chain) - 1 for chain in chains), default=0)
+        report.item("scan_chains", bool(chains) and longest <= MAX_CHAIN_FLOPS,
+                    f"{len(chains)} chains, longest {longest} flops (at most {MAX_CHAIN_FLOPS})")
+        wanted_chains = settings.get("SCAN_CHAINS")
+        report.item("scan_chain_count", wanted_chains is not None and len(chains) == int(wanted_chains),
+                    f"{len(chains)} chains, SCAN_CHAINS {wanted_chains}")
+        flops = [name for chain in chains for name in chain[1:]]
+        repeated = len(flops) - len(set(flops))
+        report.item("scan_flops_once", repeated == 0 and len(flops) > 0,
+                    f"{len(flops)} flops on the chains, {repeated} on more than one")
+        # the flow's pattern is a Tcl regular expression, whose end of word is \M
+        first_stage = settings.get("SYNC_FIRST_STAGE")
+        if first_stage is None:
+            report.item("scan_synchronizers", False, "SYNC_FIRST_STAGE not found in the flow settings")
+        else:
+            pattern = re.compile(first_stage.replace("\\M", "\\b"))
+            stages = [name for name in flops if pattern.search(name.replace("\\", ""))]
+            report.item("scan_synchronizers", not stages,
+                        f"{len(stages)} first synchronizer stages on the chains" + (f" ({stages[0]})" if stages else ""))
+        clocks = [chain[0] for chain in chains if chain]
+        report.item("scan_domains", clocks and clocks[-1] == "hclk" and clocks.count("hclk") == 1
+                    and set(clocks) == {"clk", "hclk"},
+                    f"chains by clock: {clocks.count('clk')} clk, {clocks.count('hclk')} hclk, last on {clocks[-1] if clocks else None}")
+
+    print(f"{report.passed} targets met, {report.failed} missed")
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
