@@ -71,3 +71,5 @@ model:
 
 clean:
 	rm -rf $(RESULTS_DIR)
+
+include checks.mk
