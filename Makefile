@@ -2,6 +2,7 @@ include flow/config.mk
 include tools/tools.mk
 
 SHELL = /bin/bash
+PYTHON_EXE ?= python3
 .SHELLFLAGS = -o pipefail -ec
 
 RESULTS_DIR = build/$(DESIGN_NAME)
@@ -10,7 +11,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 CONSTRAINTS = $(wildcard constraints/*.sdc)
 SETTINGS = flow/config.mk flow/setup.tcl
 
-.PHONY: all synth floorplan place picture model clean FORCE
+.PHONY: all synth floorplan place cts route final gds views signoff picture model clean FORCE
 all: place
 
 # A stage is redone only when the contents of its inputs change: its stamp holds their sums
@@ -24,6 +25,11 @@ endef
 synth: $(RESULTS_DIR)/synth.v
 floorplan: $(RESULTS_DIR)/2_2_scan.odb
 place: $(RESULTS_DIR)/3_place.odb
+cts: $(RESULTS_DIR)/4_cts.odb
+route: $(RESULTS_DIR)/5_route.odb
+final: $(RESULTS_DIR)/6_final.def
+gds: $(RESULTS_DIR)/6_final.gds
+views: $(RESULTS_DIR)/views.stamp
 picture: $(RESULTS_DIR)/place.png
 
 $(RESULTS_DIR)/synth.stamp: FORCE
@@ -58,6 +64,36 @@ $(RESULTS_DIR)/3_place.stamp: $(RESULTS_DIR)/2_2_scan.odb FORCE
 
 $(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/3_place.stamp $(RESULTS_DIR)/2_2_scan.odb
 	$(LAYOUT) flow/place.tcl 2>&1 | tee $(RESULTS_DIR)/3_place.log
+
+$(RESULTS_DIR)/4_cts.stamp: $(RESULTS_DIR)/3_place.odb FORCE
+	$(call stamp,,$(RESULTS_DIR)/3_place.odb flow/cts.tcl flow/corners.tcl $(SETTINGS) $(CONSTRAINTS))
+
+$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/4_cts.stamp $(RESULTS_DIR)/3_place.odb
+	$(LAYOUT) flow/cts.tcl 2>&1 | tee $(RESULTS_DIR)/4_cts.log
+
+$(RESULTS_DIR)/5_route.stamp: $(RESULTS_DIR)/4_cts.odb FORCE
+	$(call stamp,,$(RESULTS_DIR)/4_cts.odb flow/route.tcl flow/corners.tcl $(SETTINGS) $(CONSTRAINTS))
+
+$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_route.stamp $(RESULTS_DIR)/4_cts.odb
+	$(LAYOUT) flow/route.tcl 2>&1 | tee $(RESULTS_DIR)/5_route.log
+
+$(RESULTS_DIR)/6_final.stamp: $(RESULTS_DIR)/5_route.odb FORCE
+	$(call stamp,,$(RESULTS_DIR)/5_route.odb flow/final.tcl flow/corners.tcl $(SETTINGS) $(CONSTRAINTS))
+
+$(RESULTS_DIR)/6_final.def: $(RESULTS_DIR)/6_final.stamp $(RESULTS_DIR)/5_route.odb
+	$(LAYOUT) flow/final.tcl 2>&1 | tee $(RESULTS_DIR)/6_final.log
+
+$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $< $@ 2>&1 | tee $(RESULTS_DIR)/6_gds.log
+
+$(RESULTS_DIR)/views.stamp: $(RESULTS_DIR)/6_final.gds flow/views.tcl
+	for corner in SS TT FF; do \
+	    VIEW_CORNER=$$corner $(LAYOUT) flow/views.tcl 2>&1 | tee $(RESULTS_DIR)/views_$$corner.log; \
+	done
+	touch $@
+
+signoff: $(RESULTS_DIR)/6_final.gds
+	signoff run signoff/$(DESIGN_NAME).toml
 
 $(RESULTS_DIR)/picture.stamp: $(RESULTS_DIR)/3_place.odb FORCE
 	$(call stamp,,$(RESULTS_DIR)/3_place.def flow/picture.tcl $(SETTINGS))

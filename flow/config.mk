@@ -10,8 +10,16 @@ export MACRO_GAP = 1.08
 export MACRO_HALO = 1.0
 export SRAM_STRIP = 4.0
 export TAP_DISTANCE = 25
+export PIN_MACRO_CLEARANCE = 1.0
+export PIN_STRAP_CLEARANCE = 0.15
 
-# routing
+# power grid
+export GRID_M5_WIDTH = 0.12
+export GRID_M5_SPACING = 0.072
+export GRID_M5_PITCH = 5.4
+export GRID_M5_OFFSET = 1.08
+
+# signal layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
@@ -23,3 +31,23 @@ export THREADS = 8
 export SCAN_CHAINS = 24
 export SCAN_MAX_LENGTH = 500
 export SYNC_FIRST_STAGE = _sync\.stage1\M
+
+# clock tree
+export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 40
+export CTS_MAX_SKEW = 30
+export SRAM_LAUNCH_BUFFER = BUFx4_ASAP7_75t_R
+export SRAM_LAUNCH_STAGES = 2
+
+# repair after the tree and after global routing
+export SLEW_MARGIN = 25
+export CAP_MARGIN = 20
+export SETUP_MARGIN = 0
+export HOLD_MARGIN = 10
+
+# routing and fill
+export ROUTING_ADJUSTMENT = 0.3
+export ROUTE_TIME_LIMIT = 3600
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL

@@ -101,9 +101,18 @@ set band "[format %.2f $band_bottom]-[format %.2f $band_top]"
 set spine "[format %.2f $spine_left]-[format %.2f $spine_right]"
 set_io_pin_constraint -region left:$band -pin_names [get_ports {clk rst_n hdr_*}]
 set_io_pin_constraint -region right:$band -pin_names [get_ports {res_*}]
-set_io_pin_constraint -region top:$spine -pin_names [get_ports {lrn_* lrsp_*}]
-set_io_pin_constraint -region bottom:$spine -pin_names [get_ports {ahb_* hclk hresetn scan_*}]
-place_pins -hor_layers M4 -ver_layers M5
+set spine_inner "[format %.2f [expr {$spine_left + $::env(PIN_MACRO_CLEARANCE)}]]-[format %.2f [expr {$spine_right - $::env(PIN_MACRO_CLEARANCE)}]]"
+set_io_pin_constraint -region top:$spine_inner -pin_names [get_ports {lrn_* lrsp_*}]
+set_io_pin_constraint -region bottom:$spine_inner -pin_names [get_ports {ahb_* hclk hresetn scan_*}]
+
+# The grid's M5 straps run to the north and south edges, so the M5 pin slots on and beside them are closed.
+set strap_pair [expr {2 * $::env(GRID_M5_WIDTH) + $::env(GRID_M5_SPACING)}]
+set closed {}
+for {set x $::env(GRID_M5_OFFSET)} {$x < $width} {set x [expr {$x + $::env(GRID_M5_PITCH)}]} {
+    set stretch [format "%.3f-%.3f" [expr {$x - $::env(PIN_STRAP_CLEARANCE)}] [expr {$x + $strap_pair + $::env(PIN_STRAP_CLEARANCE)}]]
+    lappend closed -exclude top:$stretch -exclude bottom:$stretch
+}
+place_pins -hor_layers M4 -ver_layers M5 {*}$closed
 
 write_db $results/1_floorplan.odb
 write_def $results/1_floorplan.def

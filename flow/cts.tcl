@@ -1,0 +1,78 @@
+source flow/corners.tcl
+set results $::env(RESULTS_DIR)
+read_db $results/3_place.odb
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+# The platform's clock wire estimate is about 51 ohm/um, while the tree is routed on M5 and above at 19.
+set_wire_rc -clock -layer M5
+
+# core and fabric trees
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+    -max_skew $::env(CTS_MAX_SKEW)
+
+# SRAM launch registers
+# The tree clocks each SRAM together with its bank registers. The registers that drive the SRAM inputs
+# then get a short chain of clock buffers of their own, so that the SRAM is clocked ahead of them. That
+# early edge gives the SRAM its 50 ps of input hold with few delay cells, and the paths into the SRAM
+# keep most of the cycle for setup. The learn write data feeds every bank and is delayed once.
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set launch {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+    foreach register [get_fanin -flat -startpoints_only -only_cells -to [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]] {
+        if {[get_full_name $register] eq ""} continue
+        set register_inst [sta::sta_to_db_inst $register]
+        if {![string match SDF* [[$register_inst getMaster] getName]]} continue
+        set clock_pin [$register_inst findITerm CLK]
+        dict set launch [[$clock_pin getNet] getName] [$register_inst getName] $clock_pin
+    }
+}
+set delayed 0
+dict for {net pins} $launch {
+    set loads [lmap pin [dict values $pins] { sta::db_to_sta_pin $pin }]
+    for {set stage 0} {$stage < $::env(SRAM_LAUNCH_STAGES)} {incr stage} {
+        insert_buffer -buffer_cell $::env(SRAM_LAUNCH_BUFFER) -load_pins $loads -buffer_name sram_launch_clkbuf -net_name sram_launch_clk
+    }
+    incr delayed [llength $loads]
+}
+puts "$delayed SRAM launch registers behind [dict size $launch] chains of $::env(SRAM_LAUNCH_STAGES) clock buffers"
+detailed_placement
+
+# port budgets against the built tree
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+set_propagated_clock [all_clocks]
+
+# repair at both corners
+estimate_parasitics -placement
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement
+
+write_db $results/4_cts.odb
+write_def $results/4_cts.def
+
+# reports
+set reports $results/reports
+estimate_parasitics -placement
+report_clock_skew > $reports/4_cts_skew.rpt
+report_clock_latency -include_internal_latency >> $reports/4_cts_skew.rpt
+foreach corner {slow fast} {
+    report_checks -corner $corner -path_delay max -group_path_count 10 -sort_by_slack -format end > $reports/4_cts_${corner}_setup.rpt
+    report_checks -corner $corner -path_delay min -group_path_count 10 -sort_by_slack -format end > $reports/4_cts_${corner}_hold.rpt
+}
+report_worst_slack -max -digits 1 > $reports/4_cts_summary.rpt
+report_worst_slack -min -digits 1 >> $reports/4_cts_summary.rpt
+report_tns -digits 1 >> $reports/4_cts_summary.rpt
+report_design_area >> $reports/4_cts_summary.rpt
+report_check_types -max_slew -max_capacitance -violators >> $reports/4_cts_summary.rpt

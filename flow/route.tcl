@@ -1,0 +1,43 @@
+source flow/corners.tcl
+set results $::env(RESULTS_DIR)
+read_db $results/4_cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+set_propagated_clock [all_clocks]
+set reports $results/reports
+
+# signal routing on M2 to M7, the supply layers M8 and M9 kept clear
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+
+global_route -congestion_report_file $reports/5_1_congestion.rpt
+
+# repair on the global routes
+estimate_parasitics -global_routing
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement
+global_route -congestion_report_file $reports/5_1_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 > $reports/5_1_grt_summary.rpt
+report_worst_slack -min -digits 1 >> $reports/5_1_grt_summary.rpt
+report_tns -digits 1 >> $reports/5_1_grt_summary.rpt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format end >> $reports/5_1_grt_summary.rpt
+
+# ASAP7's technology LEF has no antenna rules, so this finds nothing there
+repair_antennas -ratio_margin 10
+
+detailed_route -output_drc $reports/5_2_route_drc.rpt -droute_end_iter 64 -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
+
+# fill every row
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $results/5_route.odb
