@@ -30,7 +30,7 @@ route: $(RESULTS_DIR)/5_route.odb
 final: $(RESULTS_DIR)/6_final.def
 gds: $(RESULTS_DIR)/6_final.gds
 views: $(RESULTS_DIR)/views.stamp
-picture: $(RESULTS_DIR)/place.png
+picture: $(RESULTS_DIR)/place.png $(RESULTS_DIR)/layout.png
 
 $(RESULTS_DIR)/synth.stamp: FORCE
 	$(call stamp,CLASSES=$(CLASSES),$(RTL_FILES) tools/synth.tcl $(CONSTRAINTS))
@@ -101,6 +101,10 @@ $(RESULTS_DIR)/picture.stamp: $(RESULTS_DIR)/3_place.odb FORCE
 $(RESULTS_DIR)/place.png: $(RESULTS_DIR)/picture.stamp $(RESULTS_DIR)/3_place.odb
 	PICTURE_DEF=$(RESULTS_DIR)/3_place.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(RESULTS_DIR)/picture.log
+
+$(RESULTS_DIR)/layout.png: $(RESULTS_DIR)/6_final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(RESULTS_DIR)/layout_picture.log
 
 model:
 	python3 model/run_model.py
