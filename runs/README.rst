@@ -1,0 +1,71 @@
+Runs
+====
+
+Each run is a build of the flow at the given commit, or of that commit with
+the change that its record describes. Slack is in ps at SS (hold at FF, the
+worse corner), from the flow's own reports: estimated parasitics up to global
+routing, extracted ones after detailed routing. Overflow counts the global
+routing edges over their real capacity, and the DRC count is the router's
+checker at the end of detailed routing. Cell area is the standard-cell area
+in um2, without the 11,236 um2 of the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC count
+     - Cell area
+   * - `cts_sram_clock`_ A, SRAM on the net above its bank leaf
+     - 083c22f
+     - Clock tree
+     - +3.0
+     - 0
+     - +10.0
+     -
+     -
+     - 8,674
+   * - `cts_sram_clock`_ B, SRAM buffer fed from the nearest branch
+     - 0003b60
+     - Clock tree
+     - +22.8
+     - 0
+     - +10.0
+     -
+     -
+     - 8,635
+   * - `route_edge_pins`_, first route
+     - 896fcf8
+     - Detailed route, fill failed
+     - +11.0 (global route)
+     - 0
+     - +10.2 (global route)
+     - 0
+     - 44
+     - not recorded
+   * - `route_edge_pins`_, pins clear of the straps
+     - 896fcf8
+     - Detailed route
+     - +12.9 (global route)
+     - 0
+     - +9.8 (global route)
+     - 0
+     - 0
+     - 8,617 (clock tree)
+   * - `cts_sram_clock`_ C, SRAM launch registers behind two buffers
+     - ea3c60c
+     - GDS
+     - +30.5
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 8,678
+
+.. _cts_sram_clock: cts_sram_clock.rst
+.. _route_edge_pins: route_edge_pins.rst
