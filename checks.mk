@@ -8,7 +8,7 @@ CHAIN_LIST = $(RESULTS_DIR)/scan_chains.txt
 PLACED_NETLIST = $(CHECKS_DIR)/placed.v
 CHECK_THREADS = 4
 
-# signoff checks that CI runs on every landing
+# sign-off checks of every landing (add mutants here once the bench passes)
 FUNCTION_CHECKS = lock,design,bench
 
 .PHONY: ci function early check-floorplan check-placed equiv check-xprop check-scan check-vt \
@@ -108,25 +108,34 @@ EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_
 EQUIV_LIB_LIST = $(subst $() ,$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))
 comma = ,
 
-# The prover refuses paths through a link, so it runs in the real folder behind build/.
+# The equivalence checker refuses paths through a link, so it runs in the real folder behind build/.
+EQUIV_BUDGET = 900
+
 define equiv_run
 	@mkdir -p $(CHECKS_DIR)/$(1)/in
 	$(EQUIV_REFERENCE) $(addprefix --lib ,$(EQUIV_LIBS)) --findings $(CHECKS_DIR)/$(1)/in/ref.findings \
 	    -o $(CHECKS_DIR)/$(1)/in/ref.v $(RTL_FILES) > $(CHECKS_DIR)/$(1)/ref.log 2>&1 \
 	    || { tail -n 5 $(CHECKS_DIR)/$(1)/ref.log; echo "FAIL reference not written"; exit 1; }
+	$(EQUIV_SYNTHESIZE) $(CHECKS_DIR)/$(1)/synth $(CLASSES) $(RTL_FILES) > $(CHECKS_DIR)/$(1)/synth.log 2>&1 \
+	    || { tail -n 5 $(CHECKS_DIR)/$(1)/synth.log; echo "FAIL stages not written"; exit 1; }
+	@cmp -s $(CHECKS_DIR)/$(1)/synth/synth.v $(SYNTH_NETLIST) \
+	    || { echo "FAIL the synthesis run for the stages gave another netlist than $(SYNTH_NETLIST)"; exit 1; }
+	rm -rf $(CHECKS_DIR)/$(1)/in/stages && mv $(CHECKS_DIR)/$(1)/synth/stages $(CHECKS_DIR)/$(1)/in/stages
 	python3 scripts/remove_port.py $(PLACED_NETLIST) $(CHECKS_DIR)/$(1)/in/net.v --port scan_out
-	sed -e "s#@NETLIST@#net.v#" -e "s#@LIBRARIES@#$(EQUIV_LIB_LIST)#" $(EQUIV_JOB) > $(CHECKS_DIR)/$(1)/job.yaml
+	sed -e "s#@NETLIST@#net.v#" -e "s#@BUDGET@#$(2)#" -e "s#@LIBRARIES@#$(EQUIV_LIB_LIST)#" $(EQUIV_JOB) \
+	    > $(CHECKS_DIR)/$(1)/job.yaml
 endef
 
 equiv: placed-netlist
-	$(call equiv_run,equiv)
+	$(call equiv_run,equiv,$(EQUIV_BUDGET))
 	@cd $$(realpath $(CHECKS_DIR)/equiv) && status=0 && { $(EQUIV) job.yaml > run.log 2>&1 || status=$$?; }; \
 	tail -n 3 run.log; \
 	if [ $$status -eq 0 ]; then echo "PASS equiv: placed netlist equal to the RTL"; \
 	else echo "FAIL equiv: exit $$status, see $(CHECKS_DIR)/equiv/run.log"; exit 1; fi
 
+# the broken copy gets a shorter budget, since any answer but a proof passes
 equiv-selftest: placed-netlist
-	$(call equiv_run,equiv_broken)
+	$(call equiv_run,equiv_broken,300)
 	python3 scripts/break_netlist.py $(CHECKS_DIR)/equiv_broken/in/net.v $(CHECKS_DIR)/equiv_broken/in/net.v \
 	    --swap AND2x2_ASAP7_75t_R OR2x2_ASAP7_75t_R
 	@cd $$(realpath $(CHECKS_DIR)/equiv_broken) && status=0 && { $(EQUIV) job.yaml > run.log 2>&1 || status=$$?; }; \
