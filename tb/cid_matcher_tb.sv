@@ -1303,6 +1303,36 @@ module cid_matcher_tb;
     rate = real'(header_accepts - first) / real'(span);
   endtask
 
+  // table clear through CTRL, as software does after a class change
+  task automatic table_clear();
+    logic [31:0] value;
+    int          clears_before;
+    drain();
+    clears_before = clears_seen;
+    reg_write(REG_CTRL, 32'h1);
+    value = 32'h1;
+    for (int n = 0; n < 40 && value[0]; n++)
+      reg_read(REG_CTRL, value);
+    drain();
+    if (clears_seen != clears_before + 1)
+      fail("no table clear seen at the ports after TABLE_CLEAR");
+  endtask
+
+  // keys of one length that share both buckets under a configuration whose
+  // shortest enabled class has that length
+  task automatic steer_keys(int length, int count, output logic [159:0] keys [40]);
+    logic [9:0] target_a;
+    logic [9:0] target_b;
+    bit         found;
+    target_a = 10'($urandom);
+    target_b = 10'($urandom);
+    for (int k = 0; k < count; k++) begin
+      keys[k] = key_math::steer_key(length, target_a, target_b, found);
+      if (!found)
+        fail("no key found for the chosen buckets");
+    end
+  endtask
+
   // tests
 
   task automatic test_lookup();
@@ -1396,6 +1426,12 @@ module cid_matcher_tb;
     logic [159:0] spill [17];
     logic [159:0] window;
     bit           found;
+    logic [159:0] keys [40];
+    logic [159:0] spilled [CLASSES];
+    config_t      cfg_single;
+    config_t      cfg_first;
+    config_t      cfg_second;
+    int           entry;
     cfg = make_config(8, 12, 16, 20, 4'b1111);
     configure(cfg);
     latency_check = 1'b1;
@@ -1502,6 +1538,100 @@ module cid_matcher_tb;
       if (last_header_cycle != last_response_cycle + 1)
         $display("note: header accepted %0d cycles after the delete response", last_header_cycle - last_response_cycle);
     end
+
+    // every overflow store entry inserted, updated, deleted and refilled in turn
+    table_clear();
+    steer_keys(8, 36, keys);
+    for (int k = 0; k < 4; k++)
+      learn_and_wait(OP_INSERT, 8, keys[k], 18'h05000 + 18'(k));
+    for (int e = 0; e < 16; e++) begin
+      learn_and_wait(OP_INSERT, 8, keys[4 + e], 18'h05100 + 18'(e));
+      expect_status(ST_INSERTED, PLACE_STORE, "fill of the store in order");
+    end
+    for (int e = 15; e >= 0; e--) begin
+      learn_and_wait(OP_INSERT, 8, keys[4 + e], 18'h05200 + 18'(e));
+      expect_status(ST_UPDATED, PLACE_STORE, "update at every store entry");
+      probe(keys[4 + e], 16'h0001);
+    end
+    for (int n = 0; n < 16; n++) begin
+      entry = (7 * n + 3) % 16;
+      learn_and_wait(OP_DELETE, 8, key_math::with_suffix(keys[4 + entry], 8), 18'h0);
+      expect_status(ST_DELETED, PLACE_STORE, "delete at every store entry");
+      probe(keys[4 + entry], 16'h000F);
+      learn_and_wait(OP_INSERT, 8, keys[20 + entry], 18'h05300 + 18'(entry));
+      expect_status(ST_INSERTED, PLACE_STORE, "refill of the one free store entry");
+      probe(keys[20 + entry], 16'h000F);
+    end
+    for (int e = 0; e < 16; e++)
+      send_header(keys[20 + e], 16'h000F);
+    drain();
+    check_counters();
+    for (int e = 0; e < 16; e++) begin
+      learn_and_wait(OP_DELETE, 8, keys[20 + e], 18'h0);
+      expect_status(ST_DELETED, PLACE_STORE, "delete in store order");
+    end
+    check_counters();
+
+    // keys of each class in every store entry, found through that class alone
+    for (int c = 0; c < CLASSES; c++) begin
+      cfg_single = cfg;
+      cfg_single.enable = 4'b0001 << c;
+      configure(cfg_single);
+      table_clear();
+      steer_keys(int'(cfg.length[c]), 20, keys);
+      for (int k = 0; k < 20; k++)
+        learn_and_wait(OP_INSERT, int'(cfg.length[c]), keys[k], 18'h06000 + 18'(32 * c + k));
+      expect_status(ST_INSERTED, PLACE_STORE, "spill of a single class");
+      spilled[c] = keys[4 + 5 * c];
+      for (int e = 0; e < 16; e++)
+        probe(key_math::with_suffix(keys[4 + e], int'(cfg.length[c])), 16'h0001 << c);
+      probe(keys[19], 16'h000F);
+    end
+    configure(cfg);
+    for (int c = 0; c < CLASSES; c++) begin
+      probe(key_math::with_suffix(spilled[c], int'(cfg.length[c])), 16'h0001 << c);
+      probe(spilled[c], 16'h000F);
+    end
+
+    // one key in bucket B under one class and in the store under another of the
+    // same length, which is what skipping the table clear after a class change leaves
+    cfg_first = make_config(8, 12, 12, 20, 4'b0010);
+    cfg_second = make_config(8, 12, 12, 20, 4'b0100);
+    configure(cfg_first);
+    table_clear();
+    steer_keys(12, 5, keys);
+    learn_and_wait(OP_INSERT, 12, keys[0], 18'h07000);
+    expect_status(ST_INSERTED, PLACE_A, "filler in bucket A");
+    learn_and_wait(OP_INSERT, 12, keys[4], 18'h07104);
+    expect_status(ST_INSERTED, PLACE_B, "key in bucket B");
+    configure(cfg_second);
+    for (int k = 0; k < 4; k++)
+      learn_and_wait(OP_INSERT, 12, keys[k], 18'h07200 + 18'(k));
+    learn_and_wait(OP_INSERT, 12, keys[4], 18'h07304);
+    expect_status(ST_INSERTED, PLACE_STORE, "second copy in the store");
+    probe(keys[4], 16'h0004);
+    configure(cfg_first);
+    for (int n = 0; n < 16; n++)
+      send_header(key_math::with_suffix(keys[4], 12), (n % 2 == 0) ? 16'h0002 : 16'h000F);
+    drain();
+    for (int n = 0; n < 9; n++)
+      probe(keys[4], 16'h0002);
+    learn_and_wait(OP_INSERT, 12, keys[4], 18'h07404);
+    expect_status(ST_UPDATED, PLACE_B, "update of the bucket copy");
+    for (int n = 0; n < 8; n++)
+      send_header(keys[4], 16'h0002);
+    drain();
+    learn_and_wait(OP_DELETE, 12, keys[4], 18'h0);
+    expect_status(ST_DELETED, PLACE_B, "delete of the bucket copy");
+    for (int n = 0; n < 8; n++)
+      send_header(keys[4], 16'h0002);
+    drain();
+    learn_and_wait(OP_DELETE, 12, keys[4], 18'h0);
+    expect_status(ST_DELETED, PLACE_STORE, "delete of the store copy");
+    probe(keys[4], 16'h0002);
+    configure(cfg);
+    table_clear();
+
     drain();
     check_registers();
     for (int s = 0; s < 6; s++)
@@ -1681,6 +1811,8 @@ module cid_matcher_tb;
     logic [159:0] windows [12];
     logic [31:0]  value;
     int           clears_before;
+    config_t      cfg_long;
+    config_t      cfg_short;
     cfg_a = make_config(4, 8, 12, 16, 4'b1111);
     cfg_b = make_config(4, 8, 16, 12, 4'b1111);
     cfg_c = make_config(4, 8, 16, 12, 4'b0111);
@@ -1741,6 +1873,45 @@ module cid_matcher_tb;
     for (int w = 0; w < 12; w++)
       send_header(windows[w], 16'h000F);
     drain();
+    check_registers();
+
+    // Classes enabled with lengths of 21 to 31 are never probed, so headers that
+    // select only them take no bank cycle and cannot lose one to learn accesses.
+    cfg_long = make_config(8, 25, 21, 31, 4'b1111);
+    configure(cfg_long);
+    table_clear();
+    reg_write(REG_CTRL, 32'h2);
+    expect_no_conflict = 1'b1;
+    for (int w = 0; w < 12; w++)
+      windows[w] = key_math::random_window();
+    fork
+      for (int n = 0; n < 1200; n++)
+        send_header(windows[n % 3], 16'h000E);
+      begin
+        wait_cycles(40);
+        for (int w = 0; w < 12; w++)
+          learn_and_wait(OP_INSERT, 8, windows[w], 18'h05000 + 18'(w));
+      end
+    join
+    drain();
+    check_counters();
+    learn_and_wait(OP_INSERT, 25, windows[0], 18'h05100);
+    expect_status(ST_BAD_REQUEST, PLACE_NONE, "insert at an enabled length above 20");
+    learn_and_wait(OP_INSERT, 21, windows[1], 18'h05101);
+    expect_status(ST_BAD_REQUEST, PLACE_NONE, "insert at an enabled length of 21");
+    for (int w = 0; w < 12; w++) begin
+      probe(windows[w], 16'h000F);
+      probe(windows[w], 16'h000E);
+    end
+    check_counters();
+    expect_no_conflict = 1'b0;
+
+    // entries learned beside the long classes are found without them
+    cfg_short = cfg_long;
+    cfg_short.enable = 4'b0001;
+    configure(cfg_short);
+    for (int w = 0; w < 12; w++)
+      probe(windows[w], 16'h000F);
     check_registers();
   endtask
 
