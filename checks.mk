@@ -9,7 +9,7 @@ PLACED_NETLIST = $(CHECKS_DIR)/placed.v
 CHECK_THREADS = 4
 
 # sign-off checks of every landing (add mutants here once the bench passes)
-FUNCTION_CHECKS = lock,design,bench
+FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: ci function early check-floorplan check-placed equiv check-xprop check-scan check-vt \
         check-floorplan-selftest check-placed-selftest equiv-selftest check-xprop-selftest \
