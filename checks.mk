@@ -8,7 +8,7 @@ CHAIN_LIST = $(RESULTS_DIR)/scan_chains.txt
 PLACED_NETLIST = $(CHECKS_DIR)/placed.v
 CHECK_THREADS = 4
 
-# sign-off checks of every landing (add mutants here once the bench passes)
+# sign-off checks of every landing
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: ci function early check-floorplan check-placed equiv check-xprop check-scan check-vt \
