@@ -133,15 +133,16 @@ equiv: placed-netlist
 	if [ $$status -eq 0 ]; then echo "PASS equiv: placed netlist equal to the RTL"; \
 	else echo "FAIL equiv: exit $$status, see $(CHECKS_DIR)/equiv/run.log"; exit 1; fi
 
-# the broken copy gets a shorter budget, since any answer but a proof passes
+# The swapped gate feeds a learn response flop, so that a difference is reached in a few cycles
+# and the checker must answer with one, not run out of time.
 equiv-selftest: placed-netlist
 	$(call equiv_run,equiv_broken,300)
 	python3 scripts/break_netlist.py $(CHECKS_DIR)/equiv_broken/in/net.v $(CHECKS_DIR)/equiv_broken/in/net.v \
-	    --swap AND2x2_ASAP7_75t_R OR2x2_ASAP7_75t_R
+	    --swap AND2x2_ASAP7_75t_R OR2x2_ASAP7_75t_R --feeding 'u_learn\.response'
 	@cd $$(realpath $(CHECKS_DIR)/equiv_broken) && status=0 && { $(EQUIV) job.yaml > run.log 2>&1 || status=$$?; }; \
 	tail -n 2 run.log; \
-	if [ $$status -ne 0 ]; then echo "PASS equiv does not prove a netlist with an OR for an AND (exit $$status)"; \
-	else echo "FAIL equiv proved a netlist with an OR for an AND"; exit 1; fi
+	if [ $$status -eq 1 ]; then echo "PASS equiv finds the difference of an OR for an AND"; \
+	else echo "FAIL equiv gave exit $$status on a netlist with an OR for an AND"; exit 1; fi
 
 # gate simulation models
 # The kit has RVT models only, so the LVT and SLVT cells are copies with the name changed.

@@ -4,13 +4,28 @@ import re
 import sys
 
 
-def swap_cell(text, old, new):
-    match = re.search(rf"^(\s*){re.escape(old)}(\s)", text, re.M)
+def swap_cell(text, old, new, instance=None):
+    name = re.escape(instance) + r"\s" if instance else ""
+    match = re.search(rf"^(\s*){re.escape(old)}(\s+){name}", text, re.M)
     if not match:
-        raise ValueError(f"no instance of {old}")
+        raise ValueError(f"no instance of {old}" + (f" named {instance}" if instance else ""))
     line_end = text.find("\n", match.start())
     print(f"swapped {old} for {new}: {text[match.start():line_end].strip()}")
-    return text[:match.start()] + match.group(1) + new + match.group(2) + text[match.end():]
+    return text[:match.start()] + match.group(1) + new + text[match.start() + len(match.group(1)) + len(old):]
+
+
+def feeding_instance(text, cell, flops):
+    instances = re.findall(r"^\s*(\w+)\s+(\\?\S+)\s*\((.*?)\);", text, re.M | re.S)
+    outputs = {}
+    for master, name, pins in instances:
+        output = re.search(r"\.Y\(([^)]*)\)", pins)
+        if master == cell and output:
+            outputs[output.group(1).strip()] = name
+    for master, name, pins in instances:
+        data = re.search(r"\.D\(([^)]*)\)", pins)
+        if re.search(flops, name) and data and data.group(1).strip() in outputs:
+            return outputs[data.group(1).strip()]
+    raise ValueError(f"no {cell} drives the data input of a flop matching {flops}")
 
 
 def cut_chain(text, chains_file, chain):
@@ -37,6 +52,8 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--swap", nargs=2, metavar=("CELL", "NEW_CELL"), help="replace the first instance of CELL")
+    parser.add_argument("--instance", help="the instance to swap, else the first of its cell")
+    parser.add_argument("--feeding", metavar="FLOPS", help="swap an instance that drives the data input of one of these flops")
     parser.add_argument("--cut-chain", nargs=2, metavar=("CHAINS", "INDEX"),
                         help="tie the scan input of the middle flop of a chain low")
     arguments = parser.parse_args()
@@ -45,7 +62,10 @@ def main():
         text = handle.read()
     try:
         if arguments.swap:
-            text = swap_cell(text, *arguments.swap)
+            instance = arguments.instance
+            if arguments.feeding:
+                instance = feeding_instance(text, arguments.swap[0], arguments.feeding)
+            text = swap_cell(text, *arguments.swap, instance)
         elif arguments.cut_chain:
             text = cut_chain(text, arguments.cut_chain[0], int(arguments.cut_chain[1]))
         else:
