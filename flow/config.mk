@@ -25,6 +25,7 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export PLACE_DENSITY = 0.60
+export PORT_BUFFER = BUFx2_ASAP7_75t_R
 export THREADS = 8
 
 # scan

@@ -13,6 +13,9 @@ unset_case_analysis [get_ports test_mode]
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 source flow/scan_stitch.tcl
 
+# a buffer at every port, so that no port meets logic directly
+buffer_ports -buffer_cell $::env(PORT_BUFFER)
+
 global_placement -skip_io -timing_driven -density $::env(PLACE_DENSITY)
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
