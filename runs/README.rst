@@ -66,6 +66,28 @@ in um2, without the 11,236 um2 of the SRAMs.
      - 0
      - 0
      - 8,678
+   * - `signoff_first`_, whole sign-off run on the design above
+     - ea3c60c
+     - Sign-off, FAIL
+     - +38.9
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 8,555
+   * - Port buffers, sign-off of structure, electrical and slack
+     - facfc50
+     - GDS, those checks PASS
+     - +27.5
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 8,671
+
+The sign-off row gives the sign-off command's own figures (extracted afresh,
+one corner a session), and its cell area leaves out taps and fill.
 
 .. _cts_sram_clock: cts_sram_clock.rst
 .. _route_edge_pins: route_edge_pins.rst
+.. _signoff_first: signoff_first.rst

@@ -1,0 +1,62 @@
+First whole sign-off run
+========================
+
+The first whole run of the sign-off command was made on the routed design of
+commit ea3c60c, with the configuration as it stood before d20f9d8. It ended
+in 39 minutes:
+
+.. code-block:: text
+
+   FAIL  structure    4 of 6 items passed, 79 s
+           fail constant_output: 4 constant outputs not listed under [[allow]] what = "constant_output": lrsp_data[18], lrsp_data[19], lrsp_data[20], lrsp_data[21]
+           fail unread_input: 45 unread inputs not listed under [[allow]] what = "unread_input": ahb_htrans[0], ahb_hwdata[10], ahb_hwdata[11], ahb_hwdata[12], ahb_hwdata[13] and 40 more
+   FAIL  electrical   12 of 13 items passed, 912 s
+           fail port_buffers: 43 ports meet logic with no buffer or pad between: ahb_haddr[0], ahb_haddr[10], ahb_haddr[11], ahb_haddr[1], ahb_haddr[3] and 38 more
+   PASS  slack        36 of 36 items passed, 932 s
+   PASS  drc          3 of 3 items passed, 2069 s
+   FAIL  mutants      1 of 2 items passed, 2079 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for cid_matcher: run once with --record, and commit it
+   SIGNOFF FAIL cid_matcher (not signed off): 25 passed; failed: mutants, structure, electrical, record
+
+Timing, clocks, crossings, equivalence with the RTL and the synthesized
+netlist, gate simulation, DRC, LVS, power, IR drop and routing all passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, SS and FF
+     - +38.9 ps, +239.2 ps
+   * - Hold slack, FF and SS
+     - +6.5 ps, +26.1 ps
+   * - Clock latency (mean at the registers)
+     - 214 ps
+   * - Clock skew, all registers and port registers
+     - 87.5 ps, 9.0 ps
+   * - Clock slew at the register pins
+     - 33 ps
+   * - Router violations, DRC violations
+     - 0, 0
+   * - Static IR drop
+     - 5.5 mV (0.78%)
+   * - Power
+     - 82.5 mW, of which the SRAMs 66.1 mW
+   * - Sustained rate in the testbench
+     - 667 Mpps
+
+Causes and fixes:
+
+* The 45 unread inputs and four constant outputs are the interface's reserved
+  and ignored bits (class mask bits at and above ``CLASSES``, ``lrn_data``
+  bits 22:18, the write data bits that name no register field,
+  ``HTRANS[0]``, ``test_mode``) and ``lrsp_data`` bits 21:18, which are 0.
+  They are now listed under ``[[allow]]`` with these reasons.
+* The 43 ports went straight to their registers, as the plan has it, with no
+  buffer. Placement now puts a BUFx2 on every port after the scan stitch.
+* The mutation score is the testbench's, with five survivors in the overflow
+  store's match and free-entry indices, the CLASS length bound and the AHB
+  settle counter. It stays in the pending list.
+* The record check needs a first ``--record`` run.
