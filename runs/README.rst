@@ -75,12 +75,12 @@ in um2, without the 11,236 um2 of the SRAMs.
      - 0
      - 0
      - 8,555
-   * - Port buffers, sign-off of structure, electrical and slack
+   * - Port buffers, sign-off of structure, electrical, slack, clocks and routing
      - facfc50
      - GDS, those checks PASS
-     - +27.5
+     - +27.5 (sign-off +33.7)
      - 0
-     - +8.6
+     - +8.6 (sign-off +9.4)
      - 0
      - 0
      - 8,671

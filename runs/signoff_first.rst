@@ -60,3 +60,29 @@ Causes and fixes:
   store's match and free-entry indices, the CLASS length bound and the AHB
   settle counter. It stays in the pending list.
 * The record check needs a first ``--record`` run.
+
+The checks that failed were run again on the rebuilt design (commit facfc50)
+with ``--only structure,electrical,slack,clocks,routing``, and all five
+passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run (ea3c60c)
+     - Port buffers (facfc50)
+   * - structure, electrical
+     - FAIL, FAIL
+     - PASS, PASS
+   * - Setup slack, SS and FF
+     - +38.9 ps, +239.2 ps
+     - +33.7 ps, +212.7 ps
+   * - Hold slack, FF and SS
+     - +6.5 ps, +26.1 ps
+     - +9.4 ps, +24.5 ps
+   * - Clock latency, skew, port register skew
+     - 214 ps, 87.5 ps, 9.0 ps
+     - 207 ps, 96.6 ps, 19.0 ps
+   * - Router violations
+     - 0
+     - 0
