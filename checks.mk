@@ -227,3 +227,54 @@ check-vt-selftest:
 	@status=0; python3 scripts/check_vt.py tests/cases/slvt_over_limit.v || status=$$?; \
 	if [ $$status -eq 1 ]; then echo "PASS check-vt fails on a cell list over the limit"; \
 	else echo "FAIL check-vt gave exit $$status on a cell list over the limit"; exit 1; fi
+
+# clock insertion, skew and SRAM clock offsets of the routed design
+CLOCKS_DIR = $(CHECKS_DIR)/clocks
+FINAL_DB = $(RESULTS_DIR)/6_final.odb
+FINAL_SPEF = $(RESULTS_DIR)/6_final.spef
+CLOCK_TIMEOUT = 600
+SRAM_COUNT = 8
+CLOCK_MAX_INSERTION ?= 400
+CLOCK_MAX_SKEW ?= 150
+SRAM_HOLD_ADVANCE ?= 15
+SRAM_SETUP_ADVANCE ?= 60
+CLOCKS_JUDGE = python3 scripts/check_clocks.py --srams $(SRAM_COUNT) --max-insertion $(CLOCK_MAX_INSERTION) \
+               --max-skew $(CLOCK_MAX_SKEW) --min-hold-advance $(SRAM_HOLD_ADVANCE) --max-setup-advance $(SRAM_SETUP_ADVANCE)
+
+.PHONY: check-clocks check-clocks-selftest
+
+# A session that ends badly leaves its exit in the report, which the judge then fails.
+define clocks_run
+	@mkdir -p $(1)
+	@for file in $(FINAL_DB) $(FINAL_SPEF); do test -f $$file || { echo "FAIL $$file missing"; exit 1; }; done
+	@for corner in slow fast; do \
+	    rm -f $(1)/$$corner.rpt; \
+	    status=0; \
+	    CHECK_CORNER=$$corner CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(FINAL_SPEF) CHECK_SDC=constraints/func.sdc \
+	        CHECK_REPORT=$(1)/$$corner.rpt THREADS=$(CHECK_THREADS) \
+	        timeout $(CLOCK_TIMEOUT) $(LAYOUT) scripts/check_clocks.tcl > $(1)/$$corner.log 2>&1 || status=$$?; \
+	    if [ $$status -ne 0 ]; then echo "session exit $$status" >> $(1)/$$corner.rpt; fi; \
+	done
+endef
+
+check-clocks:
+	$(call clocks_run,$(CLOCKS_DIR))
+	$(CLOCKS_JUDGE) --slow $(CLOCKS_DIR)/slow.rpt --fast $(CLOCKS_DIR)/fast.rpt | tee $(CLOCKS_DIR)/check.log
+
+check-clocks-selftest:
+	$(call clocks_run,$(CLOCKS_DIR)/selftest)
+	@status=0; $(CLOCKS_JUDGE) --slow $(CLOCKS_DIR)/selftest/slow.rpt --fast $(CLOCKS_DIR)/selftest/fast.rpt \
+	    --max-insertion 1 > $(CLOCKS_DIR)/selftest/tight.log || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL clk insertion slow' $(CLOCKS_DIR)/selftest/tight.log; then \
+	    echo "PASS check-clocks fails on an insertion bound of 1 ps"; \
+	else \
+	    echo "FAIL check-clocks gave exit $$status on an insertion bound of 1 ps"; exit 1; \
+	fi
+	sed '/^sram /,$$d' $(CLOCKS_DIR)/selftest/fast.rpt > $(CLOCKS_DIR)/selftest/cut.rpt
+	@status=0; $(CLOCKS_JUDGE) --slow $(CLOCKS_DIR)/selftest/slow.rpt --fast $(CLOCKS_DIR)/selftest/cut.rpt \
+	    > $(CLOCKS_DIR)/selftest/cut.log || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL report fast' $(CLOCKS_DIR)/selftest/cut.log; then \
+	    echo "PASS check-clocks fails on a report cut before its SRAMs"; \
+	else \
+	    echo "FAIL check-clocks gave exit $$status on a report cut before its SRAMs"; exit 1; \
+	fi
