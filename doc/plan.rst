@@ -344,8 +344,7 @@ the header source to the west and the result sink to the east.
      - Four SRAMs, unflipped (N), pins facing the spine
    * - Spine
      - x 16.7 to 66.3 um, full height
-     - Bank controllers beside their SRAM's pin edge, request and result
-       buses
+     - Request and result buses to the SRAM pins
    * - Middle band
      - About 75 um high across the full width, at mid-height
      - Input register, hash unit, router, overflow store, resolver, learn
@@ -372,7 +371,16 @@ The logic region is the band (83 um by 75 um, 6,225 um2) and 25 um of the
 The hash unit, router, overflow store, resolver and learn engine hold about
 85% of the cell area, 5,100 um2, which gives the region a density near 59%.
 The band alone would be at 82%, which leaves no room for the B0 buffers. The
-rest of the spine carries the bank controllers and the buses at a low density.
+rest of the spine carries the buses to the SRAM pins at a low density.
+
+The placer keeps the bank controllers at the edges of the band, 60 to 200 um
+from their SRAMs, and the long wires run from their registers to the SRAM
+pins. Bound beside its SRAM, each controller instead took the learn read-data
+return and the write-done flag over the full distance, and placed setup fell
+from +50 ps to -111 ps (bank 7's return needed 20 buffers). The controllers
+are therefore left to the placer, and the request and result transport
+stages of the pipeline lie between the controller registers and the SRAM
+pins rather than along the spine.
 
 Pins
 ~~~~
@@ -490,14 +498,24 @@ handshake. The clocks are asynchronous, and every crossing goes through a
 synchronizer wrapper or through data held steady by the request and
 acknowledge handshake. Neither clock is divided inside the block.
 
-The SRAM clock pins are given a planned early arrival against the bank
-registers. The SRAM needs 50 ps of hold in its typical view, 55 ps derated.
-At B0's 10 ps hold uncertainty a bank register at FF, with about 45 ps from
-clock to output and a short wire, reaches the SRAM about 15 ps too early
-with a balanced clock. The SRAM clock therefore arrives 40 ps early, which
-meets hold with 25 ps to spare and takes 40 ps from the cycle-5 budget above.
-The read data paths gain the same 40 ps, and their hold is met by the SRAM's
-240 ps from clock to output.
+The SRAM clock pins are given a planned early arrival against the registers
+that launch into them. The SRAM needs 50 ps of hold in its typical view,
+55 ps derated. At B0's 10 ps hold uncertainty a bank register at FF, with
+about 45 ps from clock to output and a short wire, reaches the SRAM about
+15 ps too early with a balanced clock. The plan is an advance of 40 ps,
+which meets hold with 25 ps to spare and takes 40 ps from the cycle-5 budget
+above. The read data paths gain the same advance, and their hold is met by
+the SRAM's 240 ps from clock to output.
+
+The advance is built by keeping the SRAM clock pins on the balanced tree and
+clocking the 208 launch registers (each bank's address and control registers
+and the shared learn write data) behind two clock buffers of their own. A
+delay made of cells grows with the corner, so the advance is 28 to 39 ps at
+FF and 79 to 91 ps at SS (the clock check on the routed design of commit
+faf8be2). The FF figure meets the hold need above. The SS figure is about
+twice the 40 ps that the cycle-5 budget allows for, and the clock check holds
+it to 60 ps, so this stays an open item. The worst setup slack into an SRAM at SS is
+still +238 ps on the routed design (the SRAM clock run record).
 
 Clock gates are placed on the overflow store entries, the router slots and the
 resolver table, each with its test enable on ``scan_en``. The clock
@@ -581,7 +599,8 @@ clock tree, SRAMs, pins and outline frozen, so A0 is built to keep it small.
        smallest hold cell (HB1xp67, 0.058 um2), so the instance limit binds
        first
    * - SRAM input hold
-     - Met at 10 ps by the 40 ps early SRAM clock, with no delay cells
+     - Met at 10 ps by the SRAM clock advance (28 to 39 ps at FF), with no
+       delay cells
    * - Transition
      - A0's design repair runs with a slew margin of 25%, which repairs to
        90 ps against the 120 ps limit, so few A0 nets exceed 90 ps
