@@ -84,8 +84,17 @@ in um2, without the 11,236 um2 of the SRAMs.
      - 0
      - 0
      - 8,671
+   * - `signoff_first`_, second whole run, recorded
+     - facfc50
+     - Sign-off, FAIL on a stale pending row only
+     - +33.7
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 8,549
 
-The sign-off row gives the sign-off command's own figures (extracted afresh,
+The sign-off rows give the sign-off command's own figures (extracted afresh,
 one corner a session), and its cell area leaves out taps and fill.
 
 .. _cts_sram_clock: cts_sram_clock.rst

@@ -86,3 +86,19 @@ passed:
    * - Router violations
      - 0
      - 0
+
+A second whole run on the same design (facfc50), with ``--record``, passed
+every check but one:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 748 s
+   PASS  drc          3 of 3 items passed, 1371 s
+   FAIL  mutants      2 of 3 items passed, 1377 s
+           fail pending/all: nothing fails under the pending row cid_matcher:mutants:all: remove the row
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL cid_matcher (not signed off): 27 passed; failed: mutants
+
+The testbench had gained runs in the meantime and now catches enough mutants,
+so the pending row was removed. Its figures (setup +33.7 ps, hold +9.4 ps,
+8,549 um2 of cells, 82.7 mW, 667 Mpps) stand in ``runs/signoff.csv``.
