@@ -24,8 +24,9 @@ the second.
        from registered state.
      - * ``model/router_model.py`` at 3, 4 and 5 classes with the refill gap
        * ``+test=workload`` against 562 Mpps
-     - Model run, 0.892 headers per cycle (1,004 Mpps) at four classes.
-       Testbench planned
+     - Met. Model run 0.892 headers per cycle at four classes. The
+       whole sign-off run of commit facfc50 measured 667 Mpps in
+       ``+test=workload``
    * - R2. Only learn writes the SRAMs. From the all-ones start of gate
        simulation every bucket holds two valid entries and every insert after
        the sixteenth fails, and a core reset leaves stale bucket entries.
@@ -36,7 +37,9 @@ the second.
      - * ``+test=fill`` from all-ones and random SRAM contents
        * ``+test=core_reset`` in mid-traffic, with a stored key missing after
          it
-     - Planned
+     - Passed. Both runs pass on the RTL, and every run passes in gate
+       simulation of the synthesized and routed netlists from all ones and
+       three random starts (whole sign-off run of facfc50)
    * - R3. The kit's SRAM model ORs a write into the row, so a handle update
        from 1 to 2 stores 3 and a delete cannot clear the valid bit.
      - High
@@ -44,7 +47,7 @@ the second.
        write replaces the row.
      - ``+test=learn`` with update then probe, delete then probe and insert
        into a freed entry
-     - Planned
+     - Passed (``+test=learn``, commit fbf8694)
    * - R4. With ``hresetn`` synchronized, the AHB slave is still in reset on
        the first edge after release and drops a transfer whose address phase
        falls there.
@@ -54,7 +57,7 @@ the second.
      - * ``+test=fabric_reset`` with a write in the first cycle after release
          and a read back
        * ``+test=ahb``
-     - Planned
+     - Passed (both runs, commit fbf8694)
    * - R5. A class length rewritten while a header is in flight makes the
        resolver report a length that was never probed, and a class enabled in
        flight leaves it waiting for a probe that was not sent.
@@ -63,7 +66,7 @@ the second.
        header.
      - ``+test=config`` with ``CLASS`` writes while headers are in flight,
        each result checked against its accept-cycle configuration
-     - Planned
+     - Passed (``+test=config``, commit fbf8694)
    * - R6. A core reset shorter than the fabric side's synchronizer delay lets
        the core perform a write that the fabric side answers with ERROR, or
        return a zero snapshot with OKAY.
@@ -73,7 +76,8 @@ the second.
        request and the fabric side answers ERROR.
      - ``+test=core_reset`` with resets shorter than an ``hclk`` period during
        a pending write and during a counter read
-     - Planned
+     - Passed. Both short resets answer ERROR with no change
+       (``+test=core_reset``, commit fbf8694)
    * - R7. The insert rule has no relocation, so random keys first fail at a
        median of 2,023 entries out of 4,096.
      - Medium
@@ -83,7 +87,7 @@ the second.
      - * ``model/capacity.py`` over 300 seeds
        * ``+test=fill`` up to ``FULL``, with the overflow store spill
      - Model run, median 2,214 entries at four classes and lowest 1,972.
-       Testbench planned
+       ``+test=fill`` first answers ``FULL`` at 2,375 entries
    * - R8. The logic was given a band of about 6,200 um2, over 80% dense before
        any B0 buffers, and the far bank paths were taken as 170 um instead of
        about 230 um (request) and 250 um (result).
@@ -93,7 +97,9 @@ the second.
        250 um with one transport stage each.
      - * The floorplan check's density of the logic region at placement
        * Placed timing at SS of the far request and result paths
-     - Planned
+     - Met at placement: logic region 48.3% dense (floorplan check), far
+       read and request paths +135 ps and +420 ps. Routed setup +33.7 ps at
+       SS (whole sign-off run of facfc50)
    * - S1. With bank bits from each class's own CRC, a burst of one flow
        repeats one bank pattern. When three or four A probes share a bank the
        flow runs at 0.33 headers per cycle or less (375 Mpps), which is about
@@ -107,7 +113,8 @@ the second.
        * ``+test=config`` for the clear and reload
        * ``+test=workload``
      - Model run, worst one-flow burst 0.890 at four classes against 0.236
-       under the earlier rule. Testbench planned
+       under the earlier rule. ``+test=conflict`` carries one-flow bursts at
+       0.599 headers per cycle (commit fbf8694)
    * - S2. With learn served last, one flow that keeps a bank busy every cycle
        holds off an insert for its whole burst, and the one-at-a-time learn
        engine then stops all learning.
@@ -116,7 +123,9 @@ the second.
        Learn is under 5% of bank cycles, so headers lose little.
      - * ``+test=conflict`` with learn under a one-flow burst
        * ``model/router_model.py``, whose rates include the priority
-     - Model run, no learn access waited for its bank. Testbench planned
+     - Passed. Model run, no learn access waited for its bank.
+       ``+test=conflict`` answers an insert under a busy bank within 18
+       cycles (commit fbf8694)
    * - S3. The learn response did not say whether later headers see the
        change, so the tracker could reuse a handle while a header accepted
        after the response still read the old row.
@@ -126,4 +135,4 @@ the second.
      - * ``+test=learn`` with a header accepted in the cycle after the
          response
        * ``+test=random``
-     - Planned
+     - Passed (``+test=learn``, commit fbf8694)
