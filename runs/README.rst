@@ -93,6 +93,15 @@ in um2, without the 11,236 um2 of the SRAMs.
      - 0
      - 0
      - 8,549
+   * - `cts_sram_clock`_ C with LVT launch buffers (trial)
+     - 838242f
+     - GDS
+     - +27.6
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - not recorded
 
 The sign-off rows give the sign-off command's own figures (extracted afresh,
 one corner a session), and its cell area leaves out taps and fill.

@@ -80,3 +80,11 @@ Way C with two buffers is kept. The worst setup slack into an SRAM input is
 +238 ps at SS, so the advance costs nothing there. The same 29 ps of hold
 slack covers B0's 5 ps of extra uncertainty at the SRAM inputs without delay
 cells.
+
+Because the advance is made of cells, it grows with the corner: the
+project's clock check on the routed design reads 28 to 39 ps at FF but 79 to
+91 ps at SS, against the 60 ps that the cycle-5 budget allows. A trial with
+LVT launch buffers (BUFx4_ASAP7_75t_L) gave 24 to 34 ps at FF and 63 to 73 ps
+at SS, with routed WNS +27.6 ps and hold +8.9 ps. That is closer but still
+over 60 ps at SS, and it has not been through sign-off, so the flow keeps the
+RVT buffers and the SS advance stays an open item.
