@@ -93,6 +93,15 @@ in um2, without the 11,236 um2 of the SRAMs.
      - 0
      - 0
      - 8,549
+   * - `signoff_first`_, third whole run
+     - bacb22f
+     - Sign-off, PASS
+     - +33.7
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 8,549
    * - `cts_sram_clock`_ C with LVT launch buffers (trial)
      - 838242f
      - GDS

@@ -102,3 +102,14 @@ every check but one:
 The testbench had gained runs in the meantime and now catches enough mutants,
 so the pending row was removed. Its figures (setup +33.7 ps, hold +9.4 ps,
 8,549 um2 of cells, 82.7 mW, 667 Mpps) stand in ``runs/signoff.csv``.
+
+A third whole run on the same design, with the row removed and the figures
+compared with ``runs/signoff.csv``, ended in 26 minutes with:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1369 s
+   SIGNOFF PASS cid_matcher: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The project's own clock check still fails on the SRAM clock advance at SS
+(see "SRAM clock at the clock tree"), which stays in the pending list.
