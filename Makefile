@@ -92,8 +92,12 @@ $(RESULTS_DIR)/views.stamp: $(RESULTS_DIR)/6_final.gds flow/views.tcl
 	done
 	touch $@
 
-signoff: $(RESULTS_DIR)/6_final.gds
-	signoff run signoff/$(DESIGN_NAME).toml
+# the sign-off command, then the project's own checks of the routed design
+signoff: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/views.stamp
+	status=0; \
+	signoff run signoff/$(DESIGN_NAME).toml || status=1; \
+	$(MAKE) check-clocks || status=1; \
+	exit $$status
 
 $(RESULTS_DIR)/picture.stamp: $(RESULTS_DIR)/3_place.odb FORCE
 	$(call stamp,,$(RESULTS_DIR)/3_place.def flow/picture.tcl $(SETTINGS))
