@@ -21,6 +21,33 @@ in um2, without the 11,236 um2 of the SRAMs.
      - Overflow
      - DRC count
      - Cell area
+   * - `classes_trial`_, 3 classes
+     - 543d53e
+     - Placement
+     - +38.8
+     - 0
+     -
+     -
+     -
+     - 7,233
+   * - `classes_trial`_, 4 classes
+     - 543d53e
+     - Placement
+     - +50.2
+     - 0
+     - +17.8 (ideal clocks)
+     -
+     -
+     - 8,388
+   * - `classes_trial`_, 5 classes
+     - 543d53e
+     - Placement
+     - +67.5
+     - 0
+     -
+     -
+     -
+     - 9,458
    * - `cts_sram_clock`_ A, SRAM on the net above its bank leaf
      - 083c22f
      - Clock tree
@@ -115,6 +142,7 @@ in um2, without the 11,236 um2 of the SRAMs.
 The sign-off rows give the sign-off command's own figures (extracted afresh,
 one corner a session), and its cell area leaves out taps and fill.
 
+.. _classes_trial: classes_trial.rst
 .. _cts_sram_clock: cts_sram_clock.rst
 .. _route_edge_pins: route_edge_pins.rst
 .. _signoff_first: signoff_first.rst
