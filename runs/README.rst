@@ -129,6 +129,15 @@ in um2, without the 11,236 um2 of the SRAMs.
      - 0
      - 0
      - 8,549
+   * - `signoff_first`_, ``make signoff`` from a clean checkout
+     - 29ab4b0
+     - Sign-off, PASS; clock check FAIL
+     - +33.7
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 8,549
    * - `cts_sram_clock`_ C with LVT launch buffers (trial)
      - 838242f
      - GDS

@@ -113,3 +113,23 @@ compared with ``runs/signoff.csv``, ended in 26 minutes with:
 
 The project's own clock check still fails on the SRAM clock advance at SS
 (see "SRAM clock at the clock tree"), which stays in the pending list.
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` was run in a fresh clone of commit 29ab4b0 with an empty
+build folder. It synthesized, laid out and streamed the design, wrote the
+hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC), ran
+the whole sign-off and then the clock check, in 32 minutes. The rebuilt
+design gave the same figures as the recorded one, and the record check
+passed:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS cid_matcher: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   FAIL sram setup slow u_bank[3].u_controller.u_sram.u_macro: clock pin 91.0 ps ahead of its launch registers, at most 60
+   14 passed, 8 failed
+
+``make signoff`` therefore ends with an error, on the clock check alone,
+which stays in the pending list.
