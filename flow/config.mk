@@ -38,9 +38,9 @@ export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 40
-export CTS_MAX_SKEW = 30
-export SRAM_LAUNCH_BUFFER = BUFx4_ASAP7_75t_R
-export SRAM_LAUNCH_STAGES = 2
+# A bound of 30 left the SRAM clock pins 18 ps apart, more than the launch advance can absorb at both corners.
+export CTS_MAX_SKEW = 20
+export SRAM_LAUNCH_BUFFERS = BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL
 
 # repair after the tree and after global routing
 export SLEW_MARGIN = 25

@@ -20,6 +20,8 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
 # then get a short chain of clock buffers of their own, so that the SRAM is clocked ahead of them. That
 # early edge gives the SRAM its 50 ps of input hold with few delay cells, and the paths into the SRAM
 # keep most of the cycle for setup. The learn write data feeds every bank and is delayed once.
+# The chain is made of SLVT cells because their delay grows least from FF to SS, and the advance
+# must meet SRAM hold at FF while staying within the cycle-5 budget at SS.
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set launch {}
@@ -36,12 +38,12 @@ foreach inst [$block getInsts] {
 set delayed 0
 dict for {net pins} $launch {
     set loads [lmap pin [dict values $pins] { sta::db_to_sta_pin $pin }]
-    for {set stage 0} {$stage < $::env(SRAM_LAUNCH_STAGES)} {incr stage} {
-        insert_buffer -buffer_cell $::env(SRAM_LAUNCH_BUFFER) -load_pins $loads -buffer_name sram_launch_clkbuf -net_name sram_launch_clk
+    foreach cell $::env(SRAM_LAUNCH_BUFFERS) {
+        insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name sram_launch_clkbuf -net_name sram_launch_clk
     }
     incr delayed [llength $loads]
 }
-puts "$delayed SRAM launch registers behind [dict size $launch] chains of $::env(SRAM_LAUNCH_STAGES) clock buffers"
+puts "$delayed SRAM launch registers behind [dict size $launch] chains of $::env(SRAM_LAUNCH_BUFFERS)"
 detailed_placement
 
 # port budgets against the built tree

@@ -147,6 +147,15 @@ in um2, without the 11,236 um2 of the SRAMs.
      - 0
      - 0
      - not recorded
+   * - `cts_sram_clock`_ D, skew bound 20 ps, SLVT launch buffers
+     - 28baded
+     - GDS, slack, clocks, electrical and routing PASS
+     - +8.8 (sign-off +11.3)
+     - 0
+     - +9.9 (sign-off +9.5)
+     - 0
+     - 0
+     - 8,755
 
 The sign-off rows give the sign-off command's own figures (extracted afresh,
 one corner a session), and its cell area leaves out taps and fill.
