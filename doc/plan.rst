@@ -509,13 +509,14 @@ the SRAM's 240 ps from clock to output.
 
 The advance is built by keeping the SRAM clock pins on the balanced tree and
 clocking the 208 launch registers (each bank's address and control registers
-and the shared learn write data) behind two clock buffers of their own. A
-delay made of cells grows with the corner, so the advance is 28 to 39 ps at
-FF and 79 to 91 ps at SS (the clock check on the routed design of commit
-faf8be2). The FF figure meets the hold need above. The SS figure is about
-twice the 40 ps that the cycle-5 budget allows for, and the clock check holds
-it to 60 ps, so this stays an open item. The worst setup slack into an SRAM at SS is
-still +238 ps on the routed design (the SRAM clock run record).
+and the shared learn write data) behind two SLVT clock buffers of their own.
+The tree is built with a skew bound of 20 ps, so that the eight SRAM clock
+pins arrive within about 10 ps of each other. A delay made of cells grows
+with the corner, so the advance is 19.6 to 25.2 ps at FF and 40.6 to 52.2 ps
+at SS (the SRAM clock run record, section D). The FF figure meets the hold
+need above. The SS figure is up to 12 ps over the 40 ps that the cycle-5
+budget allows for, and the clock check of the routed design holds it to
+60 ps.
 
 Clock gates are placed on the overflow store entries, the router slots and the
 resolver table, each with its test enable on ``scan_en``. The clock
@@ -599,8 +600,8 @@ clock tree, SRAMs, pins and outline frozen, so A0 is built to keep it small.
        smallest hold cell (HB1xp67, 0.058 um2), so the instance limit binds
        first
    * - SRAM input hold
-     - Met at 10 ps by the SRAM clock advance (28 to 39 ps at FF), with no
-       delay cells
+     - Met at 10 ps by the SRAM clock advance (19.6 to 25.2 ps at FF), with
+       no delay cells
    * - Transition
      - A0's design repair runs with a slew margin of 25%, which repairs to
        90 ps against the 120 ps limit, so few A0 nets exceed 90 ps
