@@ -156,6 +156,15 @@ in um2, without the 11,236 um2 of the SRAMs.
      - 0
      - 0
      - 8,755
+   * - `signoff_first`_, rebuilt after the clock tree change, recorded
+     - 9354b36
+     - Sign-off, PASS; clock check PASS
+     - +11.3
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 8,633
 
 The sign-off rows give the sign-off command's own figures (extracted afresh,
 one corner a session), and its cell area leaves out taps and fill.

@@ -133,3 +133,48 @@ passed:
 
 ``make signoff`` therefore ends with an error, on the clock check alone,
 which stays in the pending list.
+
+Rebuild after the clock tree change
+-----------------------------------
+
+The clock tree of commit 9354b36 (a 20 ps skew bound and SLVT launch
+buffers, section D of the SRAM clock record) moved the setup slack at SS
+from +33.7 ps to +11.3 ps, more than the record check allows, so the design
+was rebuilt from an empty build folder at that commit and signed off with
+``--record``. The clock check then ran on the same routed design. Both pass:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 482 s
+   PASS  clocks       16 of 16 items passed, 1340 s
+   SIGNOFF PASS cid_matcher: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS sram setup slow u_bank[0].u_controller.u_sram.u_macro: clock pin 52.2 ps ahead of its launch registers, at most 60
+   PASS sram hold fast u_bank[3].u_controller.u_sram.u_macro: clock pin 19.6 ps ahead of its launch registers, at least 15
+   22 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 29ab4b0
+     - 9354b36
+   * - Setup slack, SS, TT and FF
+     - +33.7, +158.9, +212.7 ps
+     - +11.3, +158.2, +212.2 ps
+   * - Hold slack, FF and SS
+     - +9.4, +24.5 ps
+     - +9.5, +25.5 ps
+   * - Clock latency, skew, port register skew
+     - 207, 96.6, 19.0 ps
+     - 253, 50.6, 8.4 ps
+   * - SRAM clock advance, FF and SS
+     - 27.9 to 38.7, 79.3 to 91.0 ps
+     - 19.6 to 25.2, 40.6 to 52.2 ps
+   * - Cell area, routed cells
+     - 8,549 um2, 55,672
+     - 8,633 um2, 56,795
+   * - Power, static IR drop
+     - 82.7 mW, 0.78%
+     - 82.7 mW, 0.74%
+
+The new figures stand in ``runs/signoff.csv``.
