@@ -1,7 +1,7 @@
 export DESIGN_NAME = cid_matcher
 export PLATFORM = asap7
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
-export CLASSES ?= 4
+export CLASSES ?= 5
 
 # floorplan
 export CORE_UTILIZATION = 50

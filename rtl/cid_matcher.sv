@@ -1,5 +1,5 @@
 module cid_matcher #(
-  parameter int CLASSES = 4
+  parameter int CLASSES = 5
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,5 +1,5 @@
 module cidm_control #(
-    parameter int CLASSES = 4
+    parameter int CLASSES = 5
 ) (
     input  logic                    hclk,
     input  logic                    hresetn,

@@ -1,7 +1,7 @@
 module cidm_hash
   import cidm_pkg::*;
 #(
-  parameter int CLASSES = 4
+  parameter int CLASSES = 5
 ) (
   input  logic clk,
   input  logic rst,

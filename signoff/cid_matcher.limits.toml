@@ -73,6 +73,13 @@ output_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
+# at five length classes the specification accepts 450 Mpps, and at three or four it requires 562,
+# which the bench's own workload run holds
 [[goal]]
 figure = "bench_mpps"
-min = 562
+min = 450
+
+# 50% utilization of the standard cells and SRAMs at five length classes
+[[goal]]
+figure = "die_area_um2"
+max = 38000

@@ -60,8 +60,8 @@ reason = "bits 21:18 of the learn response are reserved and always 0"
 
 [[allow]]
 what = "unread_input"
-names = ["hdr_data[20]", "hdr_data[21]", "hdr_data[22]", "hdr_data[23]", "hdr_data[24]", "hdr_data[25]", "hdr_data[26]", "hdr_data[27]", "hdr_data[28]", "hdr_data[29]", "hdr_data[30]", "hdr_data[31]"]
-reason = "class mask bits at and above CLASSES (4) are ignored"
+names = ["hdr_data[21]", "hdr_data[22]", "hdr_data[23]", "hdr_data[24]", "hdr_data[25]", "hdr_data[26]", "hdr_data[27]", "hdr_data[28]", "hdr_data[29]", "hdr_data[30]", "hdr_data[31]"]
+reason = "class mask bits at and above CLASSES (5) are ignored"
 
 [[allow]]
 what = "unread_input"
