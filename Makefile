@@ -86,11 +86,8 @@ $(RESULTS_DIR)/6_final.def: $(RESULTS_DIR)/6_final.stamp $(RESULTS_DIR)/5_route.
 $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.def flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $< $@ 2>&1 | tee $(RESULTS_DIR)/6_gds.log
 
-$(RESULTS_DIR)/views.stamp: $(RESULTS_DIR)/6_final.gds flow/views.tcl
-	for corner in SS TT FF; do \
-	    VIEW_CORNER=$$corner $(LAYOUT) flow/views.tcl 2>&1 | tee $(RESULTS_DIR)/views_$$corner.log; \
-	done
-	touch $@
+# hand-off views of A0, and of B0 once its folder or its ECO is there
+include flow/views.mk
 
 # the sign-off command, then the project's own checks of the routed design
 signoff: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/views.stamp
