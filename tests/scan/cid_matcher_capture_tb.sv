@@ -153,9 +153,10 @@ module cid_matcher_capture_tb;
 
     // A flop stores its scan input and passes on its inverted output, so a value reaches position p
     // after p inversions, and leaves through scan_out inverted once more.
-    task automatic load_chains();
+    task automatic load_chains(logic last_core_reset_n);
         scan_en = 1'b1;
         for (int cycle = 0; cycle < longest; cycle++) begin
+            if (cycle == longest - 1) rst_n = last_core_reset_n;
             for (int chain = 0; chain < CHAINS; chain++) begin
                 int step = cycle - (longest - length[chain]);
                 int position = length[chain] - 1 - step;
@@ -223,7 +224,7 @@ module cid_matcher_capture_tb;
     endtask
 
     task automatic run_pattern(string pattern, bit fabric, logic core_reset_n, logic fabric_reset_n);
-        load_chains();
+        load_chains(core_reset_n);
         capture(fabric, core_reset_n, fabric_reset_n);
         unload_chains();
         judge(pattern);
@@ -257,8 +258,8 @@ module cid_matcher_capture_tb;
         errors = 0;
         total_compared = 0;
 
-        // The tester holds rst_n and hresetn high. The core reset of a capture comes from the value
-        // loaded into the reset synchronizer's second stage.
+        // rst_n and hresetn stay high unless a pattern drives them. The core reset of a capture comes
+        // from the value loaded into the reset synchronizer's second stage.
 
         // core capture with the core reset loaded
         clear_pattern();
@@ -307,6 +308,14 @@ module cid_matcher_capture_tb;
         expect_domain_kept(1'b1);
         run_pattern("core running", 1'b0, 1'b1, 1'b1);
 
+        // The first stage of the reset synchronizer is off the chains. It is seen through the second
+        // stage when rst_n falls before the last shift and stays low through the capture.
+        clear_pattern();
+        load(RESET_STAGE, 1'b1);
+        expect_value(RESET_STAGE, 1'b0);
+        expect_domain_kept(1'b1);
+        run_pattern("rst_n low", 1'b0, 1'b0, 1'b1);
+
         // fabric capture, idle bus: only the settle count and the synchronizers move
         clear_pattern();
         load_word({AHB, "state"}, 0, 2, 2'd0);
@@ -341,7 +350,7 @@ module cid_matcher_capture_tb;
         run_pattern("fabric reset", 1'b1, 1'b1, 1'b0);
 
         if (errors == 0 && total_compared > 0) begin
-            $display("PASS scan capture: 4 patterns at %0d classes, %0d flops compared after one capture clock", classes,
+            $display("PASS scan capture: 5 patterns at %0d classes, %0d flops compared after one capture clock", classes,
                      total_compared);
         end else begin
             $display("FAIL scan capture: %0d of %0d flops wrong", errors, total_compared);
