@@ -1,6 +1,6 @@
 module cid_matcher_smoke_tb;
 
-  parameter int CLASSES = 4;
+  parameter int CLASSES = 5;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;

@@ -1,7 +1,7 @@
 `timescale 1ns / 1ps
 
 module cidm_control_tb #(
-    parameter int CLASSES = 4
+    parameter int CLASSES = 5
 );
 
     localparam logic [31:0] BLOCK_ID = 32'h4349_4401;

@@ -1,7 +1,7 @@
 module cidm_hash_tb;
   import cidm_pkg::*;
 
-  parameter int CLASSES = 4;
+  parameter int CLASSES = 5;
 
   logic clk = 1'b0;
   logic rst = 1'b1;

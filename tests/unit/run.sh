@@ -3,7 +3,7 @@
 # supported class count. Run from the repository root.
 set -e
 
-build=build/unit
+build=${BUILD_DIR:-build}/unit
 mkdir -p $build
 python3 tests/unit/crc_reference.py 400 > $build/crc_vectors.txt
 

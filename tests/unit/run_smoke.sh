@@ -1,7 +1,7 @@
 #!/bin/sh
 # Top-level smoke bench at every supported class count. Run from the
 # repository root.
-build=build/unit
+build=${BUILD_DIR:-build}/unit
 mkdir -p $build
 
 status=0
