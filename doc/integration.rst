@@ -2,60 +2,79 @@ Connection-ID matcher integration notes
 =======================================
 
 The matcher is delivered as a hard block, ``cid_matcher``, one for each 400GbE
-port. It is a strip of about 83 um by 415 um in the port lane, with the
-handshake tracker to the north and the port statistics block to the south. The
-outline is an estimate until RTL freeze, when it is derived from the
-synthesized area (see "Connection-ID matcher plan", section Sizes). The
-behavior at the ports and registers is specified in "Connection-ID matcher
+port. It is a strip of 86.4 um by 432.0 um in the port lane, with the
+handshake tracker to the north and the port statistics block to the south.
+Eight ``fakeram_256x128`` SRAMs fill its west and east edges, and its logic
+lies in a band across the middle and in the spine between the SRAM columns.
+The block has five length classes (``CLASSES`` = 5) and comes in two
+steppings, A0 and B0, with the same function, pins and outline. The behavior
+at the ports and registers is specified in "Connection-ID matcher
 interface".
+
+Source of the figures
+---------------------
+
+The outline, pins and scan chains below are those of the five-class A0 at
+commit 057574f, taken from its placed design, and routing does not move them.
+The five-class A0 had not been routed when these notes were written. Every
+timing, clock latency, power and IR figure is therefore taken from the
+recorded sign-off run of the four-class A0 at commit 9354b36
+(``runs/signoff.csv``, with the clock latencies of the views that
+``make gds views`` wrote on the same checkout). These four-class figures are
+marked as such in each table and are to be replaced by those of the
+five-class sign-off run.
 
 Ports by edge
 -------------
 
-.. list-table::
+.. list-table:: Pins, 057574f, five-class placement
    :header-rows: 1
 
    * - Edge
      - Neighbour
      - Ports
-     - Clock
-   * - West, within the middle band
+     - Pins
+     - Layer and span
+   * - West
      - Header source
      - ``clk``, ``rst_n``, ``hdr_valid``, ``hdr_data[191:0]``, ``hdr_ready``
-     - ``clk``
-   * - East, within the middle band
+     - 196
+     - M4, y 171.5 to 260.3 um
+   * - East
      - Result sink
      - ``res_valid``, ``res_data[39:0]``, ``res_ready``
-     - ``clk``
+     - 42
+     - M4, y 171.5 to 175.4 um
    * - North
      - Handshake tracker
      - ``lrn_valid``, ``lrn_data[191:0]``, ``lrn_ready``, ``lrsp_valid``,
        ``lrsp_data[31:0]``, ``lrsp_ready``
-     - ``clk``
+     - 228
+     - M5, x 18.7 to 67.5 um
    * - South
      - Fabric and port statistics block
      - ``hclk``, ``hresetn``, ``ahb_*``
-     - ``hclk``
+     - 88
+     - M5, x 16.8 to 67.5 um
    * - South
      - Chip test controller
      - ``scan_en``, ``test_mode``, ``scan_in[23:0]``, ``scan_out[23:0]``
-     - Shift clock
+     - 50
+     - M5, among the AHB pins
 
-The SRAMs fill the west and east edges outside the middle band, so header and
-result pins are placed only within the band. The pin counts and pitch on each
-edge are given in "Connection-ID matcher plan", section Pins.
+The SRAMs take the west and east edges outside the middle band, so header and
+result pins lie only within the band. Every port has a buffer next to its pin,
+and no port meets a register directly.
 
 Port budgets
 ~~~~~~~~~~~~
 
-Every input goes straight to a flop and every output comes straight from one,
-except that ``hdr_ready`` and ``lrn_ready`` are also forced low during the
-core reset and the table clear. Each budget below is the share of the cycle
-that the block leaves to the outside, from the clock edge to the block's pin.
-The reverse signal of a handshake takes the budget of its interface, because
-the neighbour's flop and wire use the same share in both directions.
+The budgets are the specification's port delays as the block is signed off
+with them. Each is the share of the cycle left to the outside, counted from
+the mean clock arrival at the block's port registers (see `Clocks`_). The
+reverse signal of a handshake takes the budget of its interface.
 
-.. list-table::
+.. list-table:: Port delays, constraints/func.sdc, the same at 9354b36 and 057574f
    :header-rows: 1
 
    * - Interface
@@ -64,22 +83,22 @@ the neighbour's flop and wire use the same share in both directions.
      - Input delay, max
      - Output delay, max
    * - Header
-     - ``hdr_*``
+     - ``hdr_valid``, ``hdr_data``, ``hdr_ready``
      - ``clk``
      - 400 ps
      - 400 ps
    * - Result
-     - ``res_*``
+     - ``res_valid``, ``res_data``, ``res_ready``
      - ``clk``
      - 445 ps
      - 445 ps
    * - Learn request
-     - ``lrn_*``
+     - ``lrn_valid``, ``lrn_data``, ``lrn_ready``
      - ``clk``
      - 355 ps
      - 355 ps
    * - Learn response
-     - ``lrsp_*``
+     - ``lrsp_valid``, ``lrsp_data``, ``lrsp_ready``
      - ``clk``
      - 355 ps
      - 355 ps
@@ -88,27 +107,32 @@ the neighbour's flop and wire use the same share in both directions.
      - ``hclk``
      - 2.0 ns
      - 2.0 ns
+   * - Scan, ``func`` mode
+     - ``scan_in``, ``scan_out`` (chain 23 on ``hclk``)
+     - ``clk``
+     - 400 ps
+     - 400 ps
 
-The minimum input and output delays are 0. Inputs are driven by a
-``BUFx2_ASAP7_75t_R`` and outputs load 4 fF in the block's own sign-off. The
-port registers see the block's clock insertion delay, which the chip's clock
-tree must balance against the neighbours' flops. That delay is reported by
-the block's Liberty view once its clock tree is built.
+The minimum input and output delays are 0. The block's own sign-off drives
+every input, clocks included, with a ``BUFx2_ASAP7_75t_R`` and loads every
+output with 4 fF. The port registers of ``clk`` lie within 8.4 ps of their
+mean arrival at SS, against a bound of 44.5 ps (9354b36, four-class
+sign-off run, 579 port registers).
 
 Clocks
 ------
 
-.. list-table::
+.. list-table:: Clocks, constraints/func.sdc at 057574f, and B0 hold from its constraints
    :header-rows: 1
 
    * - Clock
-     - Edge
+     - Pin
      - Frequency
      - Setup uncertainty
      - Hold uncertainty, A0 and B0
    * - ``clk``
      - West, within the band
-     - 1.125 GHz (0.889 ns)
+     - 1.125 GHz (889 ps)
      - 27 ps
      - 5 ps and 10 ps
    * - ``hclk``
@@ -118,28 +142,126 @@ Clocks
      - 5 ps and 10 ps
 
 The two clocks are asynchronous and may come from unrelated sources. Every
-crossing inside the block goes through a synchronizer or carries data held
-steady by a request and acknowledge handshake, so the chip needs no timing
-relation between them. Both clocks enter as they are, and no divided clock
-or clock phase crosses the boundary. ``clk`` must run while ``rst_n`` is low,
-and ``hclk`` while ``hresetn`` is low.
+crossing inside the block goes through a two-stage synchronizer or carries
+data held steady by a request and acknowledge handshake, so the chip needs no
+timing relation between them. Both clocks enter as they are, and no divided
+clock or clock phase crosses the boundary. ``clk`` must run while ``rst_n`` is
+low, and ``hclk`` while ``hresetn`` is low.
+
+The chip's clock tree must balance the block's clock pins against the
+neighbours' flops by the latencies below. The sign-off figure is the mean
+arrival at the registers and counts the input buffer of the block's own
+sign-off. The Liberty figures are the shortest and longest clock tree paths of
+the timing views, from the pin with a 0 ps transition, for a rising edge.
+
+.. list-table:: Clock latency, 9354b36, four-class A0 (sign-off run and its views)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean arrival at registers, sign-off
+     - Liberty clock tree path, shortest and longest
+   * - ``clk``
+     - SS
+     - 252.7 ps
+     - 221.5 ps, 286.5 ps
+   * - ``clk``
+     - TT
+     - 186.8 ps
+     - 164.8 ps, 211.6 ps
+   * - ``clk``
+     - FF
+     - 149.9 ps
+     - 132.4 ps, 169.8 ps
+   * - ``hclk``
+     - SS
+     - 70.7 ps
+     - 38.6 ps, 42.3 ps
+   * - ``hclk``
+     - TT
+     - 49.8 ps
+     - 29.9 ps, 32.7 ps
+   * - ``hclk``
+     - FF
+     - 38.4 ps
+     - 24.9 ps, 27.2 ps
+
+Constraints by mode
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Modes, constraints/ at 057574f
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Inputs and outputs
+     - Held values
+   * - ``func``
+     - ``clk`` at 889 ps and ``hclk`` at 4.0 ns
+     - The port budgets above
+     - ``scan_en`` and ``test_mode`` at 0
+   * - ``scan_shift``
+     - ``clk`` and ``hclk`` at 10 ns (100 MHz)
+     - 2.0 ns both ways on every port
+     - ``scan_en`` and ``test_mode`` at 1
+
+In both modes a path between the two clocks is bounded to one core period
+(889 ps) with no hold check, because it ends on a synchronizer or on data held
+steady by the handshake. ``rst_n`` is bounded in the same way, because it is
+asserted without regard to ``clk`` and its only load is the reset
+synchronizer. Both modes are met at SS (0.63 V, 100 C) for setup and at SS
+and FF for hold, with 5% OCV and a 10% derate on the SRAMs.
+
+.. list-table:: Slack, 9354b36, four-class sign-off run
+   :header-rows: 1
+
+   * - Mode
+     - Setup, SS
+     - Hold, FF
+     - Hold, SS
+   * - ``func``
+     - +11.3 ps
+     - +9.5 ps
+     - +25.5 ps
+   * - ``scan_shift``
+     - +618.7 ps
+     - +9.5 ps
+     - +25.5 ps
 
 Resets
 ------
 
-``rst_n`` resets the core domain. It may be asserted at any time without
-regard to ``clk``, and is taken through a two-stage synchronizer. The
-synchronizer samples it, so it must stay low for at least two ``clk`` cycles
-to be seen. ``hresetn`` resets the AHB slave. It must be asserted and released
-on ``hclk`` edges, as AHB-Lite requires, and is timed as an ``hclk`` input.
 The two resets are independent and may be asserted alone or together, in any
-order. What each does is given in "Connection-ID matcher interface", section
-Resets.
+order. Neither resets the other domain.
 
-A core reset empties the whole table. Learn requests in flight are dropped
-without a response, so the handshake tracker must be reset with the matcher,
-or told of its reset by the chip's reset controller, and then reload every
-entry.
+.. list-table:: Resets, from "Connection-ID matcher interface", section Resets
+   :header-rows: 1
+
+   * - Reset
+     - What it does alone
+     - What it leaves
+   * - ``rst_n`` low
+     - Resets the whole core domain. Headers and learn requests in flight are
+       dropped, results and responses not yet taken are lost, the counters,
+       ``CLASS`` and ``CTRL`` return to 0. After the release the table clear
+       runs for about 260 cycles with ``hdr_ready`` and ``lrn_ready`` low.
+     - The fabric domain. Accesses to fabric registers go on, and core-domain
+       accesses answer ERROR while ``STATUS.CORE_DOWN`` is set.
+   * - ``hresetn`` low
+     - Resets the AHB slave. ``ahb_hreadyout`` stays high and ``ahb_hresp``
+       low during the reset, and a transfer in the first cycle after the
+       release is taken. The first core-domain transfer after it waits about
+       seven ``hclk`` cycles more.
+     - The core domain, its table, counters and configuration
+
+``rst_n`` may be asserted at any time without regard to ``clk``. It passes a
+two-stage synchronizer, so it must stay low for at least two ``clk`` cycles,
+and the core reset starts and ends two cycles after ``rst_n`` falls and rises.
+``hresetn`` must be asserted and released on ``hclk`` edges, as AHB-Lite
+requires, and is timed as an ``hclk`` input with the AHB budget. A core reset
+empties the table and drops learn requests without a response, so the
+handshake tracker must be reset with the matcher, or told of its reset by the
+chip's reset controller, and then reload every entry.
 
 Bring-up
 ~~~~~~~~
@@ -155,98 +277,280 @@ After both resets are released, software brings the block up in this order:
    table clear that follows the core reset has ended.
 4. Send headers.
 
-Changing the classes
-~~~~~~~~~~~~~~~~~~~~
-
 The bank of a stored entry depends on the lengths and enables of all classes.
 After any change to a ``CLASS`` register, software writes 1 to
 ``CTRL.TABLE_CLEAR``, waits until the bit reads 0 and loads the entries again.
 Headers accepted between the ``CLASS`` write and the end of the reload may
 miss.
 
-Constraints by mode
--------------------
+Power
+-----
+
+The supply pins are the straps of the block's grid, four on M9 and twenty on
+M8 for each of ``VDD`` and ``VSS``, over the whole outline (057574f,
+five-class placement). Signal
+routing inside the block uses M2 to M7.
+
+Static IR drop inside the block is held to 3% of 0.63 V on each rail (18.9
+mV), counted from the M9 straps with ideal supplies. The drops of the levels
+add, so the chip's grid must deliver the straps within the chip's own budget
+less the block's share. The SRAMs are taken at 5 mW each, and their figures
+rest on the SRAM's typical-only view, so the drops below are estimates.
+
+.. list-table:: Power and IR drop, 9354b36, four-class sign-off run
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Power, sustained workload (``+test=workload``) at TT
+     - 82.7 mW, of which 66.1 mW in the SRAMs
+   * - IR drop on ``VDD``
+     - 4.66 mV (0.67% in the sign-off's figure), at the SRAM of bank 5
+   * - IR drop on ``VSS``
+     - 5.19 mV (0.74%), at the SRAM of bank 5
+
+Test
+----
+
+The block has full scan with clock gating. The clock gates take ``scan_en``
+as their test enable, so every gate is open while the chains shift.
+``test_mode`` is held high by the tester and low in functional operation, and
+no logic reads it. No reset is bypassed in test. No flop has an asynchronous
+reset, so the core reset is ordinary data in capture, and it comes from the
+reset synchronizer's second stage, which is on a chain.
+
+Each chain runs from ``scan_in[n]`` to ``scan_out[n]`` and lies within one
+clock domain. A load takes as many shift cycles as the longest chain.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each, four classes (9354b36, routed)
+     - Flops each, five classes (057574f, placed)
+   * - 0 to 21
+     - ``clk``
+     - 369
+     - 398
+   * - 22
+     - ``clk``
+     - 356
+     - 388
+   * - 23
+     - ``hclk``
+     - 54
+     - 54
+
+Tester sequence
+~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
-   * - Mode
-     - Clocks
-     - Inputs and outputs
-     - Held values
-   * - ``func``
-     - ``clk`` at 0.889 ns and ``hclk`` at 4.0 ns, asynchronous groups
-     - The port budgets above
-     - ``scan_en`` and ``test_mode`` at 0
-   * - ``scan_shift``
-     - ``clk`` and ``hclk`` at 10 ns (100 MHz)
-     - 2.0 ns both ways on ``scan_in``, ``scan_out`` and the other ports
-     - ``scan_en`` and ``test_mode`` at 1
+   * - Signal
+     - Shift
+     - Capture
+   * - ``scan_en``
+     - 1
+     - 0
+   * - ``test_mode``
+     - 1
+     - 1
+   * - ``clk``, ``hclk``
+     - Both at 100 MHz
+     - One pulse of one clock, the other held low
+   * - ``rst_n``
+     - High
+     - High. The core reset of the capture is the value loaded into
+       ``u_reset_sync.u_sync.stage2`` (0 asserts it).
+   * - ``hresetn``
+     - High
+     - An ordinary input: high for a functional capture, low to capture the
+       fabric reset
 
-In ``func`` the scan ports are not timed, since the chains shift only in
-``scan_shift``. In both modes a path between the two clocks is bounded to one
-core period (889 ps) with no hold check, because every such path ends on a
-synchronizer or on data held steady by the handshake. ``rst_n`` is bounded in
-the same way, because it is asserted without regard to ``clk`` and its only
-load is the reset synchronizer. Both modes are met at SS (0.63 V, 100 C) for
-setup and at SS and FF for hold, with 5% OCV and a 10% derate on the SRAMs.
-The constraints are handed off as an SDC view for each mode.
+Only one clock domain is captured at a time, because no hold check covers the
+paths between the domains. For the same reason, the second stage of a
+clock-domain synchronizer captures a known value only when its source in the
+other domain holds the same value before and after the last shift edge. The
+pattern must give the source that value, or the tester must mask the second
+stage. The SRAMs are not on the chains and have no test logic of their own.
+The flops that take SRAM read data in capture must be masked, and since
+``scan_en`` reaches only the scan flops and the clock gates, the SRAMs can be
+written while the chains shift, so their contents are lost in a test.
 
-Power
------
+Flops off the chains
+~~~~~~~~~~~~~~~~~~~~
 
-The block's supply pins are the straps of its grid on M8 and M9, which carry
-VDD and VSS over the whole outline. Signal routing inside the block uses M1
-to M7.
+The first stage of every synchronizer is left off the chains, so that no chain
+passes through a flop that samples another domain or ``rst_n``. Each is seen
+through its second stage in capture.
 
-Static IR drop inside the block is held to 3% of 0.63 V on each rail, 18.9 mV,
-counted from the straps. The drops of the levels add, so the chip's grid must
-deliver the block's straps within the chip's own budget less these 3% on each
-rail. The eight SRAMs take 5 mW each at full rate, 63 mA in all at 0.63 V.
-This figure rests on the SRAM's typical-only view and is an estimate. The
-logic's power comes from the activity of the sustained testbench run, which
-has not yet been run.
+.. list-table:: Flops off the chains, ``make list-unscanned`` on 9354b36 (routed) and 057574f (placed)
+   :header-rows: 1
 
-Scan
-----
+   * - Instance
+     - Cell
+     - Clock
+     - Seen in capture through
+   * - ``u_reset_sync.u_sync.stage1$_DFF_P_``
+     - ``DFFHQNx1_ASAP7_75t_R``
+     - ``clk``
+     - ``u_reset_sync.u_sync.stage2``, with ``rst_n`` low from before the
+       last shift through the capture
+   * - ``u_control.u_csr.u_request_sync.stage1$_DFF_P_``
+     - ``DFFHQNx1_ASAP7_75t_R``
+     - ``clk``
+     - ``u_control.u_csr.u_request_sync.stage2``, source
+       ``u_control.u_ahb.request``
+   * - ``u_control.u_ahb.u_acknowledge_sync.stage1$_DFF_P_``
+     - ``DFFHQNx1_ASAP7_75t_R``
+     - ``hclk``
+     - ``u_control.u_ahb.u_acknowledge_sync.stage2``, source
+       ``u_control.u_csr.acknowledge``
+   * - ``u_control.u_ahb.u_core_down_sync.stage1$_DFF_P_``
+     - ``DFFHQNx1_ASAP7_75t_R``
+     - ``hclk``
+     - ``u_control.u_ahb.u_core_down_sync.stage2``, source
+       ``u_control.u_csr.core_down``
 
-The block has full scan with clock gating, in 24 chains from ``scan_in[n]`` to
-``scan_out[n]``. Every chain lies within one clock domain. The ``hclk`` domain
-takes one chain and the ``clk`` domain the other 23. Which chain numbers fall
-in which domain is fixed at scan insertion, which lists every chain with its
-clock and length. No chain is longer than 500 flops, so a load takes at most
-500 shift cycles, 5 us at 100 MHz. The SRAMs are not on the chains.
+These are 4 of the 8,532 flops of the four-class routed design and of the
+9,202 flops of the five-class placed design. ``make list-unscanned`` finds
+them from the routed netlist and the chain list, and fails when a flop other
+than a synchronizer's first stage is off the chains.
 
-The test controller holds ``test_mode`` high for the whole test and
-``scan_en`` high during shift, which also opens every clock gate. Both clocks
-run at 100 MHz during shift. In functional operation ``scan_en`` and
-``test_mode`` are held low.
+Scan runs
+~~~~~~~~~
+
+The capture bench (``tests/scan/cid_matcher_capture_tb.sv``) loads every
+chain, gives one capture clock with ``scan_en`` low, unloads every chain and
+compares the result in five patterns: a core capture with the core reset
+loaded, a core capture out of reset, one with ``rst_n`` low, a fabric capture
+with ``hresetn`` high and one with it low. It checks the reset synchronizer,
+the three clock-domain synchronizers, the core status, handshake, counter and
+class registers beside them, every fabric flop, and every flop of the domain
+that is not clocked.
+
+.. list-table:: Scan runs, bench at 55538b3
+   :header-rows: 1
+
+   * - Command
+     - Design
+     - Result
+   * - ``make check-capture CAPTURE_NETLIST=$(RESULTS_DIR)/6_final.v``
+     - 9354b36, four-class routed
+     - PASS, 17,620 flops compared
+   * - ``make check-capture``
+     - 057574f, five-class placed
+     - PASS, 18,974 flops compared
+   * - ``make check-capture-selftest``
+     - Both, with the data input of ``u_reset_sync.u_sync.stage2`` tied low
+     - The bench fails as it must (2 flops wrong)
+   * - ``make check-scan``
+     - 057574f, five-class placed
+     - PASS, 24 chains shifted
+   * - ``make list-unscanned``
+     - 9354b36, four-class routed
+     - 4 flops off the chains, all synchronizer first stages
+   * - ``make list-unscanned UNSCANNED_NETLIST=$(PLACED_NETLIST)``
+     - 057574f, five-class placed
+     - The same 4 flops
+   * - ``make list-unscanned-selftest``
+     - 057574f, a chain list with one flop dropped
+     - The list fails as it must
+
+No capture pattern showed a fault, so the design was not changed for test.
+
+Steppings
+---------
+
+B0 is a timing ECO on A0's routed database. It raises the hold margin and
+tightens the transition limit, and changes nothing that chip integration
+places or connects.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - A0
+     - B0
+   * - Hold uncertainty, both clocks
+     - 5 ps
+     - 10 ps
+   * - Max transition on data nets
+     - 120 ps
+     - 90 ps
+   * - Database
+     - Built by the flow from the RTL
+     - A0's routed database with cells added, resized or moved
+   * - Function, pins, outline, clock tree, SRAMs
+     - Reference
+     - Same as A0
+   * - Constraints
+     - ``constraints/``
+     - A0's, with the two limits above changed (``eco/``)
+
+A floorplan made with A0's LEF therefore serves B0. The timing views,
+netlist and parasitics differ, so a chip built with B0 must be timed with
+B0's views.
 
 Hand-off views
 --------------
 
-The Makefile builds these views from the routed database of each revision, A0
-and B0:
+``make views`` writes the views of A0 into ``build/cid_matcher/views/`` and,
+once B0's ECO or its routed GDS is in place, those of B0 into
+``build/cid_matcher_b0/views/``. The views of a stepping are written again
+only when its routed database, netlist, parasitics, GDS, constraints or the
+view script change, and the target fails when a view is missing or empty.
+Each Liberty corner is written in a session of its own, from constraints
+without the input driving cell, which would otherwise count into every arc.
+Both steppings together took 85 s with four threads (57f3d54, on two copies
+of the four-class A0 routed database).
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Contents
-   * - GDS
-     - Layout of the block with the SRAM and standard cell layouts merged
-   * - LEF
+   * - ``cid_matcher.gds``
+     - Layout with the SRAM and standard-cell layouts merged
+   * - ``cid_matcher.lef``
      - Outline, pins, supply straps and routing obstructions
-   * - Liberty
-     - Timing model of the block at SS and FF, with the clock insertion delay
-       to the port registers
-   * - Netlist
-     - Verilog netlist of the routed block, with the scan chains stitched
-   * - SPEF
+   * - ``cid_matcher_ss.lib``, ``cid_matcher_tt.lib``, ``cid_matcher_ff.lib``
+     - Timing model at each corner, with the clock tree paths to the port
+       registers
+   * - ``cid_matcher.v``
+     - Netlist of the routed block, with the scan chains stitched
+   * - ``cid_matcher.spef``
      - Parasitics extracted from the routed block
-   * - SDC
-     - Constraints for ``func`` and ``scan_shift``
+   * - ``cid_matcher_func.sdc``, ``cid_matcher_scan_shift.sdc``
+     - Constraints of each mode, as the timing model was written from them
+   * - ``cid_matcher.odb``
+     - Routed database
 
-The Liberty and SPEF views include the SRAMs, whose timing comes from the
-kit's typical-only view derated by 10%, so their SRAM paths are estimates.
-No view has been built yet.
+Setup at the chip is checked with the SS view and hold with the SS and FF
+views. The
+SRAM paths in the Liberty views rest on the SRAM's typical-only view, derated
+by 10%, and are estimates.
+
+Known limitations
+-----------------
+
+* The timing, clock latency, power and IR figures are those of the
+  four-class A0 (9354b36) until the five-class A0 is routed and signed off.
+* B0 has not been built. Its view rule was tried only on a copy of A0 standing
+  in for it.
+* The timing model leaves out the path exceptions that are given with
+  ``-to``, here the two clock-crossing bounds, so it can be tighter than the
+  block's own sign-off on a path that one of them covers.
+* The SDC views give the port delays against a port register's clock pin
+  inside the block (the mean arrival). At the chip, where the block is a
+  Liberty cell, the port budgets above apply instead.
+* ``test_mode`` is read by nothing, and the SRAMs have no test logic, so the
+  SRAM contents and the flops that take SRAM read data are not covered by scan.
+* The four synchronizer first stages are not on the chains and are tested
+  only through their second stages, under the pattern rules above.
+* The capture bench compares the flops named above and the domain that is not
+  clocked. The rest of the core domain's capture is not compared, and no
+  automatic test pattern generation has been run.
+* The IR drop and the SRAM timing rest on the SRAM's typical-only view.
