@@ -1,5 +1,5 @@
 #!/bin/sh
-# Unit benches of the hash unit, overflow store and learn engine at every
+# Unit benches of the hash unit, overflow store, learn engine and control at every
 # supported class count. Run from the repository root.
 set -e
 
@@ -30,5 +30,7 @@ for classes in 3 4 5; do
   run cidm_store $classes rtl/cidm_pkg.sv tests/unit/ICGx1_ASAP7_75t_R.sv rtl/cidm_clock_gate.sv rtl/cidm_store.sv
   run cidm_learn $classes rtl/cidm_pkg.sv tests/unit/ICGx1_ASAP7_75t_R.sv rtl/cidm_clock_gate.sv \
     rtl/cidm_crc_frame.sv rtl/cidm_store.sv rtl/cidm_learn.sv
+  run cidm_control $classes rtl/cidm_pkg.sv rtl/cidm_sync.sv rtl/cidm_reset_sync.sv rtl/cidm_ahb.sv \
+    rtl/cidm_csr.sv rtl/cidm_control.sv
 done
 exit $status
