@@ -2,13 +2,20 @@
 
 module cid_matcher_tb;
 
-  localparam int CLASSES = 4;
+  localparam int CLASSES = 5;
   localparam int STORE_SIZE = 16;
   localparam int RING = 1024;
   localparam int MAX_CANDIDATES = 16;
   localparam int LATENCY_LIMIT = 11;
+  localparam real CLOCK_MHZ = 1125.0;
+  localparam real REQUIRED_MPPS = (CLASSES == 5) ? 450.0 : 562.5;
+  // the learn engine back to back takes about 1.9% of bank cycles
+  localparam real LEARN_SHARE_FLOOR = 1.5;
+  // lowest first FULL of the capacity model at five classes
+  localparam int FILL_FLOOR = 1978;
   localparam int LEARN_LIMIT = 24;
   localparam int CLEAR_ROWS = 256;
+  localparam logic [15:0] ALL_CLASSES = 16'((1 << CLASSES) - 1);
 
   localparam logic [31:0] POLY_A = 32'h04C1_1DB7;
   localparam logic [31:0] POLY_B = 32'h1EDC_6F41;
@@ -158,6 +165,8 @@ module cid_matcher_tb;
   // run state
 
   string  test_name = "";
+  int     latency_limit = LATENCY_LIMIT;
+  real    required_mpps = REQUIRED_MPPS;
   int     seed = 1;
   int     errors = 0;
   longint cycle = 0;
@@ -362,7 +371,9 @@ module cid_matcher_tb;
   logic [31:0] model_count [6];
   logic [31:0] conflict_floor = '0;
   longint      conflict_base = 0;
-  bit          expect_no_conflict = 1'b0;
+  bit          expect_no_contention = 1'b0;
+  logic [31:0] shared_low = '0;
+  logic [31:0] shared_high = '0;
 
   function automatic void clear_table();
     for (int b = 0; b < 8; b++)
@@ -389,6 +400,26 @@ module cid_matcher_tb;
       for (int r = 0; r < 256; r++)
         n += int'(table_mem[b][r][0][63]) + int'(table_mem[b][r][1][63]);
     return n;
+  endfunction
+
+  function automatic logic [7:0] probe_banks(probes_t p);
+    logic [7:0] banks;
+    banks = '0;
+    for (int c = 0; c < CLASSES; c++)
+      if (p[c].used) begin
+        banks[p[c].bank_a] = 1'b1;
+        banks[p[c].bank_b] = 1'b1;
+      end
+    return banks;
+  endfunction
+
+  // two probes of one header in one bank, which at five classes are those of classes 0 and 4
+  function automatic bit shares_bank(probes_t p);
+    for (int c = 0; c < CLASSES; c++)
+      for (int d = c + 1; d < CLASSES; d++)
+        if (p[c].used && p[d].used && (p[c].bank_a == p[d].bank_a || p[c].bank_b == p[d].bank_b))
+          return 1'b1;
+    return 1'b0;
   endfunction
 
   function automatic bit entry_match(logic [63:0] entry, probe_t p);
@@ -575,6 +606,7 @@ module cid_matcher_tb;
   int          ring_candidates [RING];
   longint      ring_cycle [RING];
   bit          ring_timed [RING];
+  logic [7:0]  ring_banks [RING];
   int          ring_head = 0;
   int          ring_tail = 0;
 
@@ -615,9 +647,10 @@ module cid_matcher_tb;
   int          header_accepts = 0;
   int          results = 0;
   int          learn_max_latency = 0;
+  int          last_learn_latency = 0;
   int          result_max_latency = 0;
+  int          timed_results = 0;
   longint      learn_access_total = 0;
-  bit          latency_check = 1'b0;
   bit          clear_pending = 1'b0;
   int          clears_seen = 0;
   int          ready_low_run = 0;
@@ -638,6 +671,8 @@ module cid_matcher_tb;
       model_count[i] = '0;
     conflict_floor = '0;
     conflict_base = cycle;
+    shared_low = '0;
+    shared_high = '0;
     ring_head = ring_tail;
     learn_busy = 1'b0;
     clear_pending = 1'b0;
@@ -645,10 +680,17 @@ module cid_matcher_tb;
     lrsp_stalled = 1'b0;
   endfunction
 
+  // A header is timed against the latency limit when no learn operation and no
+  // stalled result can delay it, and every older header in flight is timed and
+  // uses other banks. Alone in the block it may share a bank between its own probes.
   function automatic void accept_header(logic [191:0] data);
-    int      index;
-    bit      window;
+    int          index;
+    bit          window;
     logic [63:0] saved;
+    bit          shared_first;
+    bit          shared_second;
+    bit          shared;
+    bit          timed;
     if (ring_tail - ring_head >= RING) begin
       fail("more headers in flight than the bench can track");
       return;
@@ -657,12 +699,23 @@ module cid_matcher_tb;
     window = cfg_hold || cycle <= cfg_until;
     ring_tag[index] = data[15:0];
     ring_cycle[index] = cycle;
-    ring_timed[index] = latency_check && ring_tail == ring_head && !learn_busy && !lrn_valid;
     ring_candidates[index] = 0;
     ring_configs[index] = window ? 2 : 1;
     ring_probe[index][0] = key_math::make_probes(data[191:32], data[31:16], cfg_now);
+    ring_probe[index][1] = ring_probe[index][0];
     if (window)
       ring_probe[index][1] = key_math::make_probes(data[191:32], data[31:16], cfg_old);
+    ring_banks[index] = probe_banks(ring_probe[index][0]) | probe_banks(ring_probe[index][1]);
+    shared_first = shares_bank(ring_probe[index][0]);
+    shared_second = shares_bank(ring_probe[index][1]);
+    shared_low += 32'(shared_first && shared_second);
+    shared_high += 32'(shared_first || shared_second);
+    shared = shared_first || shared_second;
+    timed = res_ready && !learn_busy && !lrn_valid;
+    for (int n = ring_head; n < ring_tail; n++)
+      if (shared || !ring_timed[n % RING] || (ring_banks[n % RING] & ring_banks[index]) != 0)
+        timed = 1'b0;
+    ring_timed[index] = timed;
     ring_tail++;
     add_table_state(index);
     if (learn_busy && learn_change.valid) begin
@@ -681,6 +734,8 @@ module cid_matcher_tb;
     int          access;
     if (learn_busy)
       fail("learn request taken before the previous response");
+    for (int n = ring_head; n < ring_tail; n++)
+      ring_timed[n % RING] = 1'b0;
     learn_model(data, expect_response, change, access);
     learn_busy = 1'b1;
     learn_request = data;
@@ -713,6 +768,7 @@ module cid_matcher_tb;
                      learn_expect, learn_expect[31:28], learn_expect[27:26], learn_expect[25:22], learn_expect[17:0],
                      learn_request));
     latency = int'(cycle - learn_cycle);
+    last_learn_latency = latency;
     if (learn_ready_held && latency > learn_max_latency)
       learn_max_latency = latency;
     if (learn_change.valid)
@@ -750,8 +806,13 @@ module cid_matcher_tb;
       fail($sformatf("result %h (hit %0d length %0d handle %h tag %h), expected one of%s",
                      data, data[39], data[38:34], data[33:16], data[15:0], allowed));
     latency = int'(cycle - ring_cycle[index]);
-    if (ring_timed[index] && latency > result_max_latency)
-      result_max_latency = latency;
+    if (ring_timed[index]) begin
+      latency_bound: assert (latency <= latency_limit)
+        else $error("result for the header with tag %h and no conflict %0d cycles after its accept", data[15:0], latency);
+      timed_results++;
+      if (latency > result_max_latency)
+        result_max_latency = latency;
+    end
     if (data[39])
       model_count[COUNT_HIT]++;
     else
@@ -842,13 +903,14 @@ module cid_matcher_tb;
         fail($sformatf("learn request %h without a response %0d cycles after its transfer", learn_request, LEARN_LIMIT));
         learn_ready_held = 1'b0;
       end
-      if (ring_head != ring_tail) begin
-        index = ring_head % RING;
-        if (ring_timed[index] && !res_ready)
+      for (int n = ring_head; n < ring_tail; n++) begin
+        index = n % RING;
+        if (!res_ready)
           ring_timed[index] = 1'b0;
-        if (ring_timed[index] && cycle - ring_cycle[index] > LATENCY_LIMIT) begin
-          fail($sformatf("idle header with tag %h without a result %0d cycles after its accept", ring_tag[index], LATENCY_LIMIT));
-          ring_timed[index] = 1'b0;
+        if (ring_timed[index]) begin
+          latency_pending: assert (cycle - ring_cycle[index] < latency_limit)
+            else $error("header with tag %h and no conflict without a result %0d cycles after its accept",
+                        ring_tag[index], cycle - ring_cycle[index]);
         end
       end
     end
@@ -1017,6 +1079,8 @@ module cid_matcher_tb;
         model_count[i] = '0;
       conflict_floor = '0;
       conflict_base = cycle;
+      shared_low = '0;
+      shared_high = '0;
     end
   endtask
 
@@ -1042,8 +1106,9 @@ module cid_matcher_tb;
       count_track = 1'b0;
       track_counts(1'b0);
       if (i == COUNT_CONFLICT) begin
-        if (expect_no_conflict && value != 0)
-          fail($sformatf("CONFLICT_COUNT is %0d with no contention", value));
+        if (expect_no_contention && (value < shared_low || value > shared_high))
+          fail($sformatf("CONFLICT_COUNT is %0d with no contention between headers, expected %0d to %0d from headers that share a bank",
+                         value, shared_low, shared_high));
         if (value < conflict_floor || longint'(value) > cycle - conflict_base)
           fail($sformatf("CONFLICT_COUNT is %0d, outside %0d to %0d", value, conflict_floor, cycle - conflict_base));
         conflict_floor = value;
@@ -1153,13 +1218,15 @@ module cid_matcher_tb;
       reg_write(REG_CLASS + 12'(4 * c), class_value(cfg, c));
   endtask
 
-  function automatic config_t make_config(int l0, int l1, int l2, int l3, logic [3:0] enable);
+  // lengths and enables of classes at and above CLASSES are dropped
+  function automatic config_t make_config(int l0, int l1, int l2, int l3, int l4, logic [4:0] enable);
     config_t cfg;
-    cfg.length[0] = 5'(l0);
-    cfg.length[1] = 5'(l1);
-    cfg.length[2] = 5'(l2);
-    cfg.length[3] = 5'(l3);
-    cfg.enable = enable;
+    int      lengths [5];
+    lengths = '{l0, l1, l2, l3, l4};
+    for (int c = 0; c < CLASSES; c++) begin
+      cfg.length[c] = 5'(lengths[c]);
+      cfg.enable[c] = enable[c];
+    end
     return cfg;
   endfunction
 
@@ -1267,6 +1334,13 @@ module cid_matcher_tb;
     return int'(cfg.length[c]);
   endfunction
 
+  function automatic int class_of_length(config_t cfg, int length);
+    for (int c = 0; c < CLASSES; c++)
+      if (key_math::class_used(cfg, c) && int'(cfg.length[c]) == length)
+        return c;
+    return 0;
+  endfunction
+
   task automatic preload(int count, config_t cfg);
     logic [159:0] window;
     int           length;
@@ -1290,7 +1364,7 @@ module cid_matcher_tb;
 
   function automatic logic [15:0] traffic_mask();
     if (chance(75))
-      return 16'h000F;
+      return ALL_CLASSES;
     return 16'($urandom);
   endfunction
 
@@ -1342,18 +1416,17 @@ module cid_matcher_tb;
     config_t      cfg_rotated;
     logic [159:0] windows [24];
     logic [17:0]  handle;
-    int           lengths [4];
-    cfg_unique = make_config(4, 8, 12, 16, 4'b1111);
+    int           lengths [5];
+    cfg_unique = make_config(4, 8, 12, 16, 20, 5'b11111);
     configure(cfg_unique);
-    expect_no_conflict = 1'b1;
-    latency_check = 1'b1;
-    lengths = '{4, 8, 12, 16};
+    expect_no_contention = 1'b1;
+    lengths = '{4, 8, 12, 16, 20};
 
     // entries at several lengths of each window
     handle = 18'h100;
     for (int w = 0; w < 24; w++) begin
       windows[w] = key_math::random_window();
-      for (int k = 0; k < 4; k++)
+      for (int k = 0; k < CLASSES; k++)
         if (w < 4 ? k != 2 : chance(50)) begin
           learn_and_wait(OP_INSERT, lengths[k], windows[w], handle);
           handle++;
@@ -1362,32 +1435,33 @@ module cid_matcher_tb;
 
     // longest hit, masks, suffixes, misses
     for (int w = 0; w < 24; w++) begin
-      probe(windows[w], 16'h000F);
-      probe(key_math::with_suffix(windows[w], 8), 16'h000F);
-      probe(windows[w], 16'($urandom_range(15)));
+      probe(windows[w], ALL_CLASSES);
+      probe(key_math::with_suffix(windows[w], 8), ALL_CLASSES);
+      probe(windows[w], 16'($urandom_range(ALL_CLASSES)));
       probe(windows[w], 16'h0007);
+      probe(windows[w], 16'h0011);
     end
     for (int n = 0; n < 16; n++)
-      probe(key_math::random_window(), 16'h000F);
+      probe(key_math::random_window(), ALL_CLASSES);
 
     // no enabled class selected
     probe(windows[0], 16'h0000);
-    probe(windows[0], 16'hFFF0);
-    probe(windows[1], 16'h0010);
-    reg_write(REG_CLASS + 12'd4, class_value(make_config(4, 8, 12, 16, 4'b1101), 1));
+    probe(windows[0], ~ALL_CLASSES);
+    probe(windows[1], ALL_CLASSES + 16'd1);
+    reg_write(REG_CLASS + 12'd4, class_value(make_config(4, 8, 12, 16, 20, 5'b11101), 1));
     probe(windows[0], 16'h0002);
-    probe(windows[0], 16'hFFF2);
+    probe(windows[0], ~ALL_CLASSES | 16'h0002);
     configure(cfg_unique);
 
     // two classes with one length: store the same 8-byte keys in class 2 too
-    cfg_other = make_config(4, 9, 8, 16, 4'b1111);
-    cfg_shared = make_config(4, 8, 8, 16, 4'b1111);
+    cfg_other = make_config(4, 9, 8, 16, 20, 5'b11111);
+    cfg_shared = make_config(4, 8, 8, 16, 20, 5'b11111);
     configure(cfg_other);
     for (int w = 0; w < 4; w++)
       learn_and_wait(OP_INSERT, 8, windows[w], 18'h3F000 + 18'(w));
     configure(cfg_shared);
     for (int w = 0; w < 4; w++) begin
-      probe(windows[w], 16'h000F);
+      probe(windows[w], ALL_CLASSES);
       probe(windows[w], 16'h0004);
       probe(windows[w], 16'h0006);
       probe(key_math::with_suffix(windows[w], 8), 16'h000D);
@@ -1396,26 +1470,27 @@ module cid_matcher_tb;
     learn_and_wait(OP_DELETE, 8, windows[0], 18'h0);
     expect_status(ST_DELETED, PLACE_A, "delete of class 1 copy", 1'b1);
     configure(cfg_shared);
-    probe(windows[0], 16'h000F);
+    probe(windows[0], ALL_CLASSES);
     probe(windows[0], 16'h0006);
 
     // offsets from a shortest class that is not class 0
-    cfg_rotated = make_config(12, 4, 16, 7, 4'b1111);
+    cfg_rotated = make_config(12, 4, 16, 7, 10, 5'b11111);
     configure(cfg_rotated);
-    lengths = '{12, 4, 16, 7};
+    lengths = '{12, 4, 16, 7, 10};
     for (int w = 8; w < 20; w++)
-      for (int k = 0; k < 4; k++)
+      for (int k = 0; k < CLASSES; k++)
         if (chance(60)) begin
           learn_and_wait(OP_INSERT, lengths[k], windows[w], handle);
           handle++;
         end
     for (int w = 8; w < 20; w++) begin
-      probe(windows[w], 16'h000F);
-      probe(windows[w], 16'($urandom_range(15)));
+      probe(windows[w], ALL_CLASSES);
+      probe(windows[w], 16'($urandom_range(ALL_CLASSES)));
     end
     drain();
     check_registers();
-    $display("lookup: %0d results, longest idle latency %0d cycles", results, result_max_latency);
+    if (timed_results < 100)
+      fail($sformatf("only %0d results timed against the latency limit", timed_results));
   endtask
 
   task automatic test_learn();
@@ -1432,9 +1507,8 @@ module cid_matcher_tb;
     config_t      cfg_first;
     config_t      cfg_second;
     int           entry;
-    cfg = make_config(8, 12, 16, 20, 4'b1111);
+    cfg = make_config(8, 12, 16, 20, 18, 5'b11111);
     configure(cfg);
-    latency_check = 1'b1;
     target_a = 10'($urandom);
     target_b = 10'($urandom);
     for (int k = 0; k < 4; k++) begin
@@ -1458,12 +1532,12 @@ module cid_matcher_tb;
     learn_and_wait(OP_INSERT, 8, filler[3], 18'h00004);
     expect_status(ST_INSERTED, PLACE_B, "fourth insert");
     for (int k = 0; k < 4; k++)
-      probe(key_math::with_suffix(filler[k], 8), 16'h000F);
+      probe(key_math::with_suffix(filler[k], 8), ALL_CLASSES);
 
     // update, then probe
     learn_and_wait(OP_INSERT, 8, key_math::with_suffix(filler[0], 8), 18'h2AAAA);
     expect_status(ST_UPDATED, PLACE_A, "update");
-    probe(filler[0], 16'h000F);
+    probe(filler[0], ALL_CLASSES);
     probe(filler[0], 16'h0001);
 
     // spill into the overflow store until it is full
@@ -1477,35 +1551,35 @@ module cid_matcher_tb;
     learn_and_wait(OP_INSERT, 8, spill[3], 18'h01333);
     expect_status(ST_UPDATED, PLACE_STORE, "update in the store");
     for (int k = 0; k < 17; k++)
-      probe(spill[k], 16'h000F);
+      probe(spill[k], ALL_CLASSES);
     check_counters();
 
     // delete, then probe; insert into the freed slots
     learn_and_wait(OP_DELETE, 8, filler[2], 18'h0);
     expect_status(ST_DELETED, PLACE_A, "delete from bucket A");
-    probe(filler[2], 16'h000F);
+    probe(filler[2], ALL_CLASSES);
     learn_and_wait(OP_DELETE, 8, filler[2], 18'h0);
     expect_status(ST_NOT_FOUND, PLACE_NONE, "second delete");
     learn_and_wait(OP_INSERT, 8, spill[16], 18'h02001);
     expect_status(ST_INSERTED, PLACE_A, "insert into a freed bucket slot");
-    probe(spill[16], 16'h000F);
+    probe(spill[16], ALL_CLASSES);
     learn_and_wait(OP_DELETE, 8, spill[0], 18'h0);
     expect_status(ST_DELETED, PLACE_STORE, "delete from the store");
-    probe(spill[0], 16'h000F);
+    probe(spill[0], ALL_CLASSES);
     learn_and_wait(OP_INSERT, 8, filler[2], 18'h02002);
     expect_status(ST_INSERTED, PLACE_STORE, "insert into a freed store entry");
     learn_and_wait(OP_DELETE, 8, filler[1], 18'h0);
     expect_status(ST_DELETED, PLACE_B, "delete from bucket B");
-    probe(filler[1], 16'h000F);
+    probe(filler[1], ALL_CLASSES);
     check_counters();
 
     // keys of the other classes
     for (int k = 0; k < 12; k++) begin
       window = key_math::random_window();
       learn_and_wait(OP_INSERT, 12 + 4 * (k % 3), window, 18'h03000 + 18'(k));
-      probe(window, 16'h000F);
+      probe(window, ALL_CLASSES);
       learn_and_wait(OP_DELETE, 12 + 4 * (k % 3), key_math::with_suffix(window, 12 + 4 * (k % 3)), 18'h0);
-      probe(window, 16'h000F);
+      probe(window, ALL_CLASSES);
     end
 
     // refused requests
@@ -1520,19 +1594,19 @@ module cid_matcher_tb;
     learn_and_wait(OP_DELETE, 0, window, 18'h8);
     learn_and_wait(OP_DELETE, 13, window, 18'h9);
     expect_status(ST_BAD_REQUEST, PLACE_NONE, "refused delete");
-    probe(window, 16'h000F);
+    probe(window, ALL_CLASSES);
 
     // a header accepted in the cycle after the response sees the change
     for (int k = 0; k < 6; k++) begin
       window = key_math::random_window();
       hdr_after_response = 1'b1;
-      send_header(window, 16'h000F);
+      send_header(window, ALL_CLASSES);
       send_learn(OP_INSERT, 16, window, 18'h04000 + 18'(k));
       drain();
       if (last_header_cycle != last_response_cycle + 1)
         $display("note: header accepted %0d cycles after the insert response", last_header_cycle - last_response_cycle);
       hdr_after_response = 1'b1;
-      send_header(window, 16'h000F);
+      send_header(window, ALL_CLASSES);
       send_learn(OP_DELETE, 16, window, 18'h0);
       drain();
       if (last_header_cycle != last_response_cycle + 1)
@@ -1557,13 +1631,13 @@ module cid_matcher_tb;
       entry = (7 * n + 3) % 16;
       learn_and_wait(OP_DELETE, 8, key_math::with_suffix(keys[4 + entry], 8), 18'h0);
       expect_status(ST_DELETED, PLACE_STORE, "delete at every store entry");
-      probe(keys[4 + entry], 16'h000F);
+      probe(keys[4 + entry], ALL_CLASSES);
       learn_and_wait(OP_INSERT, 8, keys[20 + entry], 18'h05300 + 18'(entry));
       expect_status(ST_INSERTED, PLACE_STORE, "refill of the one free store entry");
-      probe(keys[20 + entry], 16'h000F);
+      probe(keys[20 + entry], ALL_CLASSES);
     end
     for (int e = 0; e < 16; e++)
-      send_header(keys[20 + e], 16'h000F);
+      send_header(keys[20 + e], ALL_CLASSES);
     drain();
     check_counters();
     for (int e = 0; e < 16; e++) begin
@@ -1575,28 +1649,29 @@ module cid_matcher_tb;
     // keys of each class in every store entry, found through that class alone
     for (int c = 0; c < CLASSES; c++) begin
       cfg_single = cfg;
-      cfg_single.enable = 4'b0001 << c;
+      cfg_single.enable = '0;
+      cfg_single.enable[c] = 1'b1;
       configure(cfg_single);
       table_clear();
       steer_keys(int'(cfg.length[c]), 20, keys);
       for (int k = 0; k < 20; k++)
         learn_and_wait(OP_INSERT, int'(cfg.length[c]), keys[k], 18'h06000 + 18'(32 * c + k));
       expect_status(ST_INSERTED, PLACE_STORE, "spill of a single class");
-      spilled[c] = keys[4 + 5 * c];
+      spilled[c] = keys[4 + 3 * c];
       for (int e = 0; e < 16; e++)
         probe(key_math::with_suffix(keys[4 + e], int'(cfg.length[c])), 16'h0001 << c);
-      probe(keys[19], 16'h000F);
+      probe(keys[19], ALL_CLASSES);
     end
     configure(cfg);
     for (int c = 0; c < CLASSES; c++) begin
       probe(key_math::with_suffix(spilled[c], int'(cfg.length[c])), 16'h0001 << c);
-      probe(spilled[c], 16'h000F);
+      probe(spilled[c], ALL_CLASSES);
     end
 
     // one key in bucket B under one class and in the store under another of the
     // same length, which is what skipping the table clear after a class change leaves
-    cfg_first = make_config(8, 12, 12, 20, 4'b0010);
-    cfg_second = make_config(8, 12, 12, 20, 4'b0100);
+    cfg_first = make_config(8, 12, 12, 20, 18, 5'b00010);
+    cfg_second = make_config(8, 12, 12, 20, 18, 5'b00100);
     configure(cfg_first);
     table_clear();
     steer_keys(12, 5, keys);
@@ -1612,7 +1687,7 @@ module cid_matcher_tb;
     probe(keys[4], 16'h0004);
     configure(cfg_first);
     for (int n = 0; n < 16; n++)
-      send_header(key_math::with_suffix(keys[4], 12), (n % 2 == 0) ? 16'h0002 : 16'h000F);
+      send_header(key_math::with_suffix(keys[4], 12), (n % 2 == 0) ? 16'h0002 : ALL_CLASSES);
     drain();
     for (int n = 0; n < 9; n++)
       probe(keys[4], 16'h0002);
@@ -1643,29 +1718,33 @@ module cid_matcher_tb;
   task automatic test_fill();
     config_t      cfg;
     logic [159:0] window;
+    int           length;
     int           inserted;
     int           stored;
-    cfg = make_config(12, 6, 9, 15, 4'b0001);
+    cfg = make_config(4, 8, 12, 16, 20, 5'b11111);
     configure(cfg);
     inserted = 0;
     stored = 0;
     for (int n = 0; n < 4200; n++) begin
       window = key_math::random_window();
-      learn_and_wait(OP_INSERT, 12, window, 18'(n));
+      length = random_used_length(cfg);
+      learn_and_wait(OP_INSERT, length, window, 18'(n));
       if (last_response[31:28] == ST_FULL) begin
         stored = table_used();
         break;
       end
       key_window.push_back(window);
-      key_length.push_back(12);
+      key_length.push_back(length);
       inserted++;
     end
     if (stored == 0)
       fail("the table never reported FULL");
     $display("FIGURE fill_first_fail %0d", stored);
+    if (stored < FILL_FLOOR)
+      fail($sformatf("first FULL at %0d entries, below %0d", stored, FILL_FLOOR));
     check_counters();
     for (int n = 0; n < key_window.size(); n++) begin
-      send_header(key_math::with_suffix(key_window[n], 12), 16'h0001 | 16'($urandom));
+      send_header(key_math::with_suffix(key_window[n], key_length[n]), 16'(1 << class_of_length(cfg, key_length[n])) | 16'($urandom));
       if (hdr_queue.size() > 64)
         wait_cycles(32);
     end
@@ -1675,22 +1754,47 @@ module cid_matcher_tb;
       fail($sformatf("%0d of %0d stored keys hit", model_count[COUNT_HIT], inserted));
   endtask
 
+  // headers of one flow, one after the other; returns headers per cycle
+  task automatic burst(logic [159:0] window, logic [15:0] mask, int count, output real rate);
+    longint start;
+    int     first;
+    drain();
+    start = cycle;
+    first = header_accepts;
+    for (int n = 0; n < count; n++)
+      send_header(window, mask);
+    drain();
+    rate = real'(header_accepts - first) / real'(last_header_cycle - start);
+  endtask
+
   task automatic test_conflict();
     config_t      cfg;
     logic [159:0] flows [4];
     logic [159:0] window;
+    probes_t      flow_probes;
+    probes_t      key_probes;
     real          rate;
-    real          burst_rate;
-    int           first;
-    longint       start;
-    cfg = make_config(4, 8, 12, 20, 4'b1111);
+    real          worst_rate;
+    logic [15:0]  pair;
+    int           top;
+    int           inserts;
+    int           longest;
+    cfg = make_config(4, 8, 12, 16, 20, 5'b11111);
     configure(cfg);
     preload(64, cfg);
+    top = CLASSES - 1;
+    pair = 16'h0001 | (16'h0001 << top);
     for (int f = 0; f < 4; f++) begin
       flows[f] = key_math::random_window();
-      learn_and_wait(OP_INSERT, 20, flows[f], 18'h10000 + 18'(f));
+      learn_and_wait(OP_INSERT, int'(cfg.length[top]), flows[f], 18'h10000 + 18'(f));
+      learn_and_wait(OP_INSERT, int'(cfg.length[0]), flows[f], 18'h18000 + 18'(f));
       if (f < 2)
         learn_and_wait(OP_INSERT, 8, flows[f], 18'h20000 + 18'(f));
+      flow_probes = key_math::make_probes(flows[f], ALL_CLASSES, cfg);
+      $display("conflict: flow %0d, class 0 in banks %0d and %0d, class %0d in banks %0d and %0d", f,
+               flow_probes[0].bank_a, flow_probes[0].bank_b, top, flow_probes[top].bank_a, flow_probes[top].bank_b);
+      if (CLASSES == 5 && (flow_probes[0].bank_a != flow_probes[top].bank_a || flow_probes[0].bank_b != flow_probes[top].bank_b))
+        fail("classes 0 and 4 of a flow do not share a bank on each side");
     end
 
     // mixed headers back to back
@@ -1700,32 +1804,45 @@ module cid_matcher_tb;
     drain();
     $display("conflict: mixed headers at %0.3f per cycle", rate);
 
-    // one flow repeated at four classes
-    start = cycle;
-    first = header_accepts;
-    for (int f = 0; f < 4; f++)
-      for (int n = 0; n < 100; n++)
-        send_header(flows[f], 16'h000F);
-    drain();
-    burst_rate = real'(header_accepts - first) / real'(last_header_cycle - start + 1);
-    $display("conflict: one-flow bursts at %0.3f headers per cycle", burst_rate);
-    if (burst_rate < 0.5)
-      fail($sformatf("one-flow bursts reach %0.3f headers per cycle, below 0.5", burst_rate));
+    // one flow repeated, with every class and with classes 0 and 4 alone
+    worst_rate = 1.0;
+    for (int f = 0; f < 4; f++) begin
+      burst(flows[f], ALL_CLASSES, 100, rate);
+      $display("conflict: flow %0d burst at %0.3f headers per cycle", f, rate);
+      worst_rate = (rate < worst_rate) ? rate : worst_rate;
+      burst(flows[f], pair, 100, rate);
+      $display("conflict: flow %0d burst of classes 0 and %0d at %0.3f headers per cycle", f, top, rate);
+      worst_rate = (rate < worst_rate) ? rate : worst_rate;
+    end
+    $display("FIGURE burst_mpps %0.1f", worst_rate * CLOCK_MHZ);
+    if (worst_rate * CLOCK_MHZ < required_mpps)
+      fail($sformatf("one-flow bursts reach %0.1f Mpps, below %0.1f", worst_rate * CLOCK_MHZ, required_mpps));
 
-    // learn inserts into banks that the burst keeps busy
+    // Inserts that share the flow's shortest key land in banks that the burst keeps
+    // busy, at five classes in the two banks that classes 0 and 4 share.
+    flow_probes = key_math::make_probes(flows[0], ALL_CLASSES, cfg);
     for (int n = 0; n < 600; n++)
-      send_header(flows[n % 2], 16'h000F);
+      send_header(flows[0], ALL_CLASSES);
     wait_cycles(20);
-    for (int k = 0; k < 24; k++) begin
-      window = key_math::random_window();
-      send_learn(OP_INSERT, 20, window, 18'h30000 + 18'(k));
+    inserts = 0;
+    longest = 0;
+    for (int k = 0; k < 12; k++) begin
+      window = key_math::with_suffix(flows[0], int'(cfg.length[0]));
+      key_probes = key_math::make_probes(window, 16'h0001 << top, cfg);
+      if ((probe_banks(key_probes) & ~probe_banks(flow_probes)) != 0 ||
+          (CLASSES == 5 && (key_probes[top].bank_a != flow_probes[0].bank_a || key_probes[top].bank_b != flow_probes[0].bank_b)))
+        fail("insert steered away from the busy banks");
+      send_learn(OP_INSERT, int'(cfg.length[top]), window, 18'h30000 + 18'(k));
       wait_learn_done();
-      if (hdr_queue.size() < 40)
-        break;
+      if (hdr_queue.size() == 0)
+        fail("the burst ended before the inserts");
+      inserts++;
+      longest = (last_learn_latency > longest) ? last_learn_latency : longest;
     end
     drain();
-    $display("conflict: longest learn operation under header load %0d cycles", learn_max_latency);
-    if (learn_max_latency > LEARN_LIMIT)
+    $display("FIGURE busy_learn_cycles %0d", longest);
+    $display("conflict: %0d inserts into busy banks, longest %0d cycles", inserts, longest);
+    if (longest > LEARN_LIMIT)
       fail("learn operation exceeded its limit under header load");
     reg_check(REG_CONFLICT);
     if (conflict_floor == 0)
@@ -1765,7 +1882,7 @@ module cid_matcher_tb;
 
   task automatic test_backpressure();
     config_t cfg;
-    cfg = make_config(5, 9, 13, 17, 4'b1111);
+    cfg = make_config(5, 9, 13, 17, 19, 5'b11111);
     configure(cfg);
     preload(60, cfg);
 
@@ -1813,13 +1930,13 @@ module cid_matcher_tb;
     int           clears_before;
     config_t      cfg_long;
     config_t      cfg_short;
-    cfg_a = make_config(4, 8, 12, 16, 4'b1111);
-    cfg_b = make_config(4, 8, 16, 12, 4'b1111);
-    cfg_c = make_config(4, 8, 16, 12, 4'b0111);
+    cfg_a = make_config(4, 8, 12, 16, 20, 5'b11111);
+    cfg_b = make_config(4, 8, 16, 12, 20, 5'b11111);
+    cfg_c = make_config(4, 8, 16, 12, 20, 5'b10111);
     configure(cfg_a);
     for (int w = 0; w < 12; w++) begin
       windows[w] = key_math::random_window();
-      for (int k = 0; k < 4; k++)
+      for (int k = 0; k < CLASSES; k++)
         send_learn(OP_INSERT, 4 * (k + 1), windows[w], 18'h01000 + 18'(16 * w + k));
     end
     wait_learn_done();
@@ -1833,12 +1950,12 @@ module cid_matcher_tb;
     // rewrites while headers are in flight; results from a header accepted between
     // the address phase and three core cycles after completion may use either configuration
     for (int n = 0; n < 1500; n++)
-      send_header(key_math::with_suffix(windows[n % 12], 16), (n % 5 == 0) ? 16'($urandom) : 16'h000F);
+      send_header(key_math::with_suffix(windows[n % 12], 16), (n % 5 == 0) ? 16'($urandom) : ALL_CLASSES);
     for (int k = 0; k < 3; k++) begin
       configure(cfg_a);
       reg_write(REG_CLASS + 12'd12, class_value(cfg_c, 3));
       configure(cfg_b);
-      reg_write(REG_CLASS + 12'd0, class_value(make_config(4, 8, 16, 12, 4'b1110), 0));
+      reg_write(REG_CLASS + 12'd0, class_value(make_config(4, 8, 16, 12, 20, 5'b11110), 0));
       reg_write(REG_CLASS + 12'd0, class_value(cfg_b, 0));
     end
     drain();
@@ -1847,7 +1964,7 @@ module cid_matcher_tb;
     // table clear with headers and a learn request waiting
     configure(cfg_a);
     for (int n = 0; n < 500; n++)
-      send_header(key_math::with_suffix(windows[n % 12], 16), 16'h000F);
+      send_header(key_math::with_suffix(windows[n % 12], 16), ALL_CLASSES);
     wait_cycles(30);
     clears_before = clears_seen;
     reg_write(REG_CTRL, 32'h1);
@@ -1863,7 +1980,7 @@ module cid_matcher_tb;
     if (clears_seen != clears_before + 1)
       fail("no table clear seen at the ports after TABLE_CLEAR");
     for (int w = 0; w < 12; w++)
-      send_header(windows[w], 16'h000F);
+      send_header(windows[w], ALL_CLASSES);
     drain();
     check_counters();
 
@@ -1871,22 +1988,22 @@ module cid_matcher_tb;
     reg_write(REG_CTRL, 32'h2);
     check_registers();
     for (int w = 0; w < 12; w++)
-      send_header(windows[w], 16'h000F);
+      send_header(windows[w], ALL_CLASSES);
     drain();
     check_registers();
 
     // Classes enabled with lengths of 21 to 31 are never probed, so headers that
     // select only them take no bank cycle and cannot lose one to learn accesses.
-    cfg_long = make_config(8, 25, 21, 31, 4'b1111);
+    cfg_long = make_config(8, 25, 21, 31, 30, 5'b11111);
     configure(cfg_long);
     table_clear();
     reg_write(REG_CTRL, 32'h2);
-    expect_no_conflict = 1'b1;
+    expect_no_contention = 1'b1;
     for (int w = 0; w < 12; w++)
       windows[w] = key_math::random_window();
     fork
       for (int n = 0; n < 1200; n++)
-        send_header(windows[n % 3], 16'h000E);
+        send_header(windows[n % 3], ALL_CLASSES & ~16'h0001);
       begin
         wait_cycles(40);
         for (int w = 0; w < 12; w++)
@@ -1900,18 +2017,19 @@ module cid_matcher_tb;
     learn_and_wait(OP_INSERT, 21, windows[1], 18'h05101);
     expect_status(ST_BAD_REQUEST, PLACE_NONE, "insert at an enabled length of 21");
     for (int w = 0; w < 12; w++) begin
-      probe(windows[w], 16'h000F);
-      probe(windows[w], 16'h000E);
+      probe(windows[w], ALL_CLASSES);
+      probe(windows[w], ALL_CLASSES & ~16'h0001);
     end
     check_counters();
-    expect_no_conflict = 1'b0;
+    expect_no_contention = 1'b0;
 
     // entries learned beside the long classes are found without them
     cfg_short = cfg_long;
-    cfg_short.enable = 4'b0001;
+    cfg_short.enable = '0;
+    cfg_short.enable[0] = 1'b1;
     configure(cfg_short);
     for (int w = 0; w < 12; w++)
-      probe(windows[w], 16'h000F);
+      probe(windows[w], ALL_CLASSES);
     check_registers();
   endtask
 
@@ -1938,27 +2056,27 @@ module cid_matcher_tb;
     logic [31:0]  hits;
     bit           error;
     int           waits;
-    cfg = make_config(6, 10, 14, 18, 4'b1111);
+    cfg = make_config(6, 10, 14, 18, 20, 5'b11111);
     configure(cfg);
 
     // the table starts empty
     for (int n = 0; n < 20; n++)
-      send_header(key_math::random_window(), 16'h000F);
+      send_header(key_math::random_window(), ALL_CLASSES);
     for (int k = 0; k < 16; k++) begin
       stored[k] = key_math::random_window();
-      send_learn(OP_INSERT, int'(cfg.length[k % 4]), stored[k], 18'h00100 + 18'(k));
+      send_learn(OP_INSERT, int'(cfg.length[k % CLASSES]), stored[k], 18'h00100 + 18'(k));
     end
     drain();
     if (status_seen[ST_INSERTED] != 16)
       fail("inserts right after reset did not all report INSERTED");
     for (int k = 0; k < 16; k++)
-      send_header(stored[k], 16'h000F);
+      send_header(stored[k], ALL_CLASSES);
     drain();
     check_registers();
 
     // core reset in mid-traffic
     for (int n = 0; n < 300; n++)
-      send_header(traffic_window(50), 16'h000F);
+      send_header(traffic_window(50), ALL_CLASSES);
     send_learn(OP_INSERT, 6, key_math::random_window(), 18'h00200);
     wait_cycles(100 + $urandom_range(40));
     #(period_ns * 0.37);
@@ -1984,11 +2102,11 @@ module cid_matcher_tb;
     check_registers();
     configure(cfg);
     for (int k = 0; k < 16; k++)
-      send_header(stored[k], 16'h000F);
+      send_header(stored[k], ALL_CLASSES);
     drain();
     learn_and_wait(OP_INSERT, 6, stored[0], 18'h00300);
     expect_status(ST_INSERTED, PLACE_A, "insert after reset");
-    probe(stored[0], 16'h000F);
+    probe(stored[0], ALL_CLASSES);
     check_registers();
 
     // short reset during a pending write
@@ -2010,7 +2128,7 @@ module cid_matcher_tb;
     configure(cfg);
     learn_and_wait(OP_INSERT, 10, stored[1], 18'h00400);
     for (int n = 0; n < 5; n++)
-      send_header(stored[1], 16'h000F);
+      send_header(stored[1], ALL_CLASSES);
     drain();
     hits = model_count[COUNT_HIT];
     short_reset_access(1'b0, REG_HIT, 32'h0, error, value);
@@ -2022,7 +2140,7 @@ module cid_matcher_tb;
     wait_core_up();
     check_registers();
     configure(cfg);
-    probe(stored[1], 16'h000F);
+    probe(stored[1], ALL_CLASSES);
     check_registers();
   endtask
 
@@ -2031,7 +2149,7 @@ module cid_matcher_tb;
     logic [31:0] value;
     bit          error;
     int          waits;
-    cfg = make_config(6, 10, 14, 0, 4'b0111);
+    cfg = make_config(6, 10, 14, 0, 0, 5'b00111);
     configure(cfg);
     preload(40, cfg);
     for (int n = 0; n < 600; n++)
@@ -2068,7 +2186,7 @@ module cid_matcher_tb;
     if (error || value != class_value(cfg_now, 1))
       fail($sformatf("read in the first cycle after the fabric reset gave %h, error %0d", value, error));
     for (int n = 0; n < 100; n++)
-      send_header(traffic_window(60), 16'h000F);
+      send_header(traffic_window(60), ALL_CLASSES);
     drain();
     check_registers();
   endtask
@@ -2092,7 +2210,7 @@ module cid_matcher_tb;
       reg_write(REG_CLASS + 12'(4 * c), 32'(100 * c + 5) & 32'h11F);
     for (int c = 0; c < CLASSES; c++)
       reg_check(REG_CLASS + 12'(4 * c));
-    configure(make_config(3, 7, 11, 19, 4'b1111));
+    configure(make_config(3, 7, 11, 19, 15, 5'b11111));
     check_registers();
 
     // read-only registers ignore writes
@@ -2120,7 +2238,7 @@ module cid_matcher_tb;
       if (!error || waits != 1)
         fail($sformatf("unaligned read at offset %0d: error %0d", offset, error));
     end
-    unlisted = '{12'h00C, 12'h020, 12'h03C, 12'h058, 12'h100, 12'h800, 12'hFFC};
+    unlisted = '{12'h00C, REG_CLASS + 12'(4 * CLASSES), 12'h03C, 12'h058, 12'h100, 12'h800, 12'hFFC};
     foreach (unlisted[k]) begin
       ahb_access(1'b1, unlisted[k], 32'hFFFF_FFFF, 3'd2, 2'd2, 1'b1, value, error, waits);
       if (!error || waits != 1)
@@ -2178,8 +2296,7 @@ module cid_matcher_tb;
     end
     if (cfg.enable == 0)
       cfg.enable[$urandom_range(CLASSES - 1)] = 1'b1;
-    $display("random: seed %0d, lengths %0d %0d %0d %0d, enables %b", seed,
-             cfg.length[0], cfg.length[1], cfg.length[2], cfg.length[3], cfg.enable);
+    $display("random: seed %0d, lengths %p, enables %b", seed, cfg.length, cfg.enable);
     configure(cfg);
     preload(80, cfg);
     fork
@@ -2214,13 +2331,15 @@ module cid_matcher_tb;
     $display("random: %0d results, %0d responses", results, responses);
   endtask
 
+  // Learn requests follow one another as fast as the learn port takes them, and
+  // the rate is measured over a span of saturating headers.
   task automatic test_workload();
     config_t cfg;
     real     rate;
     longint  access_start;
     int      span;
     real     share;
-    cfg = make_config(4, 8, 12, 16, 4'b1111);
+    cfg = make_config(4, 8, 12, 16, 20, 5'b11111);
     configure(cfg);
     preload(300, cfg);
     span = 4000;
@@ -2229,8 +2348,8 @@ module cid_matcher_tb;
         for (int t = 0; t < span + 400; t++) begin
           @(posedge clk);
           while (hdr_queue.size() < 8)
-            send_header(traffic_window(70), 16'h000F);
-          if (lrn_queue.size() == 0 && chance(3))
+            send_header(traffic_window(70), ALL_CLASSES);
+          if (lrn_queue.size() == 0)
             send_learn(chance(80) ? OP_INSERT : OP_DELETE, random_used_length(cfg), key_math::random_window(), 18'($urandom));
         end
       end
@@ -2242,14 +2361,16 @@ module cid_matcher_tb;
       end
     join
     drain();
-    $display("FIGURE mpps %0.1f", rate * 1125.0);
+    $display("FIGURE mpps %0.1f", rate * CLOCK_MHZ);
     $display("FIGURE learn_share_pct %0.2f", share);
-    $display("workload: %0.3f headers per cycle, hit share %0.1f%%", rate,
-             100.0 * real'(model_count[COUNT_HIT]) / real'(model_count[COUNT_HIT] + model_count[COUNT_MISS]));
-    if (rate < 0.5)
-      fail($sformatf("sustained rate %0.3f headers per cycle, below 0.5", rate));
+    $display("workload: %0.3f headers per cycle at %0d classes, required %0.1f Mpps, hit share %0.1f%%", rate, CLASSES,
+             required_mpps, 100.0 * real'(model_count[COUNT_HIT]) / real'(model_count[COUNT_HIT] + model_count[COUNT_MISS]));
+    if (rate * CLOCK_MHZ < required_mpps)
+      fail($sformatf("sustained rate %0.1f Mpps, below %0.1f", rate * CLOCK_MHZ, required_mpps));
     if (share >= 5.0)
       fail("learn traffic took 5% of bank cycles or more");
+    if (share < LEARN_SHARE_FLOOR)
+      fail($sformatf("learn traffic took %0.2f%% of bank cycles, too little to load the banks", share));
     check_registers();
   endtask
 
@@ -2266,6 +2387,8 @@ module cid_matcher_tb;
   end
 
   initial begin
+    int  latency;
+    real rate;
     clear_table();
     for (int i = 0; i < 6; i++) begin
       model_count[i] = '0;
@@ -2278,6 +2401,12 @@ module cid_matcher_tb;
       test_name = "lookup";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+
+    // +max_latency and +min_mpps can tighten the limits, never relax them
+    if ($value$plusargs("max_latency=%d", latency) && latency < LATENCY_LIMIT)
+      latency_limit = latency;
+    if ($value$plusargs("min_mpps=%f", rate) && rate > REQUIRED_MPPS)
+      required_mpps = rate;
     void'($urandom(seed));
     start_up();
     case (test_name)
@@ -2297,6 +2426,10 @@ module cid_matcher_tb;
     drain();
     $display("%s: %0d headers, %0d results, %0d learn responses, %0d cycles",
              test_name, header_accepts, results, responses, cycle);
+    if (timed_results != 0) begin
+      $display("%s: %0d results without conflict, longest %0d cycles", test_name, timed_results, result_max_latency);
+      $display("FIGURE latency_cycles %0d", result_max_latency);
+    end
     if (errors != 0)
       $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
     else
