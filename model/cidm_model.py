@@ -144,7 +144,7 @@ def unpack_entry(entry):
 
 
 class Matcher:
-    def __init__(self, classes=4):
+    def __init__(self, classes=5):
         if not 3 <= classes <= MAX_CLASSES:
             raise ValueError("CLASSES must be 3 to 5")
         self.classes = classes
@@ -372,11 +372,35 @@ def self_check(verbose=True):
         if got != want:
             failures.append(f"port case {index}: got {got}, expected {want}")
 
-    # probes of one header reach different banks on each side
+    # probes of one header reach different banks on each side up to four
+    # classes, and at five classes 0 and 4 share one
     for cls_count in (3, 4):
         for offset in range(4):
             if len({bank_a(offset, c) for c in range(cls_count)}) != cls_count:
                 failures.append("bank rule repeats a bank")
+    for offset in range(4):
+        if bank_a(offset, 4) != bank_a(offset, 0) or bank_b(offset, 4) != bank_b(offset, 0):
+            failures.append("classes 0 and 4 do not share a bank")
+
+    # five classes, with the class 4 entry found beside class 0 in its bank
+    matcher = Matcher(5)
+    for cls, length in enumerate((4, 8, 12, 16, 20)):
+        matcher.set_class(cls, length)
+    window = bytes(range(0x60, 0x74))
+    expected = [
+        (matcher.learn(window, OP_INSERT, 20, 0x520)[0], INSERTED),
+        (matcher.learn(window, OP_INSERT, 4, 0x504)[0], INSERTED),
+        (matcher.locate(window, 4)[1][0], matcher.locate(window, 0)[1][0]),
+        (matcher.lookup(window, 0x1F, 3), (True, 20, 0x520, 3)),
+        (matcher.lookup(window, 0x11, 3), (True, 20, 0x520, 3)),
+        (matcher.lookup(window, 0x01, 3), (True, 4, 0x504, 3)),
+        (matcher.lookup(window, 0x0E, 3), (False, 0, 0, 3)),
+        (matcher.lookup(window, 0x20, 3), (False, 0, 0, 3)),
+        (matcher.read_register(0x020), 20 | 0x100),
+    ]
+    for index, (got, want) in enumerate(expected):
+        if got != want:
+            failures.append(f"five-class case {index}: got {got}, expected {want}")
 
     if verbose:
         print("CRC check values (key is the window masked to its length)")

@@ -193,6 +193,164 @@ def learn_sweep(classes, shares=(0.0, 0.05, 0.10, 0.20), seed=5, cycles=40000):
     return [(share, random_flows(classes, "new", 3, share, seed, cycles)) for share in shares]
 
 
+# The pipeline as built. The input takes a header only while fewer than three
+# are counted between its register and the last grant of their probes, so the
+# two hash stages hold credits too, and it decides from registered state.
+
+HASH_STAGES = 2
+ROUTER_CREDITS = 3
+RESOLVER_CREDITS = 8
+RESULT_DELAY = 6
+
+
+class BuiltLearnEngine:
+    """The learn engine as built, back to back.
+
+    Its state sequence reads bucket A four cycles after the accept and bucket
+    B five. An operation that writes a bucket writes it about 13 cycles after
+    the accept and takes the next request 19 cycles after its own, one that
+    writes none takes the next after 15, as the testbench measures.
+    """
+
+    def __init__(self, rng, write_share=0.8, read_offsets=(4, 5), write_offset=13,
+                 write_period=19, plain_period=15):
+        self.rng = rng
+        self.write_share = write_share
+        self.read_offsets = read_offsets
+        self.write_offset = write_offset
+        self.write_period = write_period
+        self.plain_period = plain_period
+        self.next_accept = 0
+        self.accesses = {}
+        self.total = 0
+
+    def banks(self, cycle):
+        if cycle == self.next_accept:
+            bank_a = self.rng.randrange(SIDE_BANKS)
+            bank_b = SIDE_BANKS + self.rng.randrange(SIDE_BANKS)
+            for offset, bank in zip(self.read_offsets, (bank_a, bank_b)):
+                self.accesses.setdefault(cycle + offset, set()).add(bank)
+            if self.rng.random() < self.write_share:
+                self.accesses.setdefault(cycle + self.write_offset, set()).add(self.rng.choice((bank_a, bank_b)))
+                self.next_accept = cycle + self.write_period
+            else:
+                self.next_accept = cycle + self.plain_period
+        granted = self.accesses.pop(cycle, set())
+        self.total += len(granted)
+        return granted
+
+
+class NoLearn:
+    total = 0
+
+    def banks(self, cycle):
+        return ()
+
+
+def run_built(header_banks, learn, cycles=40000, warmup=2000, credits=ROUTER_CREDITS):
+    """Headers per cycle after the warm-up, and the latency of every header.
+
+    header_banks() gives the banks of the next header's probes, or None while
+    the source has no header. Latency counts from the edge that takes the
+    header to the edge that passes its result, with the result port always
+    ready. Each bank goes to learn, then to the oldest header, then to its
+    lowest class.
+    """
+    ready = False
+    router_count = 0
+    resolver_count = 0
+    accepted = {}
+    router = []
+    order = []
+    done_last = 0
+    push_last = -1
+    push_seen = set()
+    completed = 0
+    latencies = []
+
+    for cycle in range(cycles + warmup):
+        header_valid = (cycle - 1) in accepted
+        arriving = accepted.get(cycle - 1 - HASH_STAGES)
+        if arriving is not None:
+            router.append(arriving)
+            order.append(arriving)
+
+        # arbitration
+        learn_banks = learn.banks(cycle)
+        for bank in range(BANKS):
+            wanted = [header for header in router if header["counts"][bank]]
+            if wanted and bank not in learn_banks:
+                wanted[0]["counts"][bank] -= 1
+        finished = [header for header in router if not any(header["counts"])]
+        for header in finished:
+            router.remove(header)
+            header["done"] = cycle
+            if cycle >= warmup:
+                completed += 1
+        router_left = done_last
+        done_last = len(finished)
+
+        # results leave in accept order, one a cycle
+        resolver_release = int((cycle - 1) in push_seen)
+        while order and "done" in order[0]:
+            header = order.pop(0)
+            push_last = max(header["done"] + RESULT_DELAY, push_last + 1)
+            push_seen.add(push_last)
+            latencies.append(push_last + 1 - header["accepted"])
+
+        # credits, from registered state
+        router_next = router_count + int(header_valid) - router_left
+        resolver_next = resolver_count + int(header_valid) - resolver_release
+        banks = header_banks() if ready else None
+        if banks is not None:
+            counts = [0] * BANKS
+            for bank in banks:
+                counts[bank] += 1
+            accepted[cycle] = {"counts": counts, "accepted": cycle}
+        ready = router_next + int(ready) < credits and resolver_next + int(ready) < RESOLVER_CREDITS
+        router_count = router_next
+        resolver_count = resolver_next
+
+    return completed / cycles, latencies
+
+
+def built_random_flows(classes, learn_kind, seed=1, cycles=40000):
+    rng = random.Random(seed)
+    learn = BuiltLearnEngine(random.Random(seed + 1000)) if learn_kind == "engine" else NoLearn()
+    rate, _ = run_built(lambda: random_new_rule(classes, rng), learn, cycles)
+    share = learn.total / ((cycles + 2000) * BANKS)
+    return rate, share
+
+
+def built_one_flow(classes, learn_kind, seed=1, cycles=8000):
+    """Worst rate over the 16 offset pairs when every header is identical."""
+    rates = []
+    for index, (offset_a, offset_b) in enumerate(itertools.product(range(SIDE_BANKS), repeat=2)):
+        banks = new_rule_banks(classes, offset_a, offset_b)
+        learn = BuiltLearnEngine(random.Random(seed + index)) if learn_kind == "engine" else NoLearn()
+        rate, _ = run_built(lambda b=banks: b, learn, cycles)
+        rates.append(rate)
+    return min(rates)
+
+
+def built_lone_latency(classes, shared):
+    """Latency of one header in an idle block, at five classes with or without
+    the probes of classes 0 and 4 in one bank."""
+    banks = new_rule_banks(classes, 0, 0)
+    if classes == 5 and not shared:
+        banks = new_rule_banks(4, 0, 0)
+    sent = []
+
+    def one_header():
+        if sent:
+            return None
+        sent.append(banks)
+        return banks
+
+    _, latencies = run_built(one_header, NoLearn(), cycles=40, warmup=0)
+    return latencies[0]
+
+
 if __name__ == "__main__":
     for classes in (3, 4, 5):
         for rule in ("new", "old"):
