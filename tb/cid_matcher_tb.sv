@@ -1779,6 +1779,8 @@ module cid_matcher_tb;
     int           top;
     int           inserts;
     int           longest;
+    longint       start;
+    int           first;
     cfg = make_config(4, 8, 12, 16, 20, 5'b11111);
     configure(cfg);
     preload(64, cfg);
@@ -1826,6 +1828,8 @@ module cid_matcher_tb;
     wait_cycles(20);
     inserts = 0;
     longest = 0;
+    start = cycle;
+    first = header_accepts;
     for (int k = 0; k < 12; k++) begin
       window = key_math::with_suffix(flows[0], int'(cfg.length[0]));
       key_probes = key_math::make_probes(window, 16'h0001 << top, cfg);
@@ -1839,11 +1843,15 @@ module cid_matcher_tb;
       inserts++;
       longest = (last_learn_latency > longest) ? last_learn_latency : longest;
     end
+    rate = real'(header_accepts - first) / real'(cycle - start);
     drain();
     $display("FIGURE busy_learn_cycles %0d", longest);
+    $display("FIGURE burst_learn_mpps %0.1f", rate * CLOCK_MHZ);
     $display("conflict: %0d inserts into busy banks, longest %0d cycles", inserts, longest);
     if (longest > LEARN_LIMIT)
       fail("learn operation exceeded its limit under header load");
+    if (rate * CLOCK_MHZ < required_mpps)
+      fail($sformatf("a one-flow burst beside back-to-back inserts reaches %0.1f Mpps, below %0.1f", rate * CLOCK_MHZ, required_mpps));
     reg_check(REG_CONFLICT);
     if (conflict_floor == 0)
       fail("CONFLICT_COUNT stayed 0 under back-to-back headers");
