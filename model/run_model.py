@@ -169,10 +169,11 @@ The sections above hold three headers in the router. The RTL instead counts
 three headers from the input register until the last grant of their probes,
 so its two hash stages take credits too, and a credit returns two cycles
 after that grant. Results leave in accept order, one a cycle, six cycles
-after the last grant. The learn engine runs back to back as the testbench
-times it: bucket A is read four cycles after the accept and bucket B five,
-80% of operations write a bucket about 13 cycles after the accept and take the
-next request after 19 cycles, and the others after 15. Latency counts from the
+after the last grant. The learn engine runs back to back. Its state sequence
+reads bucket A four cycles after the accept and bucket B five, and 80% of
+operations write a bucket about 13 cycles after the accept. These take the
+next request after 19 cycles and the others after 15, as the testbench
+measures. Latency counts from the
 edge that takes a header to the edge that passes its result, for one header
 in an idle block, and at five classes for one whose classes 0 and 4 share a
 bank. Random flows are the mean of {RANDOM_SEEDS} seeds of 40,000 cycles, one flow
