@@ -41,7 +41,8 @@ def main():
     started = time.time()
     failures = []
     commit = subprocess.run(["git", "-C", root, "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
-    if subprocess.run(["git", "-C", root, "status", "--porcelain", "model"], capture_output=True, text=True).stdout.strip():
+    if subprocess.run(["git", "-C", root, "status", "--porcelain", "--", "model", ":!model/results.rst"],
+                      capture_output=True, text=True).stdout.strip():
         commit += " with uncommitted changes in model/"
 
     if not cidm_model.self_check():
