@@ -114,3 +114,4 @@ clean:
 	rm -rf $(RESULTS_DIR)
 
 include checks.mk
+include tests/scan/scan.mk
