@@ -15,9 +15,9 @@ FUNCTION_CHECKS = lock,design,bench,coverage,mutants
         check-floorplan-selftest check-placed-selftest equiv-selftest check-xprop-selftest \
         check-scan-selftest check-vt-selftest placed-netlist cell-models
 
-CI_STEPS = function place check-floorplan check-placed equiv early check-xprop check-scan check-vt \
+CI_STEPS = function place check-floorplan check-placed equiv early check-xprop check-scan check-capture check-vt \
            check-floorplan-selftest check-placed-selftest equiv-selftest check-xprop-selftest \
-           check-scan-selftest check-vt-selftest
+           check-scan-selftest check-capture-selftest check-vt-selftest
 
 # every step runs, and the last line counts them
 ci:
