@@ -21,7 +21,7 @@ Parameters
      - Meaning
    * - ``CLASSES``
      - 3 to 5
-     - 4
+     - 5
      - Number of length classes, and so of probes per bucket side for each header
    * - ``SCAN_CHAINS``
      - fixed
@@ -147,7 +147,7 @@ Header
      - The 20 bytes after the flags byte. Byte 0 is in bits 191:184, byte 19 in bits 39:32.
    * - 31:16
      - ``mask``
-     - Bit *c* enables class *c* for this header. Bits at and above ``CLASSES`` are ignored.
+     - Bit *c* enables class *c* for this header. Bits at and above ``CLASSES`` are ignored (bits 31:21 at five classes).
    * - 15:0
      - ``tag``
      - Returned unchanged with the result
@@ -199,7 +199,8 @@ For each probed class *c* with length *L(c)*:
    class number on a tie), computed from the same window. Bucket A of class
    *c* lies in bank ``(oA + c) mod 4`` and bucket B in bank
    ``4 + ((oB + c) mod 4)``. All probes of one header therefore reach
-   different banks on each side for up to four classes.
+   different banks on each side for up to four classes. At five classes
+   the buckets of class 4 lie in the same two banks as those of class 0.
 6. An entry matches when it is valid, its length equals *L(c)* and its
    fingerprint equals the key's.
 
@@ -220,6 +221,21 @@ lengths, a stored entry is found only while the class configuration is the
 one under which it was inserted. After any write that changes a class's
 length or enable, software must clear the table (``CTRL.TABLE_CLEAR``) and
 insert the entries again.
+
+Latency and rate
+----------------
+
+Latency is counted from the clock edge on which a header is transferred to
+the edge on which its result is transferred. It is at most 11 cycles for a
+header whose probes meet no probe of another header and no learn access at
+the banks, while ``res_ready`` stays high. This includes, at five classes, a
+header whose class 0 and class 4 probes share a bank. Each bank serves one
+probe a cycle, so such a header holds its two shared banks for two cycles.
+
+With headers offered every cycle and learn requests offered back to back,
+the block must carry at least one header every two cycles (562.5 Mpps at
+1.125 GHz) at three or four classes, and one every 2.5 cycles (450 Mpps) at
+five. This holds for random windows and for a burst of one repeated window.
 
 Storage
 -------
@@ -384,7 +400,7 @@ with a two-cycle ERROR response and has no effect.
      - 0
      - Bit 0 ``TABLE_CLEAR``: write 1 to clear the table, reads 1 while a clear runs. Bit 1 ``COUNT_CLEAR``: write 1 to zero all counters, reads 0.
    * - 0x010 + 4 *c*
-     - ``CLASS`` *c*, *c* below ``CLASSES``
+     - ``CLASS`` *c*, *c* below ``CLASSES`` (0x010 to 0x020 at five classes)
      - read, write
      - core
      - 0
@@ -406,7 +422,7 @@ with a two-cycle ERROR response and has no effect.
      - read
      - core
      - 0
-     - Cycles in which at least one header probe lost its bank, to an older header or to a learn access
+     - Cycles in which at least one header probe lost its bank, to an older header, to a learn access, or (at five classes) to the class 0 probe of its own header
    * - 0x04C
      - ``OVERFLOW_COUNT``
      - read
@@ -496,6 +512,8 @@ Where requests meet
      - Outcome
    * - Header probes of several headers for one bank in one cycle
      - The oldest header wins, the others retry the next cycle. Results keep accept order.
+   * - The class 0 and class 4 probes of one header (five classes)
+     - Class 0 takes the bank first and class 4 the next cycle the bank is free
    * - A learn access and header probes for one bank in one cycle
      - The learn access wins
    * - A learn write to a row that a header in flight also reads
