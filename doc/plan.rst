@@ -5,9 +5,11 @@ The connection-ID matcher (``cid_matcher``) finds the flow handle of a QUIC
 short-header packet from the bytes that follow its flags byte. A short header
 does not carry the length of its connection ID, so the matcher probes every
 enabled length class at once and returns the longest stored match. The ASIC
-taps eight 400GbE ports and has one matcher for each. A matcher takes one
-header every two core cycles, which is 562 Mpps at the 1.125 GHz core clock
-and covers one port of minimum-size short-header frames. The block is
+taps eight 400GbE ports and has one matcher for each. The specification asks
+for one header every two core cycles, 562 Mpps at the 1.125 GHz core clock,
+which covers one port of minimum-size short-header frames, and accepts
+450 Mpps at five length classes. The matcher is built with five classes and
+carries 545.6 Mpps in the sustained testbench run. The block is
 implemented and signed off flat, as one level, in ASAP7 with eight
 ``fakeram_256x128`` SRAMs as its table.
 
@@ -65,8 +67,13 @@ the other. Two probes in one bank already limit a flow to 0.5 headers per
 cycle before learn takes its share. In the project's model run the earlier
 rule left 99.1% of one-flow bursts at four classes below 0.5, the worst at
 0.236 (266 Mpps). With the rotation a header never conflicts with itself at
-three or four classes. At five classes class 4 shares a bank with class 0 on
-each side, which the five-class rates below include.
+three or four classes.
+
+At five classes, the number built, class 4 lies in the banks of class 0 on
+each side. A header that probes both holds these two banks for two cycles,
+class 0 first, so no flow exceeds 0.5 headers per cycle and such a header
+takes one cycle more (see Pipeline). The lost cycle of class 4 counts in
+``CONFLICT_COUNT``. The rates below include the shared banks.
 
 The price is that the bank of an entry depends on which class is the shortest
 enabled one. A change of any class length or enable moves entries to other
@@ -101,10 +108,17 @@ stored at that point, out of 4,112:
      - 2,214
      - 2,091
      - 1,972
+   * - Five classes, 4, 8, 12, 16 and 20 bytes
+     - 2,215
+     - 2,088
+     - 1,978
 
 The usable capacity is therefore about 2,200 entries, a little over half of
-the storage. The median is a planning figure and not a guarantee, so software
-must handle ``FULL`` at any count.
+the storage, and the shared banks of five classes do not change it. The
+median is a planning figure and not a guarantee, so software must handle
+``FULL`` at any count. The testbench's fill run inserts random keys of the
+five classes of the last row until the first ``FULL`` and must store at
+least the model's lowest figure, 1,978 entries.
 
 Learn
 ~~~~~
@@ -121,9 +135,12 @@ can overwrite another's change.
 Learn accesses take priority over header probes at every bank arbiter. With
 learn served last, one flow whose probes keep a bank busy every cycle would
 hold off an insert for as long as its burst lasts, and the one-at-a-time
-engine would then stop all learning. Learn takes under 5% of bank cycles and
-at most one access per bank at a time, so headers keep well above the required
-rate with the priority in place (see Probe router, whose rates include it).
+engine would then stop all learning. The engine reads bucket A and then
+bucket B, writes one of them, and takes 19 cycles for an operation with a
+bank write. Run back to back it takes 1.93% of bank cycles, under the 5%
+that the specification allows, with at most one access per bank at a time,
+so headers keep above the required rate with the priority in place (see
+Probe router, whose rates include it).
 
 The learn response is sent only after its write has been made in the bank or
 in the overflow store. A header accepted after the response transfer reaches
@@ -184,60 +201,81 @@ head select had no margin left. The two spare cycles are kept for stages that
 placed timing may show to be needed. Because the compare is made beside each
 SRAM, only a hit, a handle and a probe tag travel back along the spine.
 
+At five classes a header that probes both class 0 and class 4 waits one cycle
+in arbitration for its shared banks, and its result is valid in cycle 10.
+"Connection-ID matcher interface" counts latency from the edge that transfers
+the header to the edge that transfers the result, one more than the table,
+and the testbench measures 10 cycles for a header without conflict and 11 for
+one whose classes 0 and 4 share a bank. Counted that way the second meets the
+bound with no cycle to spare, so no stage may be added between the input
+register and the result register.
+
 Probe router
 ~~~~~~~~~~~~
 
-The router holds the probes of three headers, which is 24 probe slots at four
+The router holds the probes of three headers, which is 30 probe slots at five
 classes. Each of the eight bank arbiters grants one access a cycle, the learn
-engine first and then the oldest header. A probe that loses stays in its slot
-and requests again in the next cycle. Grant and hold are computed in the
-router's own cycle from its registered slots, and a bank accepts every request
-that it is sent, so the grant-and-hold loop stays inside the router in the
-centre of the band and does not span the strip.
+engine first, then the oldest header, then its lowest class. A probe that
+loses stays in its slot and requests again in the next cycle. Grant and hold
+are computed in the router's own cycle from its registered slots, and a bank
+accepts every request that it is sent, so the grant-and-hold loop stays
+inside the router in the centre of the band and does not span the strip.
 
 Admission and stall are decided from registered state, so no grant fans out
-into the hash pipeline in the same cycle. A slot that empties in cycle *t* is
-refilled at the end of *t* + 1 and bids in *t* + 2. Under the earlier bank
-rule that idle cycle held two headers in the router to 0.499 headers per cycle
-at four classes in the project's model run (0.47 in the first estimate), just
-under the rate, and three headers carried 0.628. The router holds three
-headers. With the specified rule two would carry 0.779, so the third slot is
-kept as margin for bursts, learn and the five-class case. Zheng, Lu and Liu
-show that the queueing delay in front of parallel memories stays small while
-the load of each memory stays below about 0.8 (Section III.C). At the full rate a bank
-is busy for 0.5 of its cycles with probes and 0.05 with learn.
+into the hash pipeline in the same cycle. The input holds three credits, and
+a header keeps one from its input register through the two hash stages until
+the last of its probes is granted. The credit returns two cycles after that
+grant. Headers without conflicts therefore enter three in every five cycles
+(0.6 headers per cycle), and at five classes, where a header that probes
+classes 0 and 4 holds its shared banks for two cycles, three in every six
+(0.5). The first version of this plan took the three headers to be held in
+the router alone, with a slot refilled one cycle after it empties, and its
+model gave 0.892 headers per cycle at four classes. The rates below are those
+of the pipeline as built. Zheng, Lu and Liu show that the queueing delay in
+front of parallel memories stays small while the load of each memory stays
+below about 0.8 (Section III.C). At five classes and 0.486 headers per cycle
+a bank is busy for about 0.61 of its cycles with probes and 0.02 with learn.
 
 The project's router model (``model/router_model.py``, run by
-``model/run_model.py``) runs three headers in the router with the specified
-bank rule, a saturating header source, learn on 5% of every bank's cycles
-with priority over probes, and the refill gap. Random flows are the mean of
-4 seeds of 40,000 cycles. One flow repeats one header, and every pair of
-offsets is run.
+``model/run_model.py``) follows the pipeline as built, with the three
+credits, results in accept order and the learn engine back to back. Random
+flows are the mean of 4 seeds of 40,000 cycles, and one flow repeats one
+header over every pair of offsets. The testbench figures come from the
+``workload`` run (random windows with learn back to back) and the
+``conflict`` run (a one-flow burst while inserts go back to back into the
+banks that it keeps busy).
 
 .. list-table::
    :header-rows: 1
 
    * - Classes
-     - Random flows, headers per cycle (Mpps)
-     - One flow, worst (Mpps)
+     - Random flows, model (Mpps)
+     - One flow, model (Mpps)
+     - Testbench, Mpps
      - Required, Mpps
    * - 3
-     - 0.959 (1,079)
-     - 0.900 (1,013)
-     - 562
+     - 0.584 (657)
+     - 0.584 (657)
+     -
+     - 562.5
    * - 4
-     - 0.892 (1,004)
-     - 0.890 (1,001)
-     - 562
+     - 0.582 (655)
+     - 0.582 (655)
+     -
+     - 562.5
    * - 5
-     - 0.658 (740)
-     - 0.469 (528)
+     - 0.486 (546)
+     - 0.480 (540)
+     - 545.6 random, 506.2 one flow
      - 450
 
 The rate in Mpps is the rate in headers per cycle times 1,125. Every case
-meets its rate. With the learn engine run back to back (4.7% of bank cycles)
-four classes carry 0.889 headers per cycle, and no learn access waited for its
-bank. The sustained testbench run measures the rate on the RTL.
+meets its rate, with the least margin (12%) in the testbench's one-flow burst
+beside inserts into its own shared banks. The learn engine back to back takes
+1.93% of bank cycles in both the model and the testbench. The testbench runs
+at five classes only, the RTL's setting. The model figures are from
+``model/results.rst`` at commit 249a2fd and the testbench figures from
+``tests/run_bench.sh`` at commit 57eab9f.
 
 Resolver
 ~~~~~~~~
@@ -627,17 +665,22 @@ interface" against the reference model. Its runs are selected with
    * - Run
      - What it checks
    * - ``lookup``
-     - Longest hit, equal lengths, miss, headers with no class probed
+     - Longest hit, equal lengths, miss, headers with no class probed,
+       ``CONFLICT_COUNT`` equal to the headers whose classes 0 and 4 share a
+       bank
    * - ``learn``
      - Insert, update, delete, refused requests, update-then-probe,
        delete-then-probe, insert into a freed entry, visibility after the
        response
    * - ``fill``
-     - Fill from reset until ``FULL``, overflow store spill, from all-ones and
-       random SRAM contents
+     - Fill from reset with keys of all five classes until ``FULL``, at least
+       1,978 entries stored, overflow store spill, from all-ones and random
+       SRAM contents
    * - ``conflict``
-     - Bank conflicts between headers and with learn, learn progress under a
-       one-flow burst
+     - Bank conflicts between headers and with learn, one-flow bursts of all
+       classes and of classes 0 and 4 alone at the required rate, inserts
+       into the banks that a burst keeps busy within 24 cycles and the burst's
+       rate beside them
    * - ``backpressure``
      - ``res_ready`` and ``lrsp_ready`` held low, order and no loss
    * - ``config``
@@ -652,8 +695,17 @@ interface" against the reference model. Its runs are selected with
    * - ``random``
      - Random headers, learn operations and stalls against the model
    * - ``workload``
-     - Sustained traffic at 5% learn, prints ``FIGURE mpps`` and writes the
-       activity for power
+     - Sustained traffic with learn back to back (at least 1.5% and under 5%
+       of bank cycles) at the required rate, which follows ``CLASSES``,
+       prints ``FIGURE mpps`` and gives the activity for power
+
+Every run asserts the latency bound on each header that meets no other
+header or learn access at the banks. The
+required rate is 562.5 Mpps at three or four classes and 450 Mpps at five, so
+the bench holds the rate itself as well as the sign-off's goal.
+``tests/bench_selftest.sh`` requires the bench to fail when the rate is
+raised to 562.5 Mpps (``+min_mpps``) or the latency bound lowered to 10
+cycles (``+max_latency``), which the bench allows in that direction only.
 
 The model runs are ``model/router_model.py`` for the router rates and
 ``model/capacity.py`` for the usable capacity, both run by
