@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work began, and
 its changes to bank selection and learn were reviewed again in the same way.
 Each row is a failing case that the review showed, with its fix and the run
 that covers it. Cases R1 to R8 come from the first review and S1 to S3 from
-the second.
+the second. Case F1 comes from the change to five length classes after trial
+synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -22,11 +23,14 @@ the second.
      - High
      - Three header slots (24 probe slots at four classes), still admitted
        from registered state.
-     - * ``model/router_model.py`` at 3, 4 and 5 classes with the refill gap
-       * ``+test=workload`` against 562 Mpps
+     - * ``model/router_model.py`` at 3, 4 and 5 classes with the refill gap,
+         and as built
+       * ``+test=workload`` against the rate that follows ``CLASSES``
      - Met. Model run 0.892 headers per cycle at four classes. The
        whole sign-off run of commit facfc50 measured 667 Mpps in
-       ``+test=workload``
+       ``+test=workload``. As built the three credits also cover the hash
+       stages, and at five classes the model gives 0.486 headers per cycle
+       and ``+test=workload`` 545.6 Mpps against 450 (commit 57eab9f)
    * - R2. Only learn writes the SRAMs. From the all-ones start of gate
        simulation every bucket holds two valid entries and every insert after
        the sixteenth fails, and a core reset leaves stale bucket entries.
@@ -86,8 +90,10 @@ the second.
        that the model measures.
      - * ``model/capacity.py`` over 300 seeds
        * ``+test=fill`` up to ``FULL``, with the overflow store spill
-     - Model run, median 2,214 entries at four classes and lowest 1,972.
-       ``+test=fill`` first answers ``FULL`` at 2,375 entries
+     - Model run, median 2,214 entries at four classes and lowest 1,972,
+       median 2,215 and lowest 1,978 at five. ``+test=fill`` first answers
+       ``FULL`` at 2,375 entries at four classes and at 2,307 at five
+       (commit 57eab9f)
    * - R8. The logic was given a band of about 6,200 um2, over 80% dense before
        any B0 buffers, and the far bank paths were taken as 170 um instead of
        about 230 um (request) and 250 um (result).
@@ -114,7 +120,8 @@ the second.
        * ``+test=workload``
      - Model run, worst one-flow burst 0.890 at four classes against 0.236
        under the earlier rule. ``+test=conflict`` carries one-flow bursts at
-       0.599 headers per cycle (commit fbf8694)
+       0.599 headers per cycle (commit fbf8694), and at 0.500 at five classes
+       (commit 57eab9f)
    * - S2. With learn served last, one flow that keeps a bank busy every cycle
        holds off an insert for its whole burst, and the one-at-a-time learn
        engine then stops all learning.
@@ -136,3 +143,28 @@ the second.
          response
        * ``+test=random``
      - Passed (``+test=learn``, commit fbf8694)
+   * - F1. At five classes the buckets of class 4 lie in the banks of class 0
+       on each side. A header that probes both holds those two banks for two
+       cycles, so no flow exceeds 0.5 headers per cycle (562.5 Mpps) before
+       learn takes its share, under the rate required at three or four
+       classes. Alone in the block such a header takes 11 cycles, the whole
+       latency bound, and its lost cycle counts in ``CONFLICT_COUNT`` with no
+       other requester.
+     - Medium
+     - None in the RTL, since five probes on a side cannot reach five of its
+       four banks. The specification accepts 450 Mpps at five classes. The
+       testbench's required rate follows ``CLASSES``, and the interface states
+       the latency rule, class 0 first at the shared bank and what
+       ``CONFLICT_COUNT`` counts at five classes.
+     - * ``+test=conflict`` with bursts of classes 0 and 4 and inserts into
+         their shared banks
+       * ``+test=workload`` against 450 Mpps
+       * ``+test=lookup`` with the latency bound asserted and
+         ``CONFLICT_COUNT`` checked
+       * ``model/router_model.py`` as built
+       * ``tests/bench_selftest.sh``
+     - Met. ``+test=workload`` 545.6 Mpps, bursts 562.5 Mpps, a burst beside
+       back-to-back inserts into its shared banks 506.2 Mpps, inserts
+       answered in 18 cycles, longest latency 11 cycles (commit 57eab9f).
+       Model run 0.486 headers per cycle for random flows and 0.480 for the
+       worst flow, with learn back to back (commit 249a2fd)
