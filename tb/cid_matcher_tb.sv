@@ -1444,6 +1444,11 @@ module cid_matcher_tb;
     for (int n = 0; n < 16; n++)
       probe(key_math::random_window(), ALL_CLASSES);
 
+    // each class alone, so that every class reaches every bank without a rival
+    for (int w = 0; w < 24; w++)
+      for (int c = 0; c < CLASSES; c++)
+        probe(windows[w], 16'h0001 << c);
+
     // no enabled class selected
     probe(windows[0], 16'h0000);
     probe(windows[0], ~ALL_CLASSES);
@@ -1706,6 +1711,39 @@ module cid_matcher_tb;
     probe(keys[4], 16'h0002);
     configure(cfg);
     table_clear();
+
+    // At five classes a key that is zero between the lengths of classes 0 and 4
+    // has the same buckets and fingerprint in both, and only the length tells
+    // the two entries apart. The offsets step through every bank of each side.
+    if (CLASSES == 5)
+      for (int offset = 0; offset < 4; offset++) begin
+        target_a = {2'(offset), 8'($urandom)};
+        target_b = {2'(offset), 8'($urandom)};
+        for (int k = 0; k < 3; k++) begin
+          keys[k] = key_math::steer_key(int'(cfg.length[0]), target_a, target_b, found);
+          if (!found)
+            fail("no key found for the chosen buckets");
+        end
+        learn_and_wait(OP_INSERT, int'(cfg.length[4]), keys[0], 18'h08000 + 18'(offset));
+        expect_status(ST_INSERTED, PLACE_A, "class 4 key in bucket A");
+        probe(keys[0], 16'h0001);
+        probe(keys[0], 16'h0010);
+        learn_and_wait(OP_INSERT, int'(cfg.length[0]), keys[0], 18'h08100 + 18'(offset));
+        expect_status(ST_INSERTED, PLACE_B, "class 0 key beside its class 4 twin");
+        probe(keys[0], 16'h0001);
+        probe(keys[0], ALL_CLASSES);
+        learn_and_wait(OP_INSERT, int'(cfg.length[0]), keys[1], 18'h08200 + 18'(offset));
+        learn_and_wait(OP_INSERT, int'(cfg.length[4]), keys[2], 18'h08300 + 18'(offset));
+        expect_status(ST_INSERTED, PLACE_B, "class 4 key in bucket B");
+        probe(keys[2], 16'h0001);
+        probe(keys[2], 16'h0010);
+        learn_and_wait(OP_DELETE, int'(cfg.length[0]), keys[2], 18'h0);
+        expect_status(ST_NOT_FOUND, PLACE_NONE, "delete of the class 0 twin of a class 4 key");
+        learn_and_wait(OP_DELETE, int'(cfg.length[4]), keys[0], 18'h0);
+        expect_status(ST_DELETED, PLACE_A, "delete of the class 4 key in bucket A");
+        probe(keys[0], ALL_CLASSES);
+        table_clear();
+      end
 
     drain();
     check_registers();
