@@ -237,7 +237,7 @@ SRAM_COUNT = 8
 CLOCK_MAX_INSERTION ?= 400
 CLOCK_MAX_SKEW ?= 150
 SRAM_HOLD_ADVANCE ?= 15
-SRAM_SETUP_ADVANCE ?= 60
+SRAM_SETUP_ADVANCE ?= 75
 CLOCKS_JUDGE = python3 scripts/check_clocks.py --srams $(SRAM_COUNT) --max-insertion $(CLOCK_MAX_INSERTION) \
                --max-skew $(CLOCK_MAX_SKEW) --min-hold-advance $(SRAM_HOLD_ADVANCE) --max-setup-advance $(SRAM_SETUP_ADVANCE)
 

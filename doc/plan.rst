@@ -477,7 +477,7 @@ output about 90 ps after the clock (RVT, 20 ps input transition, 3 fF load)
 and needs about 40 ps of setup, which leaves 732 ps for logic and wire. The
 5% OCV derate on the data path brings that to about 697 ps. The SRAM figures
 come from the kit's typical-only view, derated by 10% (240 ps from clock to
-read data, 55 ps setup), and are estimates. The SRAM clock pins arrive 40 ps
+read data, 55 ps setup), and are estimates. The SRAM clock pins arrive 35 to 75 ps
 early (see Clocking).
 
 .. list-table::
@@ -503,11 +503,11 @@ early (see Clocking).
    * - 5
      - Bank register to SRAM address and control
      - Under 10
-     - 889 - 27 - 40 - 90 - 55 = 677
+     - 889 - 27 - 75 - 90 - 55 = 642
    * - 6
      - SRAM read data to the compare register
      - Under 40
-     - 889 - 27 + 40 - 240 - 40 = 622
+     - 889 - 27 + 35 - 240 - 40 = 617
    * - 7
      - Result transport from the far bank
      - 250
@@ -540,21 +540,27 @@ The SRAM clock pins are given a planned early arrival against the registers
 that launch into them. The SRAM needs 50 ps of hold in its typical view,
 55 ps derated. At B0's 10 ps hold uncertainty a bank register at FF, with
 about 45 ps from clock to output and a short wire, reaches the SRAM about
-15 ps too early with a balanced clock. The plan is an advance of 40 ps,
-which meets hold with 25 ps to spare and takes 40 ps from the cycle-5 budget
-above. The read data paths gain the same advance, and their hold is met by
-the SRAM's 240 ps from clock to output.
+15 ps too early with a balanced clock, so the advance must be at least 15 ps
+at FF. The read data paths gain the advance, and their hold is met by the
+SRAM's 240 ps from clock to output.
 
 The advance is built by keeping the SRAM clock pins on the balanced tree and
-clocking the 208 launch registers (each bank's address and control registers
-and the shared learn write data) behind two SLVT clock buffers of their own.
-The tree is built with a skew bound of 20 ps, so that the eight SRAM clock
-pins arrive within about 10 ps of each other. A delay made of cells grows
-with the corner, so the advance is 19.6 to 25.2 ps at FF and 40.6 to 52.2 ps
-at SS (the SRAM clock run record, section D). The FF figure meets the hold
-need above. The SS figure is up to 12 ps over the 40 ps that the cycle-5
-budget allows for, and the clock check of the routed design holds it to
-60 ps.
+clocking the launch registers (each bank's address and control registers and
+the shared learn write data) behind two SLVT clock buffers of their own. The
+tree is built with a skew bound of 20 ps, so that the eight SRAM clock pins
+arrive within about 10 ps of each other at FF. A delay made of cells grows
+with the corner, by about 2.3 times from FF to SS, so an advance of 15 to 30
+ps at FF comes to about 35 to 75 ps at SS. The budget of cycle 5 above is
+taken at 75 ps, which leaves 642 ps for a path of under 10 um. The shared
+learn write data travels about 200 um and is the tightest of these paths.
+
+The routed five-class design (commit 057574f, layout run record at five
+classes) has an advance of 18.5 to 28.4 ps at FF and 43.4 to 64.6 ps at SS.
+Its SRAM input paths keep +140.6 ps of setup slack at SS, the worst being the
+learn write data into bank 4, and +15.3 ps of hold slack at FF, so B0's extra
+5 ps of hold uncertainty leaves them met without delay cells. The clock check
+of the routed design holds the advance to at least 15 ps at FF and at most
+75 ps at SS.
 
 Clock gates are placed on the overflow store entries, the router slots and the
 resolver table, each with its test enable on ``scan_en``. The clock
