@@ -115,3 +115,4 @@ clean:
 
 include checks.mk
 include tests/scan/scan.mk
+include eco/eco.mk
