@@ -16,10 +16,11 @@ synth = "$a0/synth.v"
 def = "$b0/6_final.def"
 gds = "$b0/6_final.gds"
 
-# The ECO starts from A0's routed database and may only size cells and add buffers.
+# The ECO starts from A0's routed database, may only size cells and add buffers, and moves no cell
+# of the start, the SRAMs among them. Fill is not counted, so it may be placed anew.
 [frozen]
 start = "$a0/6_final.def"
-keep = ["clock_tree", "ports", "pins", "pin_order", "outline", "logic"]
+keep = ["clock_tree", "ports", "pins", "pin_order", "outline", "logic", "placement"]
 
 [[mode]]
 name = "func"
