@@ -671,13 +671,14 @@ interface" against the reference model. Its runs are selected with
    * - Run
      - What it checks
    * - ``lookup``
-     - Longest hit, equal lengths, miss, headers with no class probed,
-       ``CONFLICT_COUNT`` equal to the headers whose classes 0 and 4 share a
-       bank
+     - Longest hit, equal lengths, miss, headers with no class probed, each
+       class alone, ``CONFLICT_COUNT`` equal to the headers whose classes 0
+       and 4 share a bank
    * - ``learn``
      - Insert, update, delete, refused requests, update-then-probe,
        delete-then-probe, insert into a freed entry, visibility after the
-       response
+       response, one key as class 0 and class 4 entries in one bucket pair
+       on every bank
    * - ``fill``
      - Fill from reset with keys of all five classes until ``FULL``, at least
        1,978 entries stored, overflow store spill, from all-ones and random
