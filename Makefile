@@ -89,11 +89,15 @@ $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.def flow/gds.py
 # hand-off views of A0, and of B0 once its folder or its ECO is there
 include flow/views.mk
 
-# the sign-off command, then the project's own checks of the routed design
-signoff: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/views.stamp
+# A0 and B0 each through the sign-off command, then the project's own checks of both routed designs.
+# SIGNOFF_FLAGS passes --record or --release to both runs.
+SIGNOFF_FLAGS ?=
+signoff: $(RESULTS_DIR)/6_final.gds $(B0_DIR)/6_final.gds views
 	status=0; \
-	signoff run signoff/$(DESIGN_NAME).toml || status=1; \
-	$(MAKE) check-clocks || status=1; \
+	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory check-clocks list-unscanned || status=1; \
+	$(B0_SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory b0 check-disturbance check-hold-buffers equiv-b0 || status=1; \
 	exit $$status
 
 $(RESULTS_DIR)/picture.stamp: $(RESULTS_DIR)/3_place.odb FORCE
