@@ -165,11 +165,25 @@ in um2, without the 11,236 um2 of the SRAMs.
      - 0
      - 0
      - 8,633
+   * - `a0_five_classes`_, five classes, timing and layout sign-off groups
+     - 057574f
+     - GDS; slack, electrical, clocks, IR and routing PASS
+     - +38.7 (sign-off +48.9)
+     - 0
+     - +10.3 (sign-off +9.5)
+     - 0
+     - 0
+     - 9,557
 
 The sign-off rows give the sign-off command's own figures (extracted afresh,
 one corner a session), and its cell area leaves out taps and fill.
+
+The testbench and model runs at five classes are recorded in
+`bench_five_classes`_.
 
 .. _classes_trial: classes_trial.rst
 .. _cts_sram_clock: cts_sram_clock.rst
 .. _route_edge_pins: route_edge_pins.rst
 .. _signoff_first: signoff_first.rst
+.. _a0_five_classes: a0_five_classes.rst
+.. _bench_five_classes: bench_five_classes.rst
