@@ -7,7 +7,11 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_def $::env(PICTURE_DEF)
 
 # cells, SRAMs and pins, without the supply grid
-save_image -resolution 0.1 \
+set resolution 0.1
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     [file normalize $::env(PICTURE_FILE)]
