@@ -113,7 +113,7 @@ $(RESULTS_DIR)/layout.png: $(RESULTS_DIR)/6_final.def flow/picture.tcl
 
 # the README's picture, committed
 doc/layout.png: $(RESULTS_DIR)/6_final.def flow/picture.tcl
-	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=0.27 QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=0.45 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(RESULTS_DIR)/doc_picture.log
 
 model:
