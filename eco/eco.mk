@@ -88,10 +88,11 @@ check-disturbance:
 	$(call disturbance_run,disturbance,$(B0_DIR))
 	python3 scripts/report_item.py $(B0_CHECKS)/disturbance/report.json goals:b0_disturbed_pct
 
-# Every 15th standard cell of the copy is moved by one site, which is 6.7% of the start's cells.
+# One in ten of the copy's plainly placed standard cells is moved by one site, which takes it well
+# over the 5% limit.
 check-disturbance-selftest:
 	@mkdir -p $(B0_CHECKS)/cases/disturbed
-	python3 scripts/move_cells.py $(B0_DIR)/6_final.def $(B0_CHECKS)/cases/disturbed/6_final.def --every 15
+	python3 scripts/move_cells.py $(B0_DIR)/6_final.def $(B0_CHECKS)/cases/disturbed/6_final.def --every 10
 	ln -sf $(abspath $(B0_DIR)/6_final.gds) $(B0_CHECKS)/cases/disturbed/6_final.gds
 	$(call disturbance_run,disturbed,$(B0_CHECKS)/cases/disturbed)
 	python3 scripts/report_item.py $(B0_CHECKS)/disturbed/report.json goals:b0_disturbed_pct --expect fail
