@@ -449,13 +449,29 @@ registers are ignored and answer OKAY.
 
 A core-domain register is reached through a request and acknowledge
 handshake between the clocks, so such a transfer is extended by wait states
-(``ahb_hreadyout`` low), about eight ``hclk`` cycles. The first such transfer
-after a fabric reset waits about seven cycles more, so that an acknowledge of
-a request that the reset cut short cannot complete it. ``ahb_hrdata`` is
-defined only in the data phase of a read that answers OKAY. A counter read returns
-the value at one core cycle during the transfer. While ``STATUS.CORE_DOWN``
-is set, a transfer to a core-domain register answers ERROR without wait
-states for the handshake, and has no effect.
+(``ahb_hreadyout`` low). With ``clk`` at 1.125 GHz and ``hclk`` at 250 MHz
+it has 4 wait states, or 5 when its address phase falls in the last cycle of
+another core-domain transfer, because a new request waits until the
+acknowledge of the previous one is seen low. These are the counts of the
+RTL, and in silicon a synchronizer that resolves late can add one. A counter
+read returns the value at one core cycle during the transfer. While
+``STATUS.CORE_DOWN`` is set, a transfer to a core-domain register answers
+ERROR without wait states for the handshake, and has no effect.
+
+After a fabric reset the slave raises no request to the core before the
+eighth rising edge of ``hclk`` at which ``hresetn`` is high, so that the
+acknowledge of a request that the reset cut short has been seen low before a
+new request goes out. Counting the first rising edge with ``hresetn`` high as
+edge 1, a core-domain transfer whose address phase is on edge *k* therefore
+has 7 - *k* wait states more than stated above for *k* up to 7, which is 6
+more in the first cycle after the reset, and none from edge 7 on. Fabric
+registers answer without wait states from edge 1.
+
+``ahb_hrdata`` is 0 from the first rising edge of ``hclk`` at which
+``hresetn`` is low. It carries the read data in the last cycle of the data
+phase of a read that answers OKAY and keeps that value in every other cycle,
+through wait states, ERROR responses, writes and idle bus cycles, until the
+next such read.
 
 A write to ``CLASS`` *c* applies to every header and learn request accepted
 after the AHB transfer of the write completes. One accepted during the
@@ -486,7 +502,8 @@ Resets
    * - ``hresetn`` low
      - The AHB slave. ``ahb_hreadyout`` stays high and ``ahb_hresp`` low
        during the reset. A transfer whose address phase falls in the first
-       cycle after ``hresetn`` rises is taken.
+       cycle after ``hresetn`` rises is taken, a core-domain one with the
+       wait states of the settle count (see `Registers`_).
      - The core domain, its table, counters and configuration
 
 ``rst_n`` is taken through two synchronizing stages, so the core reset

@@ -15,6 +15,8 @@ module cid_matcher_tb;
   localparam int FILL_FLOOR = 1978;
   localparam int LEARN_LIMIT = 24;
   localparam int CLEAR_ROWS = 256;
+  localparam int FABRIC_SETTLE = 7;
+  localparam int CORE_WAITS = 4;
   localparam logic [15:0] ALL_CLASSES = 16'((1 << CLASSES) - 1);
 
   localparam logic [31:0] POLY_A = 32'h04C1_1DB7;
@@ -983,6 +985,26 @@ module cid_matcher_tb;
     hresetn_was_low = !hresetn;
   end
 
+  // ahb_hrdata outside the last cycle of an OKAY read holds that read's data
+  bit          read_phase = 1'b0;
+  bit          hrdata_known = 1'b0;
+  logic [31:0] hrdata_held = '0;
+
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      read_phase = 1'b0;
+      hrdata_known = 1'b1;
+      hrdata_held = '0;
+    end else begin
+      if (read_phase && ahb_hreadyout && !ahb_hresp)
+        hrdata_held = ahb_hrdata;
+      else if (hrdata_known && ahb_hrdata !== hrdata_held)
+        fail($sformatf("ahb_hrdata is %h outside a read data phase, the last OKAY read gave %h", ahb_hrdata, hrdata_held));
+      if (ahb_hreadyout)
+        read_phase = ahb_hsel && ahb_htrans[1] && !ahb_hwrite;
+    end
+  end
+
   // AHB-Lite master
 
   // the master drives and samples 100 ps after each hclk edge, so that a value read
@@ -1043,8 +1065,8 @@ module cid_matcher_tb;
   endfunction
 
   function automatic void check_waits(logic [11:0] addr, int waits);
-    if (core_register(addr) && waits < 2)
-      fail($sformatf("core-domain register %h answered after %0d wait states", addr, waits));
+    if (core_register(addr) && waits != CORE_WAITS)
+      fail($sformatf("core-domain register %h answered after %0d wait states, expected %0d", addr, waits, CORE_WAITS));
     if (!core_register(addr) && waits != 0)
       fail($sformatf("fabric register %h answered after %0d wait states", addr, waits));
   endfunction
@@ -2190,11 +2212,24 @@ module cid_matcher_tb;
     check_registers();
   endtask
 
+  // the wait states that the settle count adds to a core-domain transfer
+  // whose address phase falls on the given edge after a fabric reset
+  function automatic int settle_waits(int release_edge);
+    return (release_edge < FABRIC_SETTLE) ? FABRIC_SETTLE - release_edge : 0;
+  endfunction
+
+  task automatic check_settle(string step, int release_edge, int waits, int settled_waits);
+    if (waits != settled_waits + settle_waits(release_edge))
+      fail($sformatf("%s: %0d wait states with the address phase on edge %0d after the fabric reset, expected %0d",
+                     step, waits, release_edge, settled_waits + settle_waits(release_edge)));
+  endtask
+
   task automatic test_fabric_reset();
     config_t     cfg;
     logic [31:0] value;
     bit          error;
     int          waits;
+    int          settled_waits;
     cfg = make_config(6, 10, 14, 0, 0, 5'b00111);
     configure(cfg);
     preload(40, cfg);
@@ -2202,6 +2237,13 @@ module cid_matcher_tb;
       send_header(traffic_window(60), traffic_mask());
     for (int k = 0; k < 4; k++)
       send_learn(OP_INSERT, random_used_length(cfg), key_math::random_window(), 18'h00500 + 18'(k));
+
+    // wait states of a core-domain transfer long after the fabric reset
+    ahb_access(1'b0, REG_CLASS + 12'd4, 32'h0, 3'd2, 2'd2, 1'b1, value, error, settled_waits);
+    if (error || value != class_value(cfg_now, 1))
+      fail($sformatf("read of CLASS 1 gave %h, error %0d", value, error));
+    check_waits(REG_CLASS, settled_waits);
+    $display("fabric_reset: a core-domain transfer takes %0d wait states", settled_waits);
     wait_cycles(60);
     bus_edge();
     hresetn = 1'b0;
@@ -2217,6 +2259,7 @@ module cid_matcher_tb;
     cfg_until = cycle + 3;
     if (error)
       fail("write in the first cycle after the fabric reset answered ERROR");
+    check_settle("write in mid-traffic", 1, waits, settled_waits);
     reg_check(REG_CLASS + 12'd12);
     reg_check(REG_ID);
     for (int c = 0; c < CLASSES; c++)
@@ -2231,16 +2274,72 @@ module cid_matcher_tb;
     ahb_access(1'b0, REG_CLASS + 12'd4, 32'h0, 3'd2, 2'd2, 1'b0, value, error, waits);
     if (error || value != class_value(cfg_now, 1))
       fail($sformatf("read in the first cycle after the fabric reset gave %h, error %0d", value, error));
+    check_settle("read with the core idle", 1, waits, settled_waits);
+
+    // an ID read answers at once, and a core-domain read two edges later waits less
+    for (int release_edge = 3; release_edge <= FABRIC_SETTLE + 1; release_edge++) begin
+      bus_edge();
+      hresetn = 1'b0;
+      repeat (2) bus_edge();
+      hresetn = 1'b1;
+      repeat (release_edge - 3) bus_edge();
+      ahb_access(1'b0, REG_ID, 32'h0, 3'd2, 2'd2, 1'b0, value, error, waits);
+      if (error || waits != 0 || value != ID_VALUE)
+        fail($sformatf("ID read on edge %0d after the fabric reset gave %h, error %0d, %0d wait states",
+                       release_edge - 2, value, error, waits));
+      ahb_access(1'b0, REG_CLASS + 12'd8, 32'h0, 3'd2, 2'd2, 1'b0, value, error, waits);
+      if (error || value != class_value(cfg_now, 2))
+        fail($sformatf("read on edge %0d after the fabric reset gave %h, error %0d", release_edge, value, error));
+      check_settle("read after an ID read", release_edge, waits, settled_waits);
+    end
+
     for (int n = 0; n < 100; n++)
       send_header(traffic_window(60), ALL_CLASSES);
     drain();
     check_registers();
   endtask
 
+  // two core-domain reads, the second with its address phase in the last cycle of the first
+  task automatic pipelined_reads(logic [11:0] first, logic [11:0] second, output logic [31:0] first_data,
+                                 output logic [31:0] second_data, output int first_waits, output int second_waits);
+    bus_edge();
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'd2;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    ahb_haddr = first;
+    bus_edge();
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'd0;
+    first_waits = 0;
+    while (!ahb_hreadyout && first_waits < 200) begin
+      first_waits++;
+      bus_edge();
+    end
+    first_data = ahb_hrdata;
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'd2;
+    ahb_haddr = second;
+    bus_edge();
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'd0;
+    second_waits = 0;
+    while (!ahb_hreadyout && second_waits < 200) begin
+      second_waits++;
+      bus_edge();
+    end
+    second_data = ahb_hrdata;
+    if (ahb_hresp)
+      fail($sformatf("read of %h straight after %h answered ERROR", second, first));
+    bus_edge();
+  endtask
+
   task automatic test_ahb();
     logic [31:0] value;
+    logic [31:0] second_value;
     bit          error;
     int          waits;
+    int          second_waits;
     logic [11:0] unlisted [7];
 
     // reset values
@@ -2312,6 +2411,24 @@ module cid_matcher_tb;
     if (error || waits != 0)
       fail("busy transfer was answered");
     check_registers();
+
+    // a request waits for the acknowledge of the one before to be seen low
+    pipelined_reads(REG_CLASS, REG_CLASS + 12'd4, value, second_value, waits, second_waits);
+    if (waits != CORE_WAITS || second_waits != CORE_WAITS + 1)
+      fail($sformatf("back-to-back reads of CLASS 0 and 1 after %0d and %0d wait states, expected %0d and %0d",
+                     waits, second_waits, CORE_WAITS, CORE_WAITS + 1));
+    if (value != class_value(cfg_now, 0) || second_value != class_value(cfg_now, 1))
+      fail($sformatf("back-to-back reads of CLASS 0 and 1 gave %h and %h", value, second_value));
+
+    // read data held through writes, errors and idle cycles at the fabric registers
+    reg_check(REG_CLASS + 12'd4);
+    reg_write(REG_ID, 32'h0);
+    reg_write(REG_STATUS, 32'h0);
+    ahb_access(1'b0, REG_ID, 32'h0, 3'd2, 2'd0, 1'b1, value, error, waits);
+    ahb_access(1'b0, REG_STATUS, 32'h0, 3'd1, 2'd2, 1'b1, value, error, waits);
+    reg_check(REG_HIT);
+    ahb_access(1'b0, REG_STATUS, 32'h0, 3'd2, 2'd1, 1'b1, value, error, waits);
+    repeat (8) @(posedge hclk);
 
     // counters through traffic
     preload(20, cfg_now);
