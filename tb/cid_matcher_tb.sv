@@ -1827,6 +1827,49 @@ module cid_matcher_tb;
     rate = real'(header_accepts - first) / real'(last_header_cycle - start);
   endtask
 
+  // a window whose shortest enabled class puts bank A of class 0 in bank_a and
+  // bank B in 4 + bank_b
+  function automatic logic [159:0] banked_window(config_t cfg, int bank_a, int bank_b);
+    logic [159:0] key;
+    bit           found;
+    int           length;
+    length = int'(cfg.length[key_math::shortest_class(cfg)]);
+    key = key_math::steer_key(length, {2'(bank_a), 8'($urandom)}, {2'(bank_b), 8'($urandom)}, found);
+    if (!found)
+      fail("no key found for the chosen banks");
+    return key_math::with_suffix(key, length);
+  endfunction
+
+  // Three headers enter the router on consecutive cycles while a learn read
+  // takes bank A of their class 0, so the first still waits for its class 4
+  // probe when the third arrives and the third parks in the last slot. The
+  // third header's banks are turned by shift, which puts its class shift probes
+  // behind the class 0 and 4 probes of the first two.
+  task automatic router_wave(config_t cfg, int bank_a, int bank_b, int shift, int lead, logic [17:0] handle);
+    logic [159:0] first;
+    logic [159:0] second;
+    logic [159:0] third;
+    int           guard;
+    first = banked_window(cfg, bank_a, bank_b);
+    second = banked_window(cfg, bank_a, bank_b);
+    third = banked_window(cfg, (bank_a + 4 - shift) % 4, (bank_b + 4 - shift) % 4);
+    drain();
+    @(negedge clk);
+    send_learn(OP_INSERT, int'(cfg.length[0]), first, handle);
+    repeat (lead) @(negedge clk);
+    send_header(first, ALL_CLASSES);
+    send_header(second, ALL_CLASSES);
+    send_header(third, ALL_CLASSES);
+    guard = 0;
+    do begin
+      @(negedge clk);
+      guard++;
+    end while ((hdr_queue.size() != 0 || hdr_valid || ring_head != ring_tail) && guard < 200);
+    if (guard >= 200)
+      fail($sformatf("router wave with banks %0d and %0d turned by %0d: %0d headers without a result after 200 cycles",
+                     bank_a, 4 + bank_b, shift, ring_tail - ring_head));
+  endtask
+
   task automatic test_conflict();
     config_t      cfg;
     logic [159:0] flows [4];
@@ -1912,6 +1955,13 @@ module cid_matcher_tb;
       fail("learn operation exceeded its limit under header load");
     if (rate * CLOCK_MHZ < required_mpps)
       fail($sformatf("a one-flow burst beside back-to-back inserts reaches %0.1f Mpps, below %0.1f", rate * CLOCK_MHZ, required_mpps));
+    // the router's three slots full under bank conflicts, every class and bank in the last
+    for (int lead = 0; lead < 2; lead++)
+      for (int bank = 0; bank < 4; bank++)
+        for (int shift = 0; shift < 4; shift++)
+          router_wave(cfg, bank, (bank + lead) % 4, shift, lead, 18'h31000 + 18'(16 * bank + shift));
+    drain();
+
     reg_check(REG_CONFLICT);
     if (conflict_floor == 0)
       fail("CONFLICT_COUNT stayed 0 under back-to-back headers");
