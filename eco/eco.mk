@@ -11,7 +11,7 @@ export B0_SETUP_TARGET ?= 0
 export B0_BUFFER ?= BUFx4_ASAP7_75t_R
 export B0_DELAY_CELLS ?= HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
-B0_INPUTS = eco/load.tcl eco/func.sdc flow/corners.tcl $(CONSTRAINTS) $(SETTINGS)
+B0_INPUTS = eco/load.tcl eco/spef_without.py eco/func.sdc flow/corners.tcl $(CONSTRAINTS) $(SETTINGS)
 B0_STEPS = 7_1_slew 7_2_hold 7_3_setup 7_4_route
 B0_LEFS = $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
           --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef

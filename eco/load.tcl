@@ -15,18 +15,19 @@ set dbu [$block getDbUnitsPerMicron]
 set results $::env(B0_DIR)
 set changes [open $eco_changes w]
 
-# Routed nets take extracted parasitics and changed nets, whose wires the edits removed, estimates from
-# their placement. One read a corner, since a single read left fast-corner hold some ps off.
+# Nets that the ECO left alone keep A0's extracted parasitics. Nets that it changed, whose wires its
+# edits removed, are dropped from A0's SPEF and keep estimates from their placement. One read a
+# corner, since a single read left fast-corner hold some ps off.
 proc time_layout {spef} {
-    global block platform
+    global block
     estimate_parasitics -placement
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
-    set routed {}
+    set changed [open $spef.changed w]
     foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-        lappend routed [$net getName]
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+        puts $changed [$net getName]
     }
-    write_spef -nets $routed $spef
+    close $changed
+    puts [exec python3 eco/spef_without.py $::env(A0_DIR)/6_final.spef $spef.changed $spef]
     foreach corner {slow fast} {
         read_spef -corner $corner $spef
     }

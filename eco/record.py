@@ -110,9 +110,9 @@ def main():
     with open(args.output, "w") as file:
         json.dump(record, file, indent=1)
     print(f"cells of the start {count}: added {len(added)}, removed {len(removed)}, resized {len(resized)}, "
-          f"moved {len(moved)}, {disturbed} disturbed ({record['disturbed_pct']:.2f}%)")
+          f"moved {len(moved)}, {disturbed} disturbed ({100.0 * disturbed / count:.2f}%)")
     print(f"hold buffers {len(hold)} ({len(eco_hold)} added by the ECO), {hold_area:.2f} um2 of "
-          f"{cell_area:.2f} um2 standard-cell area ({record['hold_buffers']['share_pct']:.2f}%)")
+          f"{cell_area:.2f} um2 standard-cell area ({100.0 * hold_area / cell_area:.2f}%)")
 
 
 if __name__ == "__main__":
