@@ -156,7 +156,7 @@ if {$mode ne "func"} {
 # transitions
 # The limit is lowered to the target for the report, so that nets between the two are listed too.
 set_max_transition $slew_margin [current_design]
-set listing $::env(MEASURE_REPORT).slew
+set listing [file dirname $::env(MEASURE_REPORT)]/b0_needs_slew.rpt
 report_check_types -max_slew -violators > $listing
 set_max_transition $slew_limit [current_design]
 set file [open $listing]
