@@ -115,31 +115,106 @@ Mutants
 The first sign-off run, started at commit 03c6285, left seven survivors. A test that
 stores one key as class 0 and class 4 entries in one bucket pair, on every
 bank, now catches the length compare of a bank (survivor 31), and each class
-is probed alone in ``lookup``. Six remain:
+is probed alone in ``lookup``. Six remained at commit ce38598. Three of them
+are now caught by better tests (commits 1da2bc6 and bd86d9b), and the other
+three change no output, by the reading of the RTL given below.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Why no run catches it
+     - Why no run caught it
+     - Now
    * - 7, ``settle_count`` reset to 1
-     - The first core transfer after a fabric reset waits one ``hclk`` cycle
-       less. The interface gives that wait only as about seven cycles, so the
-       bench does not count it exactly
+     - The interface gave the settle after a fabric reset only as about seven
+       cycles, so the bench did not count it
+     - The interface states it exactly, and ``fabric_reset`` checks the wait
+       states of core-domain transfers on edges 1 and 3 to 8 after a release.
+       Caught: ``9 wait states with the address phase on edge 1 after the
+       fabric reset, expected 10``
    * - 28, a wants bit of router slot 2
-     - Slot 2 held a header in 7 cycles over all twelve runs (a copy of the
-       bench that looked inside the router), never with a class 3 probe
-       pending, since the three credits also cover the hash stages
+     - Slot 2 held a header in 7 cycles over all twelve runs, never with a
+       class 3 probe pending, since the three credits also cover the hash
+       stages
+     - ``conflict`` sends 32 router waves, in which a learn read holds the
+       first of three headers long enough for the third to park in slot 2.
+       Caught: ``router wave with banks 0 and 4 turned by 3: 1 headers
+       without a result after 200 cycles``
    * - 29, bit 2 of the free store index
-     - It changes the index only when the store is full, where it is unused
+     - It changes the index only when the store is full
+     - Equivalent
    * - 98, the ``MATCH`` state of the learn engine
-     - ``match`` is loaded in the cycles before ``MATCH`` from the same
-       registered read data, by reading of the RTL
+     - ``match`` is loaded in every other state instead
+     - Equivalent
    * - 105, ``transfer`` in the read data path
-     - It changes ``ahb_hrdata`` only outside a read data phase, where the
-       interface leaves it undefined
+     - It changes ``ahb_hrdata`` only outside a read data phase, which the
+       interface left undefined
+     - The interface states that ``ahb_hrdata`` holds the last OKAY read,
+       and the bench checks it on every ``hclk`` edge. Caught at start-up in
+       each run tried:
+       ``ahb_hrdata is 43494401 outside a read data phase, the last OKAY read
+       gave 00000000``
    * - 109, clear write held in bank 5
-     - It reads the idle SRAM every cycle, and no output uses those reads
+     - It reads the idle SRAM every cycle
+     - Equivalent
+
+A copy of the conflict run that looked inside the router counted slot 2
+holding a header in 104 cycles, with a pending probe of every class in every
+bank (6 cycles for each bank of classes 0 to 3, 14 for class 4). The three
+caught mutants were first applied by hand to copies of the RTL and failed as
+quoted above, and the sign-off run then caught them from the same draw.
+
+Mutant 29 forces bit 2, and with it bit 3, of the lowest free entry as seen
+from entries 12 to 15 of the overflow store. Entries 12, 13 and 14 have that
+bit set already and entry 15 gives 15, so ``empty_index`` changes only when
+no entry is free, from 0 to 12. ``free_index`` is registered beside
+``free_found`` from the same ``lookup_stage_free``, and the learn engine
+loads both together on ``lookup_done``. It reads ``store_free_index`` only
+in the branch taken when ``store_free`` is set, so the changed index is never
+used.
+
+Mutant 98 loads ``match`` from ``entry_match`` in every state except
+``MATCH``. ``match`` feeds only the decision logic, whose results are
+registered, and whose state change is taken, in ``DECIDE`` alone. There the
+mutant holds the value loaded on the edge from ``WAIT_READ`` into ``MATCH``.
+That edge is taken only when ``reads_seen`` is 2, so both bank reads are in
+``data_a`` and ``data_b`` already, and no third read follows because
+``HASH_SHORT`` and ``READ_B`` request exactly two. ``fingerprint`` is loaded
+in ``HASH_KEY`` and ``request_length`` in ``IDLE``. ``entry_match`` is
+therefore the same in the last ``WAIT_READ`` cycle and in ``MATCH``, and
+``DECIDE`` sees the same ``match``.
+
+Mutant 109 holds ``access_valid`` of bank 5 high after reset. Its write
+enable (``request_write || clear_write``) is unchanged, so every added access
+is a read and the array keeps its contents. Only ``read_data`` differs, and
+only in cycles without an access of their own. It is loaded into
+``learn_read_data`` only when ``compare_learn_read`` is set, which follows a
+learn read, and into ``result_hit`` and ``result_handle`` in every cycle. The
+resolver reads the last two only under ``arrived_valid``, which follows
+``access_probe`` and is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutants caught
+     - Before (ce38598)
+     - After (bd86d9b)
+   * - All modules
+     - 27 of 30 (90%)
+     - 29 of 30 (96.7%)
+   * - Control logic
+     - 17 of 20 (85%)
+     - 18 of 20 (90%)
+   * - Line and branch coverage
+     - 99.5% and 99.0%
+     - 99.5% and 99.0%
+
+.. code-block:: text
+
+   signoff run signoff/cid_matcher.toml --only design,bench,coverage,mutants -j 4    (bd86d9b)
+   PASS  mutants      2 of 2 items passed, 669 s
+   96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent, 1 set aside)
+   90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
 
 What failed or went unchecked
 -----------------------------
@@ -151,3 +226,12 @@ the model and by the self-test of the threshold. No gate-level run was made
 for this change. The write offset of the learn engine in the model is an
 estimate from its state sequence. The lone header with a shared bank meets
 the latency bound with no cycle to spare.
+
+The equivalence of mutants 29, 98 and 109 rests on the reading above, not on
+a proof, and the sign-off's own proof did not settle them. The bench checks
+the wait states of a core-domain transfer only with the bus master of the
+bench, which always idles for a cycle or more between transfers, and in one
+pair of back-to-back reads. A check of that pair was seen to fail on a copy
+of the RTL whose request does not wait for the previous acknowledge
+(``back-to-back reads of CLASS 0 and 1 after 4 and 4 wait states, expected 4
+and 5``). No gate-level run was made for the new tests.
