@@ -174,6 +174,15 @@ in um2, without the 11,236 um2 of the SRAMs.
      - 0
      - 0
      - 9,557
+   * - `a0_five_classes`_, whole sign-off run of a clean checkout, recorded
+     - 859ec5e
+     - Sign-off, PASS; clock check PASS
+     - +48.9
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 9,557
 
 The sign-off rows give the sign-off command's own figures (extracted afresh,
 one corner a session), and its cell area leaves out taps and fill.

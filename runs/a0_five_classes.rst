@@ -144,3 +144,24 @@ north channel (6). Beside each SRAM's pin edge, 288 to 321 um2 of the 420 um2
 within 5 um are fill, room for about 5,000 of the smallest hold cells
 (HB1xp67, 0.058 um2) at each bank, and the west, north and south pin edges
 have 234 to 350 um2 free.
+
+Recorded sign-off run
+---------------------
+
+A clean checkout of commit 859ec5e was built to GDS and its views in 4 minutes
+24 seconds, and gave the same final DEF as the build above, byte for byte. A
+whole ``signoff run signoff/cid_matcher.toml --record`` on it took 52 minutes
+with ``-j 6`` and ended:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1071 s
+   PASS  drc          3 of 3 items passed, 2983 s
+   PASS  mutants      2 of 2 items passed, 3128 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS cid_matcher: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``make check-clocks`` (22 passed, 0 failed) and ``make list-unscanned`` (4 of
+9,202 flops off the chains, all synchronizer first stages) passed on the same
+routed design. Its figures equal those of the partial runs above.
