@@ -631,32 +631,44 @@ Margins for B0
 B0 raises the hold uncertainty from 5 ps to 10 ps and lowers the transition
 limit from 120 ps to 90 ps. It is an ECO on A0's routed database with the
 clock tree, SRAMs, pins and outline frozen, so A0 is built to keep it small.
+A0's repair margins are set from B0's limits rather than A0's own.
 
 .. list-table::
    :header-rows: 1
 
    * - Margin
-     - Derivation
-   * - Instances changed
-     - 5% of about 51,000 instances, about 2,550 added, resized or moved
-   * - Hold buffer area
-     - Under 8% of 6,000 um2, which is 480 um2 or about 8,200 of the
-       smallest hold cell (HB1xp67, 0.058 um2), so the instance limit binds
-       first
-   * - SRAM input hold
-     - Met at 10 ps by the SRAM clock advance (19.6 to 25.2 ps at FF), with
-       no delay cells
+     - Choice in A0
+     - Measured on the routed A0 (859ec5e)
+   * - Hold
+     - Repair to 10 ps above A0's 5 ps uncertainty, so that B0's extra 5 ps
+       leaves every endpoint at about +5 ps
+     - +10.3 ps at FF by the flow's timing, +9.5 ps by sign-off; with 10 ps
+       of uncertainty no endpoint is negative at SS or FF
    * - Transition
-     - A0's design repair runs with a slew margin of 25%, which repairs to
-       90 ps against the 120 ps limit, so few A0 nets exceed 90 ps
-   * - Room for buffers
-     - The logic region at about 59% density leaves about 3,500 um2 of free
-       sites beside the paths, and the spine outside it is sparse
+     - Repair with a slew margin of 25%, which aims at 90 ps against A0's
+       120 ps
+     - 4 data nets over 90 ps, the worst 92.9 ps, 24 more between 85 and 90
+       ps
+   * - Setup at SS
+     - At least +20 ps left for B0's buffers and resized cells
+     - +48.9 ps by sign-off
+   * - SRAM input hold
+     - SRAM clock advance of at least 15 ps at FF (see Clocking)
+     - +15.3 ps of hold at FF with 5 ps of uncertainty, so +10.3 ps in B0
+   * - Instances changed
+     - At most 5% of the 68,284 standard cells, 3,414
+     - B0's needs above take well under 100
+   * - Hold buffer area
+     - Under 8% of the 9,557 um2 of standard-cell area, 765 um2
+     - A0's own hold buffers take 61 um2 (0.64%)
+   * - Room for cells
+     - Halos and the SRAM strip keep sites free beside the SRAM pin edges,
+       and the pin edges are not filled with logic
+     - 288 to 321 um2 of the 420 um2 within 5 um of each SRAM pin edge are
+       fill, and 234 to 350 um2 at the west, north and south pin edges
 
-The short paths that B0 must fix are the SRAM inputs and the port inputs. The
-first are covered by the SRAM clock advance. The port registers are placed
-beside their pins on short clock branches, to keep each port input to about
-one hold cell.
+The figures of the last column are those of ``make b0-needs`` and the
+recorded sign-off run of A0 (layout run record at five classes).
 
 Verification
 ------------
