@@ -662,8 +662,8 @@ A0's repair margins are set from B0's limits rather than A0's own.
      - Under 8% of the 9,557 um2 of standard-cell area, 765 um2
      - A0's own hold buffers take 61 um2 (0.64%)
    * - Room for cells
-     - Halos and the SRAM strip keep sites free beside the SRAM pin edges,
-       and the pin edges are not filled with logic
+     - A 1 um halo and a 4 um soft placement blockage beside each SRAM pin
+       edge keep sites free there for delay cells
      - 288 to 321 um2 of the 420 um2 within 5 um of each SRAM pin edge are
        fill, and 234 to 350 um2 at the west, north and south pin edges
 
