@@ -14,20 +14,20 @@ interface".
 Source of the figures
 ---------------------
 
-The outline, pins and scan chains below are those of the five-class A0 at
-commit 057574f, taken from its placed design, and routing does not move them.
-The five-class A0 had not been routed when these notes were written. Every
-timing, clock latency, power and IR figure is therefore taken from the
-recorded sign-off run of the four-class A0 at commit 9354b36
-(``runs/signoff.csv``, with the clock latencies of the views that
-``make gds views`` wrote on the same checkout). These four-class figures are
-marked as such in each table and are to be replaced by those of the
-five-class sign-off run.
+Every figure of A0 in these notes comes from one build of commit 859ec5e.
+A clean checkout of that commit was built to GDS and its views, and the whole
+sign-off run recorded on it passed with 28 checks (``SIGNOFF PASS``, figures
+in ``runs/signoff.csv``). The run record "A0 at five length classes", section
+"Recorded sign-off run", describes it. Slack, clock arrival, port register
+skew, power and IR drop are taken from that run's report. The clock tree
+paths are read from the Liberty views of the same build, and the pins and
+supply straps from its LEF view. The scan figures come from the project's
+scan checks on the same build (see `Scan runs`_).
 
 Ports by edge
 -------------
 
-.. list-table:: Pins, 057574f, five-class placement
+.. list-table:: Pins, 859ec5e, LEF view of the routed A0
    :header-rows: 1
 
    * - Edge
@@ -74,7 +74,7 @@ with them. Each is the share of the cycle left to the outside, counted from
 the mean clock arrival at the block's port registers (see `Clocks`_). The
 reverse signal of a handshake takes the budget of its interface.
 
-.. list-table:: Port delays, constraints/func.sdc, the same at 9354b36 and 057574f
+.. list-table:: Port delays, constraints/func.sdc at 859ec5e
    :header-rows: 1
 
    * - Interface
@@ -115,14 +115,29 @@ reverse signal of a handshake takes the budget of its interface.
 
 The minimum input and output delays are 0. The block's own sign-off drives
 every input, clocks included, with a ``BUFx2_ASAP7_75t_R`` and loads every
-output with 4 fF. The port registers of ``clk`` lie within 8.4 ps of their
-mean arrival at SS, against a bound of 44.5 ps (9354b36, four-class
-sign-off run, 579 port registers).
+output with 4 fF. The port registers of each clock lie close to their mean
+arrival, so one latency per clock describes them.
+
+.. list-table:: Port register skew at SS, 859ec5e, recorded sign-off run
+   :header-rows: 1
+
+   * - Clock
+     - Port registers
+     - Farthest from the mean arrival
+     - Bound
+   * - ``clk``
+     - 594
+     - 14.2 ps
+     - 44.5 ps
+   * - ``hclk``
+     - 52
+     - 0.3 ps
+     - 200 ps
 
 Clocks
 ------
 
-.. list-table:: Clocks, constraints/func.sdc at 057574f, and B0 hold from its constraints
+.. list-table:: Clocks, constraints/func.sdc at 859ec5e, and B0 hold from eco/func.sdc
    :header-rows: 1
 
    * - Clock
@@ -154,7 +169,7 @@ arrival at the registers and counts the input buffer of the block's own
 sign-off. The Liberty figures are the shortest and longest clock tree paths of
 the timing views, from the pin with a 0 ps transition, for a rising edge.
 
-.. list-table:: Clock latency, 9354b36, four-class A0 (sign-off run and its views)
+.. list-table:: Clock latency, 859ec5e, recorded sign-off run and the Liberty views of the same build
    :header-rows: 1
 
    * - Clock
@@ -163,33 +178,33 @@ the timing views, from the pin with a 0 ps transition, for a rising edge.
      - Liberty clock tree path, shortest and longest
    * - ``clk``
      - SS
-     - 252.7 ps
-     - 221.5 ps, 286.5 ps
+     - 258.4 ps
+     - 210.9 ps, 283.8 ps
    * - ``clk``
      - TT
-     - 186.8 ps
-     - 164.8 ps, 211.6 ps
+     - 190.8 ps
+     - 158.5 ps, 210.7 ps
    * - ``clk``
      - FF
-     - 149.9 ps
-     - 132.4 ps, 169.8 ps
+     - 153.1 ps
+     - 129.3 ps, 169.9 ps
    * - ``hclk``
      - SS
-     - 70.7 ps
-     - 38.6 ps, 42.3 ps
+     - 74.0 ps
+     - 43.2 ps, 46.3 ps
    * - ``hclk``
      - TT
-     - 49.8 ps
-     - 29.9 ps, 32.7 ps
+     - 52.2 ps
+     - 33.0 ps, 35.3 ps
    * - ``hclk``
      - FF
-     - 38.4 ps
-     - 24.9 ps, 27.2 ps
+     - 40.3 ps
+     - 27.3 ps, 29.2 ps
 
 Constraints by mode
 ~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Modes, constraints/ at 057574f
+.. list-table:: Modes, constraints/ at 859ec5e
    :header-rows: 1
 
    * - Mode
@@ -212,7 +227,7 @@ asserted without regard to ``clk`` and its only load is the reset
 synchronizer. Both modes are met at SS (0.63 V, 100 C) for setup and at SS
 and FF for hold, with 5% OCV and a 10% derate on the SRAMs.
 
-.. list-table:: Slack, 9354b36, four-class sign-off run
+.. list-table:: Slack, 859ec5e, recorded sign-off run
    :header-rows: 1
 
    * - Mode
@@ -220,13 +235,19 @@ and FF for hold, with 5% OCV and a 10% derate on the SRAMs.
      - Hold, FF
      - Hold, SS
    * - ``func``
-     - +11.3 ps
+     - +48.9 ps
      - +9.5 ps
-     - +25.5 ps
+     - +24.5 ps
    * - ``scan_shift``
-     - +618.7 ps
+     - +602.9 ps
      - +9.5 ps
-     - +25.5 ps
+     - +24.5 ps
+
+The worst setup path at SS runs from ``u_input.header_window`` into the first
+stage of the hash unit, and the worst hold path at FF from
+``u_resolver.arrived_handle`` into the scan input of ``u_router.write_data``,
+both between registers inside the block. The worst path to an output port
+leaves +108.3 ps of setup at SS and +59.4 ps of hold at FF.
 
 Resets
 ------
@@ -287,9 +308,8 @@ Power
 -----
 
 The supply pins are the straps of the block's grid, four on M9 and twenty on
-M8 for each of ``VDD`` and ``VSS``, over the whole outline (057574f,
-five-class placement). Signal
-routing inside the block uses M2 to M7.
+M8 for each of ``VDD`` and ``VSS``, over the whole outline (859ec5e, LEF
+view). Signal routing inside the block uses M2 to M7.
 
 Static IR drop inside the block is held to 3% of 0.63 V on each rail (18.9
 mV), counted from the M9 straps with ideal supplies. The drops of the levels
@@ -297,17 +317,18 @@ add, so the chip's grid must deliver the straps within the chip's own budget
 less the block's share. The SRAMs are taken at 5 mW each, and their figures
 rest on the SRAM's typical-only view, so the drops below are estimates.
 
-.. list-table:: Power and IR drop, 9354b36, four-class sign-off run
+.. list-table:: Power and IR drop, 859ec5e, recorded sign-off run
    :header-rows: 1
 
    * - Figure
      - Value
    * - Power, sustained workload (``+test=workload``) at TT
-     - 82.7 mW, of which 66.1 mW in the SRAMs
+     - 84.6 mW, of which 66.2 mW in the SRAMs
    * - IR drop on ``VDD``
-     - 4.66 mV (0.67% in the sign-off's figure), at the SRAM of bank 5
+     - 6.38 mV (0.91% of the 0.70 V that the sign-off takes), at the clock
+       buffer ``clkbuf_leaf_0_clk`` beside the SRAM of bank 1
    * - IR drop on ``VSS``
-     - 5.19 mV (0.74%), at the SRAM of bank 5
+     - 6.31 mV (0.90%), at the same buffer
 
 Test
 ----
@@ -320,26 +341,22 @@ reset, so the core reset is ordinary data in capture, and it comes from the
 reset synchronizer's second stage, which is on a chain.
 
 Each chain runs from ``scan_in[n]`` to ``scan_out[n]`` and lies within one
-clock domain. A load takes as many shift cycles as the longest chain.
+clock domain. A load takes as many shift cycles as the longest chain, 398.
 
-.. list-table:: Scan chains
+.. list-table:: Scan chains, 859ec5e, routed netlist, ``make check-capture``
    :header-rows: 1
 
    * - Chains
      - Clock
-     - Flops each, four classes (9354b36, routed)
-     - Flops each, five classes (057574f, placed)
+     - Flops each
    * - 0 to 21
      - ``clk``
-     - 369
      - 398
    * - 22
      - ``clk``
-     - 356
      - 388
    * - 23
      - ``hclk``
-     - 54
      - 54
 
 Tester sequence
@@ -386,7 +403,7 @@ The first stage of every synchronizer is left off the chains, so that no chain
 passes through a flop that samples another domain or ``rst_n``. Each is seen
 through its second stage in capture.
 
-.. list-table:: Flops off the chains, ``make list-unscanned`` on 9354b36 (routed) and 057574f (placed)
+.. list-table:: Flops off the chains, ``make list-unscanned`` on 859ec5e, routed
    :header-rows: 1
 
    * - Instance
@@ -414,10 +431,9 @@ through its second stage in capture.
      - ``u_control.u_ahb.u_core_down_sync.stage2``, source
        ``u_control.u_csr.core_down``
 
-These are 4 of the 8,532 flops of the four-class routed design and of the
-9,202 flops of the five-class placed design. ``make list-unscanned`` finds
-them from the routed netlist and the chain list, and fails when a flop other
-than a synchronizer's first stage is off the chains.
+These are 4 of the 9,202 flops of the routed design. ``make list-unscanned``
+finds them from the routed netlist and the chain list, and fails when a flop
+other than a synchronizer's first stage is off the chains.
 
 Scan runs
 ~~~~~~~~~
@@ -431,32 +447,26 @@ the three clock-domain synchronizers, the core status, handshake, counter and
 class registers beside them, every fabric flop, and every flop of the domain
 that is not clocked.
 
-.. list-table:: Scan runs, bench at 55538b3
+.. list-table:: Scan runs on the build of 859ec5e
    :header-rows: 1
 
    * - Command
      - Design
      - Result
    * - ``make check-capture CAPTURE_NETLIST=$(RESULTS_DIR)/6_final.v``
-     - 9354b36, four-class routed
-     - PASS, 17,620 flops compared
-   * - ``make check-capture``
-     - 057574f, five-class placed
+     - Routed
      - PASS, 18,974 flops compared
-   * - ``make check-capture-selftest``
-     - Both, with the data input of ``u_reset_sync.u_sync.stage2`` tied low
+   * - ``make check-capture-selftest CAPTURE_NETLIST=$(RESULTS_DIR)/6_final.v``
+     - Routed, with the data input of ``u_reset_sync.u_sync.stage2`` tied low
      - The bench fails as it must (2 flops wrong)
    * - ``make check-scan``
-     - 057574f, five-class placed
+     - Placed
      - PASS, 24 chains shifted
    * - ``make list-unscanned``
-     - 9354b36, four-class routed
+     - Routed
      - 4 flops off the chains, all synchronizer first stages
-   * - ``make list-unscanned UNSCANNED_NETLIST=$(PLACED_NETLIST)``
-     - 057574f, five-class placed
-     - The same 4 flops
    * - ``make list-unscanned-selftest``
-     - 057574f, a chain list with one flop dropped
+     - Routed, a chain list with one flop dropped
      - The list fails as it must
 
 No capture pattern showed a fault, so the design was not changed for test.
@@ -482,7 +492,8 @@ places or connects.
      - 90 ps
    * - Database
      - Built by the flow from the RTL
-     - A0's routed database with cells added, resized or moved
+     - A0's routed database with buffers added and cells resized, and no cell
+       of A0 moved
    * - Function, pins, outline, clock tree, SRAMs
      - Reference
      - Same as A0
@@ -492,7 +503,8 @@ places or connects.
 
 A floorplan made with A0's LEF therefore serves B0. The timing views,
 netlist and parasitics differ, so a chip built with B0 must be timed with
-B0's views.
+B0's views. B0 is not signed off yet, and none of its timing, clock latency,
+power or IR figures is given here. The results in these notes are A0's.
 
 Hand-off views
 --------------
@@ -504,8 +516,6 @@ only when its routed database, netlist, parasitics, GDS, constraints or the
 view script change, and the target fails when a view is missing or empty.
 Each Liberty corner is written in a session of its own, from constraints
 without the input driving cell, which would otherwise count into every arc.
-Both steppings together took 85 s with four threads (57f3d54, on two copies
-of the four-class A0 routed database).
 
 .. list-table::
    :header-rows: 1
@@ -536,10 +546,7 @@ by 10%, and are estimates.
 Known limitations
 -----------------
 
-* The timing, clock latency, power and IR figures are those of the
-  four-class A0 (9354b36) until the five-class A0 is routed and signed off.
-* B0 has not been built. Its view rule was tried only on a copy of A0 standing
-  in for it.
+* B0's view rule was tried only on a copy of A0 standing in for it.
 * The timing model leaves out the path exceptions that are given with
   ``-to``, here the two clock-crossing bounds, so it can be tighter than the
   block's own sign-off on a path that one of them covers.
