@@ -358,8 +358,10 @@ specification's starting utilization of 50% the core is
 
 The aspect ratio of 5:1 is height over width, so the width is the square root
 of 34,472 / 5, which is 83 um, and the height is 415 um. The exact outline is
-derived at RTL freeze from the synthesized area and then held as a goal on
-the die area.
+derived from the synthesized area and held as a goal on the die area. At five
+classes synthesis gives 7,425 um2 of standard cells, so the core is
+(7,425 + 11,236) / 0.5 = 37,325 um2, 86.4 um by 432 um on the site and row
+grid, under the goal of 38,000 um2.
 
 Floorplan
 ---------
@@ -378,13 +380,13 @@ the header source to the west and the result sink to the east.
      - x 0 to 16.7 um
      - Four SRAMs, flipped (FN) so that their pins face the spine
    * - East column
-     - x 66.3 to 83 um
+     - x 69.6 to 86.3 um
      - Four SRAMs, unflipped (N), pins facing the spine
    * - Spine
-     - x 16.7 to 66.3 um, full height
+     - x 16.7 to 69.6 um, full height
      - Request and result buses to the SRAM pins
    * - Middle band
-     - About 75 um high across the full width, at mid-height
+     - About 91 um high across the full width, at mid-height
      - Input register, hash unit, router, overflow store, resolver, learn
        engine
    * - Spine beside the band
@@ -398,18 +400,18 @@ the header source to the west and the result sink to the east.
      - AHB slave, handshake, scan ports
 
 Two SRAMs sit north and two south of the band in each column. Four SRAMs are
-336 um high, which leaves 79 um of the 415 for the band and the spacing
-around it. Macros keep the N or FN orientation, because the kit's FinFET
+336 um high, which leaves 96 um of the 432 for the band and the spacing
+around it, so the band runs from 170.4 to 261.4 um. Macros keep the N or FN orientation, because the kit's FinFET
 devices must not be rotated. The SRAM pins all lie on one 84 um edge on M4,
 and the SRAMs block M1 to M4, so the crossbar runs in the spine and any wire
 over an SRAM uses M5 to M7.
 
-The logic region is the band (83 um by 75 um, 6,225 um2) and 25 um of the
-49.6 um wide spine on each side of it (2,480 um2), about 8,700 um2 in all.
-The hash unit, router, overflow store, resolver and learn engine hold about
-85% of the cell area, 5,100 um2, which gives the region a density near 59%.
-The band alone would be at 82%, which leaves no room for the B0 buffers. The
-rest of the spine carries the buses to the SRAM pins at a low density.
+The logic region is the band (86.4 um by 91 um) and 25 um of the 52.8 um wide
+spine on each side of it, 10,507 um2 in all. The hash unit, router, overflow
+store, resolver and learn engine hold most of the cell area, and the placed
+five-class design fills the region to 52.2% (commit 057574f, floorplan
+check), which leaves room for the B0 buffers. The rest of the spine carries
+the buses to the SRAM pins at a low density.
 
 The placer keeps the bank controllers at the edges of the band, 60 to 200 um
 from their SRAMs, and the long wires run from their registers to the SRAM
