@@ -20,25 +20,34 @@ B0_SIGNOFF = signoff run signoff/$(DESIGN_NAME)_b0.toml -D a0=$(A0_DIR) -D b0=$(
 .PHONY: b0 b0-gds b0-needs equiv-b0 equiv-b0-selftest equiv-b0-rtl check-disturbance check-disturbance-selftest \
         check-hold-buffers check-hold-buffers-selftest
 
-b0: $(B0_DIR)/6_final.def $(B0_DIR)/b0_record.json
+b0: $(B0_DIR)/6_final.def $(B0_DIR)/6_final.spef $(B0_DIR)/reports/6_final_summary.rpt $(B0_DIR)/b0_record.json
 b0-gds: $(B0_DIR)/6_final.gds
 
-# what B0 asks of a routed A0
-b0-needs: $(A0_DIR)/6_final.def
+# The ECO times A0 and B0 on parasitics from OpenROAD's extraction with the kit's via resistances,
+# as the sign-off extracts them. The flow's own extraction read 80.1 ps on a pin where the sign-off
+# read 88.3 ps, which would leave the transition target no margin.
+EXTRACT = openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit eco/extract.tcl
+
+$(B0_DIR)/a0.spef: $(A0_DIR)/6_final.def eco/extract.tcl
 	@mkdir -p $(B0_DIR)
+	EXTRACT_DEF=$< EXTRACT_SPEF=$@ $(EXTRACT) 2>&1 | tee $(B0_DIR)/a0_extract.log
+
+# what B0 asks of a routed A0
+b0-needs: $(A0_DIR)/6_final.def $(B0_DIR)/a0.spef
 	rm -f $(B0_DIR)/b0_needs.rpt.new
 	for mode in func scan_shift; do \
-	    MEASURE_MODE=$$mode MEASURE_REPORT=$(B0_DIR)/b0_needs.rpt.new $(LAYOUT) eco/measure.tcl > $(B0_DIR)/b0_needs_$$mode.log 2>&1 \
+	    MEASURE_MODE=$$mode MEASURE_REPORT=$(B0_DIR)/b0_needs.rpt.new MEASURE_SPEF=$(B0_DIR)/a0.spef \
+	        $(LAYOUT) eco/measure.tcl > $(B0_DIR)/b0_needs_$$mode.log 2>&1 \
 	        || { tail -n 5 $(B0_DIR)/b0_needs_$$mode.log; echo "FAIL measure $$mode"; exit 1; }; \
 	done
 	mv $(B0_DIR)/b0_needs.rpt.new $(B0_DIR)/b0_needs.rpt
 	cat $(B0_DIR)/b0_needs.rpt
 
 # ECO steps, each on the database of the one before
-$(B0_DIR)/7_1_slew.stamp: FORCE
-	$(call stamp,$(B0_SLEW_TARGET) $(B0_BUFFER),$(A0_DIR)/6_final.odb eco/slew.tcl $(B0_INPUTS))
+$(B0_DIR)/7_1_slew.stamp: $(B0_DIR)/a0.spef FORCE
+	$(call stamp,$(B0_SLEW_TARGET) $(B0_BUFFER),$(A0_DIR)/6_final.odb $(B0_DIR)/a0.spef eco/slew.tcl $(B0_INPUTS))
 
-$(B0_DIR)/7_1_slew.odb: $(B0_DIR)/7_1_slew.stamp $(A0_DIR)/6_final.def
+$(B0_DIR)/7_1_slew.odb: $(B0_DIR)/7_1_slew.stamp $(A0_DIR)/6_final.def $(B0_DIR)/a0.spef
 	$(LAYOUT) eco/slew.tcl 2>&1 | tee $(B0_DIR)/7_1_slew.log
 
 $(B0_DIR)/7_2_hold.stamp: $(B0_DIR)/7_1_slew.odb FORCE
@@ -65,11 +74,18 @@ $(B0_DIR)/6_final.stamp: $(B0_DIR)/7_4_route.odb FORCE
 $(B0_DIR)/6_final.def: $(B0_DIR)/6_final.stamp $(B0_DIR)/7_4_route.odb
 	$(LAYOUT) eco/final.tcl 2>&1 | tee $(B0_DIR)/6_final.log
 
+$(B0_DIR)/6_final.spef: $(B0_DIR)/6_final.def eco/extract.tcl
+	EXTRACT_DEF=$< EXTRACT_SPEF=$@ $(EXTRACT) 2>&1 | tee $(B0_DIR)/6_extract.log
+
+$(B0_DIR)/reports/6_final_summary.rpt: $(B0_DIR)/6_final.spef eco/report.tcl eco/func.sdc
+	$(LAYOUT) eco/report.tcl 2>&1 | tee $(B0_DIR)/6_report.log
+
 # cells added, resized and moved against A0, and the hold buffers' area
 $(B0_DIR)/b0_record.json: $(B0_DIR)/6_final.def eco/record.py
 	python3 eco/record.py $(A0_DIR)/6_final.def $< $(B0_LEFS) \
 	    $(foreach step,$(B0_STEPS),--changes $(B0_DIR)/$(step).changes) --output $@ | tee $(B0_DIR)/b0_record.log
-	cat $(foreach step,$(B0_STEPS),$(B0_DIR)/$(step).log) $(B0_DIR)/6_final.log $(B0_DIR)/b0_record.log > $(B0_DIR)/b0_eco.log
+	cat $(B0_DIR)/a0_extract.log $(foreach step,$(B0_STEPS),$(B0_DIR)/$(step).log) $(B0_DIR)/6_final.log \
+	    $(B0_DIR)/b0_record.log > $(B0_DIR)/b0_eco.log
 
 $(B0_DIR)/6_final.gds: $(B0_DIR)/6_final.def flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $< $@ 2>&1 | tee $(B0_DIR)/6_gds.log

@@ -15,9 +15,9 @@ set dbu [$block getDbUnitsPerMicron]
 set results $::env(B0_DIR)
 set changes [open $eco_changes w]
 
-# Nets that the ECO left alone keep A0's extracted parasitics. Nets that it changed, whose wires its
-# edits removed, are dropped from A0's SPEF and keep estimates from their placement. One read a
-# corner, since a single read left fast-corner hold some ps off.
+# Nets that the ECO left alone keep the parasitics of A0 as the sign-off extracts them. Nets that it
+# changed, whose wires its edits removed, are dropped from that SPEF and keep estimates from their
+# placement. One read a corner, since a single read left fast-corner hold some ps off.
 proc time_layout {spef} {
     global block
     estimate_parasitics -placement
@@ -27,7 +27,7 @@ proc time_layout {spef} {
         puts $changed [$net getName]
     }
     close $changed
-    puts [exec python3 eco/spef_without.py $::env(A0_DIR)/6_final.spef $spef.changed $spef]
+    puts [exec python3 eco/spef_without.py $::env(B0_DIR)/a0.spef $spef.changed $spef]
     foreach corner {slow fast} {
         read_spef -corner $corner $spef
     }

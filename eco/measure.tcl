@@ -9,7 +9,7 @@ set_propagated_clock [all_clocks]
 
 # one read a corner, so that the fast corner is not timed on the slow one's reduction
 foreach corner {slow fast} {
-    read_spef -corner $corner $start/6_final.spef
+    read_spef -corner $corner $::env(MEASURE_SPEF)
 }
 
 set block [ord::get_db_block]
