@@ -4,7 +4,7 @@ A0_DIR ?= $(RESULTS_DIR)
 B0_DIR ?= build/$(DESIGN_NAME)_b0
 export A0_DIR B0_DIR
 
-# The steps aim inside B0's limits by what sign-off's own extraction was seen to move the figures.
+# The steps aim inside B0's limits by what routing the changed nets again was seen to move the figures.
 export B0_SLEW_TARGET ?= 85
 export B0_HOLD_TARGET ?= 2
 export B0_SETUP_TARGET ?= 0
@@ -81,11 +81,12 @@ $(B0_DIR)/reports/6_final_summary.rpt: $(B0_DIR)/6_final.spef eco/report.tcl eco
 	$(LAYOUT) eco/report.tcl 2>&1 | tee $(B0_DIR)/6_report.log
 
 # cells added, resized and moved against A0, and the hold buffers' area
-$(B0_DIR)/b0_record.json: $(B0_DIR)/6_final.def eco/record.py
+# and the whole ECO's log
+$(B0_DIR)/b0_record.json: $(B0_DIR)/6_final.def $(B0_DIR)/reports/6_final_summary.rpt eco/record.py
 	python3 eco/record.py $(A0_DIR)/6_final.def $< $(B0_LEFS) \
 	    $(foreach step,$(B0_STEPS),--changes $(B0_DIR)/$(step).changes) --output $@ | tee $(B0_DIR)/b0_record.log
 	cat $(B0_DIR)/a0_extract.log $(foreach step,$(B0_STEPS),$(B0_DIR)/$(step).log) $(B0_DIR)/6_final.log \
-	    $(B0_DIR)/b0_record.log > $(B0_DIR)/b0_eco.log
+	    $(B0_DIR)/6_extract.log $(B0_DIR)/6_report.log $(B0_DIR)/b0_record.log > $(B0_DIR)/b0_eco.log
 
 $(B0_DIR)/6_final.gds: $(B0_DIR)/6_final.def flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $< $@ 2>&1 | tee $(B0_DIR)/6_gds.log
