@@ -89,10 +89,13 @@ $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.def flow/gds.py
 # hand-off views of A0, and of B0 once its folder or its ECO is there
 include flow/views.mk
 
+# B0's views read the parasitics that its ECO extracts
+$(B0_DIR)/views_inputs.stamp: $(B0_DIR)/6_final.spef
+
 # A0 and B0 each through the sign-off command, then the project's own checks of both routed designs.
 # SIGNOFF_FLAGS passes --record or --release to both runs.
 SIGNOFF_FLAGS ?=
-signoff: $(RESULTS_DIR)/6_final.gds $(B0_DIR)/6_final.gds views
+signoff: $(RESULTS_DIR)/6_final.gds b0 $(B0_DIR)/6_final.gds views
 	status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-clocks list-unscanned || status=1; \
