@@ -93,7 +93,7 @@ include flow/views.mk
 $(B0_DIR)/views_inputs.stamp: $(B0_DIR)/6_final.spef
 
 # A0 and B0 each through the sign-off command, then the project's own checks of both routed designs.
-# SIGNOFF_FLAGS passes --record or --release to both runs.
+# SIGNOFF_FLAGS passes --record or --release to both runs, one at a time: a release compares with the record.
 SIGNOFF_FLAGS ?=
 signoff: $(RESULTS_DIR)/6_final.gds b0 $(B0_DIR)/6_final.gds views
 	status=0; \
