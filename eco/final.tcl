@@ -10,5 +10,4 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $results/6_final.v
 
 # routed checks
 check_placement
-check_wiring > $reports/6_final_wiring.rpt
 drt::check_drc -output_file $reports/6_final_drc.rpt

@@ -46,8 +46,7 @@ global_route -end_incremental -congestion_report_file $reports/7_4_congestion.rp
 # The wires of those nets are removed as well and the route is run once more.
 proc route {} {
     global reports
-    detailed_route -output_drc $reports/7_4_route_drc.rpt -droute_end_iter 64 \
-        -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
+    detailed_route -output_drc $reports/7_4_route_drc.rpt -droute_end_iter 64 -verbose 1
 }
 if {[catch route message]} {
     if {![string match *DRT-1231* $message]} {
