@@ -96,7 +96,9 @@ be left here. The hold step found no endpoint under 2 ps
 changed anything. The 9 new cells were legalized with every start cell
 locked, and the incremental global and detailed route closed with no
 violation. ``make b0 b0-gds``, with its two extractions, took 3 min 31 s on
-6 threads.
+6 threads. A later change of the route script (commit fc1e11f) made
+``make b0`` run the route step and those after it only, in 1 min 23 s, and
+gave the same DEF.
 
 .. list-table::
    :header-rows: 1
