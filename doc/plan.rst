@@ -649,8 +649,7 @@ A0's repair margins are set from B0's limits rather than A0's own.
    * - Transition
      - Repair with a slew margin of 25%, which aims at 90 ps against A0's
        120 ps
-     - 4 data nets over 90 ps, the worst 92.9 ps, 24 more between 85 and 90
-       ps
+     - No data net over 90 ps, 11 between 85 and 90 ps, the worst 89.6 ps
    * - Setup at SS
      - At least +20 ps left for B0's buffers and resized cells
      - +48.9 ps by sign-off

@@ -165,3 +165,12 @@ with ``-j 6`` and ended:
 ``make check-clocks`` (22 passed, 0 failed) and ``make list-unscanned`` (4 of
 9,202 flops off the chains, all synchronizer first stages) passed on the same
 routed design. Its figures equal those of the partial runs above.
+
+The ``b0-needs`` figures above were timed on the flow's own extraction. From
+commit 25f6713 the measurement extracts as the sign-off does (the kit's via
+resistances), and on the same routed A0 (commit 3230dac, clean checkout) it
+reads hold at +4.5 ps at FF and +19.4 ps at SS with 10 ps of uncertainty, no
+data net over 90 ps and 11 between 85 and 90 ps, the worst 89.6 ps
+(``_043038_``, a full-adder output in the north channel). The flow's
+extraction had put four nets over 90 ps, the worst (``net16994``) at 92.9 ps,
+where this extraction gives 88.1 ps.
