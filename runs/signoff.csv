@@ -19,3 +19,24 @@ cid_matcher,setup_slack_ns,0.048859
 cid_matcher,synth_cells,50899
 cid_matcher,timed_endpoints,39322
 cid_matcher,wire_length_um,792839
+cid_matcher_b0,b0_disturbed_pct,0.0175737
+cid_matcher_b0,bench_burst_learn_mpps,506.2
+cid_matcher_b0,bench_burst_mpps,562.5
+cid_matcher_b0,bench_busy_learn_cycles,18
+cid_matcher_b0,bench_fill_first_fail,2307
+cid_matcher_b0,bench_latency_cycles,11
+cid_matcher_b0,bench_learn_share_pct,1.93
+cid_matcher_b0,bench_mpps,545.6
+cid_matcher_b0,cell_area_um2,9558.15
+cid_matcher_b0,core_area_um2,37324.8
+cid_matcher_b0,die_area_um2,37324.8
+cid_matcher_b0,excepted_endpoints,192
+cid_matcher_b0,exceptions,10
+cid_matcher_b0,hold_slack_ns,0.004519
+cid_matcher_b0,max_delays_ns,0.889
+cid_matcher_b0,period_ns,0.889
+cid_matcher_b0,power_mw,84.5576
+cid_matcher_b0,setup_slack_ns,0.048861
+cid_matcher_b0,synth_cells,50899
+cid_matcher_b0,timed_endpoints,39322
+cid_matcher_b0,wire_length_um,792847
