@@ -503,8 +503,33 @@ places or connects.
 
 A floorplan made with A0's LEF therefore serves B0. The timing views,
 netlist and parasitics differ, so a chip built with B0 must be timed with
-B0's views. B0 is not signed off yet, and none of its timing, clock latency,
-power or IR figures is given here. The results in these notes are A0's.
+B0's views. The results elsewhere in these notes are A0's. B0's recorded
+sign-off run (a clean checkout of commit 3230dac, SIGNOFF PASS) gives:
+
+.. list-table:: B0 against A0, recorded sign-off runs of 3230dac and 859ec5e
+   :header-rows: 1
+
+   * - Figure
+     - A0
+     - B0
+   * - Setup slack at SS
+     - +48.9 ps
+     - +48.9 ps
+   * - Hold slack at FF, with the stepping's own uncertainty
+     - +9.5 ps (5 ps)
+     - +4.5 ps (10 ps)
+   * - Worst transition on data nets at SS
+     - 89.6 ps
+     - 84.7 ps
+   * - Standard cells changed against A0
+     -
+     - 10 added, 2 resized, 0 moved (0.018%)
+   * - Clock latency at the registers (mean at SS), port register skew
+     - 258.4 ps, 14.2 ps
+     - 258.4 ps, 14.2 ps
+   * - Power, static IR drop
+     - 84.6 mW, 0.91%
+     - 84.6 mW, 0.91%
 
 Hand-off views
 --------------
@@ -546,7 +571,6 @@ by 10%, and are estimates.
 Known limitations
 -----------------
 
-* B0's view rule was tried only on a copy of A0 standing in for it.
 * The timing model leaves out the path exceptions that are given with
   ``-to``, here the two clock-crossing bounds, so it can be tighter than the
   block's own sign-off on a path that one of them covers.
