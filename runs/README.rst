@@ -183,6 +183,15 @@ in um2, without the 11,236 um2 of the SRAMs.
      - 0
      - 0
      - 9,557
+   * - `b0_eco`_, B0 ECO on the five-class A0, whole sign-off run, recorded
+     - 3230dac
+     - Sign-off, PASS
+     - +48.9
+     - 0
+     - +4.5 (10 ps uncertainty)
+     - 0
+     - 0
+     - 9,558
 
 The sign-off rows give the sign-off command's own figures (extracted afresh,
 one corner a session), and its cell area leaves out taps and fill.
@@ -195,4 +204,5 @@ The testbench and model runs at five classes are recorded in
 .. _route_edge_pins: route_edge_pins.rst
 .. _signoff_first: signoff_first.rst
 .. _a0_five_classes: a0_five_classes.rst
+.. _b0_eco: b0_eco.rst
 .. _bench_five_classes: bench_five_classes.rst
