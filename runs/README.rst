@@ -196,6 +196,22 @@ in um2, without the 11,236 um2 of the SRAMs.
 The sign-off rows give the sign-off command's own figures (extracted afresh,
 one corner a session), and its cell area leaves out taps and fill.
 
+Release 1.0 was ``make signoff SIGNOFF_FLAGS="--release -j 10"`` on a clean
+checkout of commit cb027c4, 79 minutes, ending without error:
+
+.. code-block:: text
+
+   SIGNOFF PASS cid_matcher: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cid_matcher_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS goals:b0_disturbed_pct is pass (expected pass): 0.017574 (at most 5)
+   PASS hold_buffers build/cid_matcher_b0/6_final.def: 1044 hold buffers, 61.10 um2, 0.64% of 9558.15 um2 of standard cells (under 8%)
+   PASS equiv-b0: B0's final netlist equal to A0's
+   PASS equiv-b0-rtl: B0's final netlist equal to the RTL
+
+The disturbance check runs the sign-off's frozen, placement and goals checks
+alone and reads its own goal, so that run's last line is a FAIL on the bench
+goal, which it has no bench figure for.
+
 The testbench and model runs at five classes are recorded in
 `bench_five_classes`_.
 
