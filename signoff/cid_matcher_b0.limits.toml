@@ -81,10 +81,10 @@ load_ff = 4
 figure = "bench_mpps"
 min = 450
 
-# 50% utilization of the standard cells and SRAMs at five length classes
+# the outline that 50% utilization of the five-class cells and SRAMs gives, 86.4 x 432.0 um
 [[goal]]
 figure = "die_area_um2"
-max = 38000
+max = 37325
 
 # At most 5% of A0's instances may be added, resized or moved. A0's count is that of the start
 # database, standard cells without taps and fill, which is the final count less the added cells
