@@ -196,6 +196,22 @@ in um2, without the 11,236 um2 of the SRAMs.
 The sign-off rows give the sign-off command's own figures (extracted afresh,
 one corner a session), and its cell area leaves out taps and fill.
 
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Version
+     - Commit
+     - Contents
+     - Signed off by
+   * - 1.0
+     - 1f5c5a1 (tag ``v1.0``), built from cb027c4
+     - A0 and B0 at five length classes
+     - ``make signoff SIGNOFF_FLAGS="--release -j 10"`` on a clean checkout
+       of cb027c4: A0 and B0 SIGNOFF PASS, and the project's own checks
+
 Release 1.0 was ``make signoff SIGNOFF_FLAGS="--release -j 10"`` on a clean
 checkout of commit cb027c4, 79 minutes, ending without error:
 
