@@ -20,7 +20,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 read_rtl -top cid_matcher -parameter CLASSES=$classes {*}$rtl_files
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc -read_dir /opt/signoff $::env(CONSTRAINTS_DIR)/func.sdc
 
 synthesize -effort medium
 report_results
