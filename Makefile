@@ -1,15 +1,25 @@
 include flow/config.mk
+
+# A speed grade of the released design builds from the same RTL and scripts, with settings and
+# constraints of its own, in a folder of its own.
+LEVEL ?= $(DESIGN_NAME)
+LEVEL_SETTINGS = $(if $(filter-out $(DESIGN_NAME),$(LEVEL)),flow/$(LEVEL).mk)
+ifneq ($(LEVEL_SETTINGS),)
+include $(LEVEL_SETTINGS)
+endif
+export CONSTRAINTS_DIR ?= constraints
+
 include tools/tools.mk
 
 SHELL = /bin/bash
 PYTHON_EXE ?= python3
 .SHELLFLAGS = -o pipefail -ec
 
-RESULTS_DIR = build/$(DESIGN_NAME)
+RESULTS_DIR = build/$(LEVEL)
 export RESULTS_DIR
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-CONSTRAINTS = $(wildcard constraints/*.sdc)
-SETTINGS = flow/config.mk flow/setup.tcl
+CONSTRAINTS = $(wildcard $(CONSTRAINTS_DIR)/*.sdc)
+SETTINGS = flow/config.mk flow/setup.tcl $(LEVEL_SETTINGS)
 
 .PHONY: all synth floorplan place cts route final gds views signoff picture model clean FORCE
 all: place
@@ -42,7 +52,7 @@ $(RESULTS_DIR)/synth.v: $(RESULTS_DIR)/synth.stamp
 	    $(RESULTS_DIR)/synth_cells.rpt | tee $(RESULTS_DIR)/synth_vt.rpt
 
 $(RESULTS_DIR)/1_floorplan.stamp: $(RESULTS_DIR)/synth.v FORCE
-	$(call stamp,,$(RESULTS_DIR)/synth.v flow/floorplan.tcl $(SETTINGS) $(CONSTRAINTS))
+	$(call stamp,,$(RESULTS_DIR)/synth.v flow/floorplan.tcl $(SETTINGS) $(CONSTRAINTS) $(SLOT_DEF))
 
 $(RESULTS_DIR)/1_floorplan.odb: $(RESULTS_DIR)/1_floorplan.stamp $(RESULTS_DIR)/synth.v
 	$(LAYOUT) flow/floorplan.tcl 2>&1 | tee $(RESULTS_DIR)/1_floorplan.log
@@ -118,6 +128,12 @@ $(RESULTS_DIR)/layout.png: $(RESULTS_DIR)/6_final.def flow/picture.tcl
 doc/layout.png: $(RESULTS_DIR)/6_final.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=0.45 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(RESULTS_DIR)/doc_picture.log
+
+# The 1.2 GHz grade keeps A0's outline and pins, so A0's floorplan comes first.
+GRADE = cid_matcher_1200
+grade-%: FORCE
+	$(MAKE) --no-print-directory floorplan
+	$(MAKE) --no-print-directory LEVEL=$(GRADE) $*
 
 model:
 	python3 model/run_model.py

@@ -1,6 +1,6 @@
 include tools/checks.mk
 
-CHECKS_DIR = build/checks
+CHECKS_DIR ?= build/checks
 PLACED_DB = $(RESULTS_DIR)/3_place.odb
 PLACED_DEF = $(RESULTS_DIR)/3_place.def
 SYNTH_NETLIST = $(RESULTS_DIR)/synth.v
@@ -11,7 +11,7 @@ CHECK_THREADS = 4
 # sign-off checks of every landing
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
-.PHONY: ci function early check-floorplan check-placed equiv check-xprop check-scan check-vt \
+.PHONY: ci function early check-floorplan check-slot-selftest check-placed equiv check-xprop check-scan check-vt \
         check-floorplan-selftest check-placed-selftest equiv-selftest check-xprop-selftest \
         check-scan-selftest check-vt-selftest placed-netlist cell-models
 
@@ -50,8 +50,28 @@ FLOORPLAN_LEFS = $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(
 # The chain list is required once the stitch writes it.
 FLOORPLAN_CHAINS = $(if $(shell grep -l scan_chains.txt flow/scan_stitch.tcl),--chains $(CHAIN_LIST))
 
+# A grade is held to the released slot, by default A0's floorplan and in the sign-off run its routed DEF.
+SLOT_CHECK_DEF ?= $(SLOT_DEF)
+FLOORPLAN_SLOT = $(if $(SLOT_DEF),--slot $(SLOT_CHECK_DEF) --start $(RESULTS_DIR)/1_floorplan.def)
+FLOORPLAN_SETTINGS = --settings flow/config.mk $(addprefix --settings ,$(LEVEL_SETTINGS))
+
 check-floorplan:
-	python3 scripts/check_floorplan.py $(PLACED_DEF) $(FLOORPLAN_LEFS) --settings flow/config.mk $(FLOORPLAN_CHAINS)
+	python3 scripts/check_floorplan.py $(PLACED_DEF) $(FLOORPLAN_LEFS) $(FLOORPLAN_SETTINGS) $(FLOORPLAN_CHAINS) $(FLOORPLAN_SLOT)
+
+# the copy moves the first result pin one track along the east edge
+check-slot-selftest:
+	@test -n "$(SLOT_DEF)" || { echo "FAIL no released slot for $(LEVEL)"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/cases
+	awk '/^PINS/ { pins = 1 } pins && /^ *- res_/ { moving = 1 } \
+	     moving && /PLACED/ && !done { $$5 = $$5 + 144; done = 1 } { print }' $(PLACED_DEF) > $(CHECKS_DIR)/cases/moved_pin.def
+	@! cmp -s $(PLACED_DEF) $(CHECKS_DIR)/cases/moved_pin.def || { echo "FAIL no pin moved in the copy"; exit 1; }
+	@status=0; python3 scripts/check_floorplan.py $(CHECKS_DIR)/cases/moved_pin.def $(FLOORPLAN_LEFS) $(FLOORPLAN_SETTINGS) \
+	    $(FLOORPLAN_SLOT) > $(CHECKS_DIR)/cases/moved_pin.log || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL slot_pins: .* 1 changed' $(CHECKS_DIR)/cases/moved_pin.log; then \
+	    echo "PASS check-floorplan fails on a pin moved from the released slot"; \
+	else \
+	    echo "FAIL check-floorplan gave exit $$status on a pin moved from the released slot"; exit 1; \
+	fi
 
 check-floorplan-selftest:
 	@mkdir -p $(CHECKS_DIR)/cases
@@ -73,7 +93,7 @@ check-placed:
 	@mkdir -p $(PLACED_LOG)
 	@status=0; \
 	for mode in func scan_shift; do \
-	    CHECK_DB=$(PLACED_DB) CHECK_SDC=constraints/$$mode.sdc $(LAYOUT) scripts/check_placed.tcl \
+	    CHECK_DB=$(PLACED_DB) CHECK_SDC=$(CONSTRAINTS_DIR)/$$mode.sdc $(LAYOUT) scripts/check_placed.tcl \
 	        > $(PLACED_LOG)/$$mode.log 2>&1 || true; \
 	    grep -E '^(PASS|FAIL|note)' $(PLACED_LOG)/$$mode.log || true; \
 	    python3 scripts/check_log.py $(PLACED_LOG)/$$mode.log --done '^checks finished' \
@@ -250,7 +270,7 @@ define clocks_run
 	@for corner in slow fast; do \
 	    rm -f $(1)/$$corner.rpt; \
 	    status=0; \
-	    CHECK_CORNER=$$corner CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(FINAL_SPEF) CHECK_SDC=constraints/func.sdc \
+	    CHECK_CORNER=$$corner CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(FINAL_SPEF) CHECK_SDC=$(CONSTRAINTS_DIR)/func.sdc \
 	        CHECK_REPORT=$(1)/$$corner.rpt THREADS=$(CHECK_THREADS) \
 	        timeout $(CLOCK_TIMEOUT) $(LAYOUT) scripts/check_clocks.tcl > $(1)/$$corner.log 2>&1 || status=$$?; \
 	    if [ $$status -ne 0 ]; then echo "session exit $$status" >> $(1)/$$corner.rpt; fi; \

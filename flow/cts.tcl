@@ -1,7 +1,7 @@
 source flow/corners.tcl
 set results $::env(RESULTS_DIR)
 read_db $results/3_place.odb
-read_sdc constraints/func.sdc
+read_sdc $::env(CONSTRAINTS_DIR)/func.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 unset_case_analysis [get_ports scan_en]
@@ -48,7 +48,7 @@ detailed_placement
 
 # port budgets against the built tree
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::env(CONSTRAINTS_DIR)/func.sdc
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 set_propagated_clock [all_clocks]

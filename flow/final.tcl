@@ -2,7 +2,7 @@ source flow/corners.tcl
 set results $::env(RESULTS_DIR)
 read_db $results/5_route.odb
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::env(CONSTRAINTS_DIR)/func.sdc
 set_propagated_clock [all_clocks]
 set reports $results/reports
 

@@ -9,7 +9,7 @@ read_lef $platform/lef/fakeram_256x128.lef
 
 read_verilog $results/synth.v
 link_design $::env(DESIGN_NAME)
-read_sdc constraints/func.sdc
+read_sdc $::env(CONSTRAINTS_DIR)/func.sdc
 source $platform/setRC.tcl
 
 set block [ord::get_db_block]
@@ -32,10 +32,23 @@ if {[dict size $banks] != 8} {
 
 set site_width 0.054
 set row_height 0.27
-set core_area [expr {$cell_area * 100.0 / $::env(CORE_UTILIZATION)}]
-set width [expr {$site_width * round(sqrt($core_area / $::env(CORE_ASPECT_RATIO)) / $site_width)}]
-set height [expr {$row_height * round($width * $::env(CORE_ASPECT_RATIO) / $row_height)}]
-puts [format "cell area %.1f um2, core %.3f x %.3f um" $cell_area $width $height]
+if {[info exists ::env(SLOT_DEF)]} {
+    # A grade of the released design keeps its slot in the port lane, so the outline is the released
+    # one and the starting utilization follows from it.
+    set slot [open $::env(SLOT_DEF)]
+    set slot_lines [split [read $slot] \n]
+    close $slot
+    set slot_units [lindex [lsearch -inline -regexp $slot_lines {^UNITS DISTANCE MICRONS}] 3]
+    regexp {^DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} [lsearch -inline -regexp $slot_lines {^DIEAREA}] -> width height
+    set width [expr {double($width) / $slot_units}]
+    set height [expr {double($height) / $slot_units}]
+} else {
+    set core_area [expr {$cell_area * 100.0 / $::env(CORE_UTILIZATION)}]
+    set width [expr {$site_width * round(sqrt($core_area / $::env(CORE_ASPECT_RATIO)) / $site_width)}]
+    set height [expr {$row_height * round($width * $::env(CORE_ASPECT_RATIO) / $row_height)}]
+}
+puts [format "cell area %.1f um2, core %.3f x %.3f um, utilization %.1f%%" $cell_area $width $height \
+          [expr {100.0 * $cell_area / ($width * $height)}]]
 
 initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
@@ -112,7 +125,34 @@ for {set x $::env(GRID_M5_OFFSET)} {$x < $width} {set x [expr {$x + $::env(GRID_
     set stretch [format "%.3f-%.3f" [expr {$x - $::env(PIN_STRAP_CLEARANCE)}] [expr {$x + $strap_pair + $::env(PIN_STRAP_CLEARANCE)}]]
     lappend closed -exclude top:$stretch -exclude bottom:$stretch
 }
-place_pins -hor_layers M4 -ver_layers M5 {*}$closed
+if {[info exists ::env(SLOT_DEF)]} {
+    # every pin's shape, layer and place as in the released slot
+    set tech [ord::get_db_tech]
+    set copied 0
+    foreach line $slot_lines {
+        if {[regexp {^\s*- (\S+) \+ NET } $line -> pin_name]} {
+            set bterm [$block findBTerm $pin_name]
+            if {$bterm eq "NULL"} { error "pin $pin_name of the slot is not a port of the design" }
+        } elseif {[regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x0 y0 x1 y1]} {
+            set shape [list $layer $x0 $y0 $x1 $y1]
+        } elseif {[regexp {\+ PLACED \( (-?\d+) (-?\d+) \) N ;} $line -> x y]} {
+            lassign $shape layer x0 y0 x1 y1
+            set bpin [odb::dbBPin_create $bterm]
+            set scale [expr {double($dbu) / $slot_units}]
+            odb::dbBox_create $bpin [$tech findLayer $layer] [expr {round(($x + $x0) * $scale)}] [expr {round(($y + $y0) * $scale)}] \
+                [expr {round(($x + $x1) * $scale)}] [expr {round(($y + $y1) * $scale)}]
+            $bpin setPlacementStatus PLACED
+            incr copied
+        } elseif {[regexp {^END PINS} $line]} {
+            break
+        }
+    }
+    set ports [llength [$block getBTerms]]
+    if {$copied != $ports} { error "$copied pins copied from the slot for $ports ports" }
+    puts "$copied pins copied from $::env(SLOT_DEF)"
+} else {
+    place_pins -hor_layers M4 -ver_layers M5 {*}$closed
+}
 
 write_db $results/1_floorplan.odb
 write_def $results/1_floorplan.def

@@ -1,7 +1,7 @@
 source flow/setup.tcl
 set results $::env(RESULTS_DIR)
 read_db $results/2_2_scan.odb
-read_sdc constraints/func.sdc
+read_sdc $::env(CONSTRAINTS_DIR)/func.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 

@@ -2,7 +2,7 @@ source flow/corners.tcl
 set results $::env(RESULTS_DIR)
 read_db $results/4_cts.odb
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::env(CONSTRAINTS_DIR)/func.sdc
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 unset_case_analysis [get_ports scan_en]

@@ -17,10 +17,12 @@ $(1)/views.stamp: $(1)/views_inputs.stamp $(1)/6_final.gds
 	mv $(1)/views.stamp.new $$@
 endef
 
-$(eval $(call views_rules,$(RESULTS_DIR),constraints))
+$(eval $(call views_rules,$(RESULTS_DIR),$(CONSTRAINTS_DIR)))
 
 # B0 comes with its ECO, and a stand-in folder can be named on the command line.
+ifeq ($(LEVEL),$(DESIGN_NAME))
 ifneq ($(wildcard eco/eco.mk $(B0_DIR)/6_final.gds),)
 $(eval $(call views_rules,$(B0_DIR),$(B0_CONSTRAINTS)))
 views: $(B0_DIR)/views.stamp
+endif
 endif

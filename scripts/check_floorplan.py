@@ -108,12 +108,14 @@ def read_def(path):
         name = words[1]
         placed = re.search(r"(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
         layers = sorted(set(re.findall(r"LAYER\s+(\S+)", entry)))
+        shapes = re.findall(r"LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
         use = re.search(r"USE\s+(\S+)", entry)
         design["pins"].append({
             "name": name,
             "x": int(placed.group(2)) / units if placed else None,
             "y": int(placed.group(3)) / units if placed else None,
             "layers": layers,
+            "shapes": shapes,
             "use": use.group(1) if use else "SIGNAL",
         })
     return design
@@ -157,12 +159,17 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--settings", action="append", default=[])
     parser.add_argument("--chains", help="file of scan chains, one line per chain: clock and flop names")
+    parser.add_argument("--slot", help="DEF of the released design whose outline, SRAM places and pins this one keeps")
+    parser.add_argument("--start", help="floorplan DEF with the synthesized cells, for the starting utilization")
+    parser.add_argument("--start-max-pct", type=float, default=52.0)
     arguments = parser.parse_args()
 
     try:
         design = read_def(arguments.def_file)
         sizes = read_lef_sizes(arguments.lef)
         settings = read_settings(arguments.settings)
+        slot = read_def(arguments.slot) if arguments.slot else None
+        start = read_def(arguments.start) if arguments.start else None
     except (InputError, OSError, ValueError) as error:
         print(f"ERROR {error}")
         return 2
@@ -192,7 +199,10 @@ def main():
                 f"core {core_width:.2f} x {core_height:.2f} um, height over width {aspect:.3f} (target {ASPECT_TARGET})")
 
     utilization_setting = settings.get("CORE_UTILIZATION")
-    if utilization_setting is None:
+    if slot:
+        report.item("outline_source", "SLOT_DEF" in settings,
+                    f"outline from the released slot (SLOT_DEF {settings.get('SLOT_DEF')}), not from CORE_UTILIZATION")
+    elif utilization_setting is None:
         report.item("utilization_setting", False, "CORE_UTILIZATION not found in the flow settings")
     else:
         report.item("utilization_setting", float(utilization_setting) == UTILIZATION_TARGET_PCT,
@@ -218,6 +228,51 @@ def main():
     utilization = 100.0 * (cell_area + macro_area) / (core_width * core_height)
     report.item("placed_utilization", utilization < 65.0,
                 f"{utilization:.1f}% of the core (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2)")
+
+    # starting utilization of the synthesized cells and SRAMs in the given outline
+    if start:
+        missing = sorted({master for _, master, _ in start["components"] if master not in sizes})
+        if missing:
+            print(f"ERROR masters without a LEF size in {arguments.start}: {' '.join(missing[:8])}")
+            return 2
+        start_area = sum(sizes[master][0] * sizes[master][1] for _, master, _ in start["components"]
+                         if not master.startswith("TAPCELL"))
+        start_pct = 100.0 * start_area / (core_width * core_height)
+        report.item("start_utilization", start_pct <= arguments.start_max_pct,
+                    f"{start_pct:.1f}% of the core from synthesis ({start_area:.0f} um2, at most {arguments.start_max_pct:g}%)")
+
+    # the released slot: outline, SRAM places and orientations, every pin's shape, layer, place and order
+    if slot:
+        report.item("slot_outline", slot["die"] == design["die"],
+                    f"die {design['die']}, released {slot['die']}")
+        released = {name: location for name, master, location in slot["components"] if master == MACRO_MASTER}
+        placed = {name: location for name, master, location in design["components"] if master == MACRO_MASTER}
+        moved = sorted(name for name in released if placed.get(name) != released[name])
+        report.item("slot_macros", len(released) == MACRO_COUNT and not moved and set(placed) == set(released),
+                    f"{len(released)} SRAMs in the released slot, {len(moved)} placed otherwise" + (f" ({moved[0]}: {placed.get(moved[0])} against {released[moved[0]]})" if moved else ""))
+
+        def signal_pins(pins):
+            return {pin["name"]: (pin["x"], pin["y"], tuple(pin["shapes"])) for pin in pins if pin["use"] not in ("POWER", "GROUND")}
+
+        released_pins = signal_pins(slot["pins"])
+        placed_pins = signal_pins(design["pins"])
+        changed = sorted(name for name in released_pins if placed_pins.get(name) != released_pins[name])
+        extra = sorted(set(placed_pins) - set(released_pins))
+        report.item("slot_pins", released_pins and not changed and not extra,
+                    f"{len(released_pins)} signal pins in the released slot, {len(changed)} changed, {len(extra)} added"
+                    + (f" ({changed[0]} at {placed_pins.get(changed[0], (None, None))[:2]}, released at {released_pins[changed[0]][:2]})" if changed else ""))
+
+        def edge_order(pins):
+            x0, y0, x1, y1 = slot["die"]
+            edges = {}
+            for name, (x, y, _) in pins.items():
+                edge = "W" if x == x0 else "E" if x == x1 else "S" if y == y0 else "N" if y == y1 else "inside"
+                edges.setdefault(edge, []).append((x if edge in ("N", "S", "inside") else y, name))
+            return {edge: [name for _, name in sorted(names)] for edge, names in edges.items()}
+
+        report.item("slot_pin_order", edge_order(placed_pins) == edge_order(released_pins),
+                    "pins in the released order along each edge" if edge_order(placed_pins) == edge_order(released_pins)
+                    else "pin order differs from the released slot on some edge")
 
     # macros
     macros = [component for component in design["components"] if component[1] == MACRO_MASTER]
