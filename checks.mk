@@ -11,7 +11,7 @@ CHECK_THREADS = 4
 # sign-off checks of every landing
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
-.PHONY: ci function early check-floorplan check-slot-selftest check-placed equiv check-xprop check-scan check-vt \
+.PHONY: ci function early check-floorplan check-slot-selftest check-placed equiv check-xprop check-scan check-vt check-vt-routed \
         check-floorplan-selftest check-placed-selftest equiv-selftest check-xprop-selftest \
         check-scan-selftest check-vt-selftest placed-netlist cell-models
 
@@ -40,7 +40,8 @@ function:
 
 early:
 	@test -f $(PLACED_DEF) || { echo "FAIL early: $(PLACED_DEF) missing"; exit 1; }
-	signoff run signoff/$(DESIGN_NAME).toml --early $(PLACED_DEF) --out build/ci/early -j $(CHECK_THREADS) \
+	@mkdir -p $(CHECKS_DIR)
+	signoff run signoff/$(LEVEL).toml --early $(PLACED_DEF) --out build/ci/early_$(LEVEL) -j $(CHECK_THREADS) \
 	    | tee $(CHECKS_DIR)/early.log
 	@! tail -n 1 $(CHECKS_DIR)/early.log | grep -Eq 'SIGNOFF (FAIL|ERROR)'
 
@@ -243,6 +244,9 @@ check-scan-selftest: placed-netlist cell-models
 check-vt: placed-netlist
 	python3 scripts/check_vt.py $(SYNTH_NETLIST) $(PLACED_NETLIST)
 
+check-vt-routed:
+	python3 scripts/check_vt.py $(SYNTH_NETLIST) $(RESULTS_DIR)/6_final.v
+
 check-vt-selftest:
 	@status=0; python3 scripts/check_vt.py tests/cases/slvt_over_limit.v || status=$$?; \
 	if [ $$status -eq 1 ]; then echo "PASS check-vt fails on a cell list over the limit"; \
@@ -298,3 +302,14 @@ check-clocks-selftest:
 	else \
 	    echo "FAIL check-clocks gave exit $$status on a report cut before its SRAMs"; exit 1; \
 	fi
+
+# worst setup and hold slack by pipeline group, on the routed design or, before routing, at placement
+GROUPS_STAGE ?= 6_final
+.PHONY: path-groups
+path-groups:
+	GROUPS_DB=$(RESULTS_DIR)/$(GROUPS_STAGE).odb GROUPS_SDC=$(CONSTRAINTS_DIR)/func.sdc \
+	    $(if $(filter 6_final,$(GROUPS_STAGE)),GROUPS_SPEF=$(RESULTS_DIR)/6_final.spef) \
+	    GROUPS_REPORT=$(RESULTS_DIR)/reports/$(GROUPS_STAGE)_groups.rpt THREADS=$(CHECK_THREADS) \
+	    $(LAYOUT) scripts/path_groups.tcl > $(RESULTS_DIR)/$(GROUPS_STAGE)_groups.log 2>&1 \
+	    || { tail -n 5 $(RESULTS_DIR)/$(GROUPS_STAGE)_groups.log; exit 1; }
+	cat $(RESULTS_DIR)/reports/$(GROUPS_STAGE)_groups.rpt

@@ -220,6 +220,9 @@ def main():
         width, height = sizes[master]
         if location is None:
             unplaced += 1
+        # a routed design has its free rows filled
+        if master.startswith("FILLER"):
+            continue
         if master == MACRO_MASTER:
             macro_area += width * height
         else:
@@ -327,7 +330,7 @@ def main():
     region_area = sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1 in region_boxes)
     region_cells = 0.0
     for name, master, location in design["components"]:
-        if master == MACRO_MASTER or location is None:
+        if master == MACRO_MASTER or master.startswith("FILLER") or location is None:
             continue
         width, height = sizes[master]
         center_x = location[0] + width / 2.0

@@ -1,0 +1,41 @@
+source flow/corners.tcl
+read_db $::env(GROUPS_DB)
+set ::clock_tree_built 1
+read_sdc $::env(GROUPS_SDC)
+set_propagated_clock [all_clocks]
+if {[info exists ::env(GROUPS_SPEF)]} {
+    read_spef $::env(GROUPS_SPEF)
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+}
+
+# groups of the pipeline, by launch and capture registers
+set sram_pins [get_pins -of_objects [get_cells -hierarchical *u_sram.u_macro] -filter "direction == input"]
+set groups [list \
+    hash_stage_1 [list -to [get_cells u_hash.stage_*]] \
+    learn_window [list -to [get_cells u_learn.window*]] \
+    request_transport [list -from [get_cells u_router.request_*] -to [get_cells *u_controller.access_*]] \
+    sram_inputs [list -to $sram_pins] \
+    sram_read_data [list -from [get_cells -hierarchical *u_sram.u_macro]] \
+    result_transport [list -from [get_cells *u_controller.result_*] -to [get_cells u_resolver.arrived_*]] \
+    input_ports [list -from [all_inputs]] \
+    output_ports [list -to [all_outputs]] \
+    all [list]]
+
+set report [open $::env(GROUPS_REPORT) w]
+foreach {corner check} {slow max fast min} {
+    foreach {name selection} $groups {
+        set paths [find_timing_paths {*}$selection -corner $corner -path_delay $check -group_path_count 1 -sort_by_slack]
+        if {[llength $paths] == 0} {
+            puts $report [format "%-6s %-4s %-18s no path" $corner $check $name]
+            continue
+        }
+        set path [lindex $paths 0]
+        puts $report [format "%-6s %-4s %-18s %8.1f ps  %s -> %s" $corner $check $name \
+                          [get_property $path slack] \
+                          [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+}
+close $report
+puts "path groups written"
