@@ -17,7 +17,8 @@ FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
 CI_STEPS = function place check-floorplan check-placed equiv early check-xprop check-scan check-capture check-vt \
            check-floorplan-selftest check-placed-selftest equiv-selftest check-xprop-selftest \
-           check-scan-selftest check-capture-selftest check-vt-selftest
+           check-scan-selftest check-capture-selftest check-vt-selftest \
+           grade-place grade-check-floorplan grade-early grade-check-slot-selftest
 
 # every step runs, and the last line counts them
 ci:

@@ -671,6 +671,113 @@ A0's repair margins are set from B0's limits rather than A0's own.
 The figures of the last column are those of ``make b0-needs`` and the
 recorded sign-off run of A0 (layout run record at five classes).
 
+The 1.2 GHz grade
+-----------------
+
+At five classes the matcher carries 0.485 headers per cycle, 545.6 Mpps at
+1.125 GHz, which is short of the 562.5 Mpps of one port of minimum-size
+short-header frames. The 1.2 GHz grade runs the released design at a core
+clock of 833 ps, which gives about 582 Mpps. It is a derivative for the same
+slot of the port lane, so it keeps the released RTL at five classes, the
+outline of 86.4 by 432.0 um, the SRAM places and orientations, and every
+pin's place, layer and order. It is laid out anew from synthesis as the level
+``cid_matcher_1200``, with its own constraints and settings, while A0 and B0
+build as released.
+
+A new tape-out follows B0's reliability rules, so the grade has 10 ps of hold
+uncertainty on every clock and mode and 90 ps of transition on data nets. The
+other targets are those of A0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.2 GHz grade
+   * - ``clk`` in ``func``
+     - 833 ps, setup uncertainty 27 ps, hold 10 ps
+   * - ``hclk`` in ``func``
+     - 4.0 ns, setup uncertainty 120 ps, hold 10 ps
+   * - Every clock in ``scan_shift``
+     - 10 ns, setup uncertainty 120 ps, hold 10 ps
+   * - Port budgets
+     - Unchanged in ps (header 400, result 445, learn 355, AHB 2.0 ns),
+       because the neighbours keep their own timing
+   * - Clock crossings and the core reset
+     - Bounded to one core period, 833 ps
+   * - Latency
+     - At most 11 cycles, 9.2 ns
+   * - SRAM power for IR
+     - 5 mW at 1.125 GHz scaled to 1.2 GHz, taken as 5.4 mW
+   * - Throughput
+     - The bench's headers per cycle times 1,200 at least 562.5 Mpps
+   * - Outline
+     - The released outline, 37,325 um2. The starting utilization of the
+       grade's synthesized cells and SRAMs is at most 52%
+   * - SLVT, layers, IR
+     - As A0
+
+Budgets at 833 ps
+~~~~~~~~~~~~~~~~~
+
+A cycle of 833 ps less 27 ps of uncertainty, 90 ps from clock to output and
+40 ps of setup leaves 676 ps, or about 642 ps after the 5% derate, for logic
+and wire. In the released outline the far request transport is about 240 um
+and the far result transport about 261 um, longer than the 230 and 250 um of
+the first estimate. The released tree left 54 ps of skew, which is taken
+against both transports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Path
+     - Distance, um
+     - Available for logic and wire at 833 ps, ps
+   * - 1, 2
+     - Key mask and CRC
+     - Local
+     - 642
+   * - 3
+     - Arbitration, grant and hold, request register
+     - About 40
+     - 642
+   * - 4
+     - Request transport to the far bank
+     - 240
+     - (676 - 54) x 0.95 = 591, or 2.5 ps per um
+   * - 5
+     - Bank register to SRAM address and control
+     - Under 10
+     - 833 - 27 - 75 - 90 - 55 = 586
+   * - 6
+     - SRAM read data to the compare register
+     - Under 40
+     - 833 - 27 + 35 - 240 - 40 = 561
+   * - 7
+     - Result transport from the far bank
+     - 261
+     - (676 - 54) x 0.95 = 591, or 2.3 ps per um
+   * - 8, 9
+     - Resolver entry and longest-hit select
+     - Local
+     - 642
+
+The released A0 kept +48.9 ps of setup slack at 889 ps, so at 833 ps its
+layout would miss by about 7 ps before the port paths, whose budgets stay in
+ps, lose their share of the shorter cycle. Closure is taken first from
+synthesis and placement at the new clock, then from the floorplan inside the
+fixed outline, and only then from the RTL. No stage can be added, because a
+header whose classes 0 and 4 share a bank meets the 11-cycle bound exactly.
+
+The SRAM places fix the middle band at 170.4 to 261.4 um, so the band height
+is not a lever. The floorplan's freedom lies in the logic region within the
+spine, the placement of the learn registers and bank controllers, and the
+clock tree. The released cells and SRAMs fill 50% of the outline, so a grade
+whose synthesis adds area starts above 50%. Its growth is held to about 10%
+of the released standard-cell area, 52% at the start, so that the slot stays
+routable. The floorplan check reports the starting utilization and compares
+the outline, the SRAM places and every pin with A0's routed DEF.
+
 Verification
 ------------
 

@@ -1,11 +1,14 @@
 source flow/corners.tcl
 read_db $::env(GROUPS_DB)
-set ::clock_tree_built 1
-read_sdc $::env(GROUPS_SDC)
-set_propagated_clock [all_clocks]
+
+# the routed design with its tree and parasitics, else ideal clocks on placement estimates
 if {[info exists ::env(GROUPS_SPEF)]} {
+    set ::clock_tree_built 1
+    read_sdc $::env(GROUPS_SDC)
+    set_propagated_clock [all_clocks]
     read_spef $::env(GROUPS_SPEF)
 } else {
+    read_sdc $::env(GROUPS_SDC)
     source $::env(PLATFORM_DIR)/setRC.tcl
     estimate_parasitics -placement
 }
