@@ -152,3 +152,4 @@ clean:
 include checks.mk
 include tests/scan/scan.mk
 include eco/eco.mk
+include tests/mutants/mutants.mk
