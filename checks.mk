@@ -17,12 +17,16 @@ FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
 CI_STEPS = function place check-floorplan check-placed equiv early check-xprop check-scan check-capture check-vt \
            check-floorplan-selftest check-placed-selftest equiv-selftest check-xprop-selftest \
-           check-scan-selftest check-capture-selftest check-vt-selftest \
-           grade-place grade-check-floorplan grade-early grade-check-slot-selftest
+           check-scan-selftest check-capture-selftest check-vt-selftest
+CI_GRADE_STEPS = grade-place grade-check-floorplan grade-early grade-check-slot-selftest
+CI_GRADE_LOG = build/ci/grade.log
 
-# every step runs, and the last line counts them
+# Every step runs, and the last line counts them. The grade's steps need A0's floorplan, so they
+# start in the background once A0 is placed, and their results are counted at the end.
 ci:
-	@passed=0; failed=0; \
+	@mkdir -p $(dir $(CI_GRADE_LOG)); \
+	: > $(CI_GRADE_LOG); \
+	passed=0; failed=0; grade_job=; \
 	for step in $(CI_STEPS); do \
 	    echo "== $$step"; \
 	    start=$$(date +%s); \
@@ -31,7 +35,24 @@ ci:
 	    else \
 	        echo "FAIL $$step ($$(( $$(date +%s) - start )) s)"; failed=$$((failed + 1)); \
 	    fi; \
+	    if [ $$step = place ]; then \
+	        for grade_step in $(CI_GRADE_STEPS); do \
+	            echo "== $$grade_step"; \
+	            start=$$(date +%s); \
+	            if $(MAKE) --no-print-directory $$grade_step THREADS=$(CHECK_THREADS); then \
+	                echo "PASS $$grade_step ($$(( $$(date +%s) - start )) s)"; \
+	            else \
+	                echo "FAIL $$grade_step ($$(( $$(date +%s) - start )) s)"; \
+	            fi; \
+	        done > $(CI_GRADE_LOG) 2>&1 & \
+	        grade_job=$$!; \
+	    fi; \
 	done; \
+	if [ -n "$$grade_job" ]; then wait $$grade_job; fi; \
+	cat $(CI_GRADE_LOG); \
+	grade_passed=$$(grep -c '^PASS grade-' $(CI_GRADE_LOG) || true); \
+	passed=$$((passed + grade_passed)); \
+	failed=$$((failed + $(words $(CI_GRADE_STEPS)) - grade_passed)); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

@@ -6,7 +6,8 @@ its changes to bank selection and learn were reviewed again in the same way.
 Each row is a failing case that the review showed, with its fix and the run
 that covers it. Cases R1 to R8 come from the first review and S1 to S3 from
 the second. Case F1 comes from the change to five length classes after trial
-synthesis.
+synthesis, and cases G1 to G4 from the review of the 1.2 GHz grade against
+the released design's measured figures.
 
 .. list-table::
    :header-rows: 1
@@ -168,3 +169,44 @@ synthesis.
        answered in 18 cycles, longest latency 11 cycles (commit 57eab9f).
        Model run 0.486 headers per cycle for random flows and 0.480 for the
        worst flow, with learn back to back (commit 249a2fd)
+   * - G1. The released outline holds the released cells and SRAMs at
+       exactly 50% (18,661 um2 of 37,325). A grade whose synthesis at 833 ps
+       adds 3% of standard-cell area starts at 50.6%, and at 8% at 51.6%,
+       while the plan kept both the outline and the 50% start.
+     - Medium
+     - The outline is the one held, because the grade fills the same slot.
+       Its starting utilization is reported by the floorplan check and held
+       at 52% or less, about 10% growth of the released standard-cell area.
+     - * ``make grade-check-floorplan``, item ``start_utilization``
+       * Synthesized area beside the release's in the grade's run record
+     - Met. 18,754 um2, 50.2%, against 18,661 um2 released (commit d2f2f7c)
+   * - G2. Four SRAMs of 84 um in each column take 336 um of the 432 um
+       height, so keeping their places fixes the band at 170.4 to 261.4 um,
+       while the plan listed the band height among the floorplan's levers.
+     - Medium
+     - Struck from the levers. The floorplan's freedom is the logic region
+       within the spine, the placement of the learn registers and bank
+       controllers, and the clock tree.
+     - * ``make grade-check-floorplan``, items ``slot_macros`` and ``band``
+         against A0's routed DEF
+     - Met. Eight SRAMs in the released places and orientations, band 170.40
+       to 261.36 um (commit d2f2f7c)
+   * - G3. In the released outline the far result transport is about 261 um,
+       not 250, and the tree's 54 ps of skew can work against it: (676 - 54)
+       x 0.95 = 591 ps, 2.3 ps per um against the 2.6 stated.
+     - Low
+     - The plan gives 240 and 261 um with the skew taken against them, 2.5
+       and 2.3 ps per um.
+     - * Placed and routed timing at SS of the request and result
+         transports of every bank, ``make grade-path-groups``
+     - Met. Requests keep +472.6 ps or more and results +584.4 ps or more
+       after routing (grade run record, commit d2f2f7c)
+   * - G4. The SRAM power taken for IR, 5.4 mW, seemed kinder than the 8.3 mW
+       per SRAM of the released power run.
+     - None
+     - No fault. The sign-off adds the stated macro power to each SRAM's own
+       Liberty power, so the released 8.3 mW is about 3.3 mW from Liberty
+       plus 5 mW, and the grade takes 5.4 mW plus the Liberty power at its
+       own activity.
+     - * The grade's recorded power and IR figures
+     - See the README's table of the grade

@@ -57,7 +57,18 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+# Where a short input path and long setup paths meet in one gate before a register, the hold repair
+# would put its delay cells on the shared D net. Those nets are held, so that the cells go on the
+# short path's own branch.
+set hold_kept {}
+if {[info exists ::env(HOLD_KEEP_OFF_D)]} {
+    set hold_kept [get_nets -of_objects [get_pins -of_objects [get_cells $::env(HOLD_KEEP_OFF_D)] -filter "name == D"]]
+    set_dont_touch $hold_kept
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+if {[llength $hold_kept] > 0} {
+    unset_dont_touch $hold_kept
+}
 detailed_placement
 check_placement
 

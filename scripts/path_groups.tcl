@@ -26,6 +26,12 @@ set groups [list \
     output_ports [list -to [all_outputs]] \
     all [list]]
 
+# each bank's transports, since the far banks set the transport budgets
+for {set bank 0} {$bank < 8} {incr bank} {
+    lappend groups request_bank$bank [list -from [get_cells u_router.request_*] -to [get_cells u_bank\[$bank\].u_controller.access_*]]
+    lappend groups result_bank$bank [list -from [get_cells u_bank\[$bank\].u_controller.result_*] -to [get_cells u_resolver.arrived_*]]
+}
+
 set report [open $::env(GROUPS_REPORT) w]
 foreach {corner check} {slow max fast min} {
     foreach {name selection} $groups {
