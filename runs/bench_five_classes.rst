@@ -228,7 +228,9 @@ estimate from its state sequence. The lone header with a shared bank meets
 the latency bound with no cycle to spare.
 
 The equivalence of mutants 29, 98 and 109 rests on the reading above, not on
-a proof, and the sign-off's own proof did not settle them. The bench checks
+a proof, and the sign-off's own proof did not settle them. The proofs since
+tried with the equivalence checker, and the bench that now catches mutant 109,
+are recorded in "Proofs of mutants 29, 98 and 109". The bench checks
 the wait states of a core-domain transfer only with the bus master of the
 bench, which always idles for a cycle or more between transfers, and in one
 pair of back-to-back reads. A check of that pair was seen to fail on a copy
