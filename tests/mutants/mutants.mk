@@ -67,7 +67,7 @@ equiv-mutant-%: FORCE
 	@test -f $(RELEASED_NETLIST) || { echo "FAIL $(RELEASED_NETLIST) missing, run equiv-released"; exit 1; }
 	$(call mutant_proof,$*,$(MUTANT_BUDGET))
 
-# Mutant 105 changes the read data port in the first idle cycle after a fabric reset, so the
+# Mutant 105 changes the read data port a few cycles after reset, so the
 # checker must answer with the difference, not run out of time.
 equiv-mutants-selftest: equiv-released
 	$(call mutant_proof,$(MUTANT_SELFTEST),300)
