@@ -153,3 +153,4 @@ include checks.mk
 include tests/scan/scan.mk
 include eco/eco.mk
 include tests/mutants/mutants.mk
+include tests/mutants/mutant_27.mk
