@@ -108,7 +108,8 @@ $(B0_DIR)/views_inputs.stamp: $(B0_DIR)/6_final.spef
 # A release compares with the record.
 SIGNOFF_FLAGS ?=
 GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
-GRADE_CHECKS = check-clocks list-unscanned check-vt-routed check-floorplan check-slot-selftest
+GRADE_CHECKS = check-clocks list-unscanned check-vt-routed check-floorplan check-slot-selftest check-slot-lef \
+               check-slot-lef-selftest
 signoff: $(RESULTS_DIR)/6_final.gds b0 $(B0_DIR)/6_final.gds views grade-gds grade-views
 	status=0; \
 	signoff run signoff/$(GRADE).toml $(GRADE_SIGNOFF_FLAGS) || status=1; \

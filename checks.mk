@@ -17,7 +17,7 @@ FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
 CI_STEPS = function place check-floorplan check-placed equiv early check-xprop check-scan check-capture check-vt \
            check-floorplan-selftest check-placed-selftest equiv-selftest check-xprop-selftest \
-           check-scan-selftest check-capture-selftest check-vt-selftest
+           check-scan-selftest check-capture-selftest check-vt-selftest test-mutants
 CI_GRADE_STEPS = grade-place grade-check-floorplan grade-early grade-check-slot-selftest
 CI_GRADE_LOG = build/ci/grade.log
 
@@ -80,6 +80,24 @@ FLOORPLAN_SETTINGS = --settings flow/config.mk $(addprefix --settings ,$(LEVEL_S
 
 check-floorplan:
 	python3 scripts/check_floorplan.py $(PLACED_DEF) $(FLOORPLAN_LEFS) $(FLOORPLAN_SETTINGS) $(FLOORPLAN_CHAINS) $(FLOORPLAN_SLOT)
+
+# the grade's abstract against A0's: footprint and every signal pin's shapes
+SLOT_LEF ?= build/$(DESIGN_NAME)/views/$(DESIGN_NAME).lef
+.PHONY: check-slot-lef check-slot-lef-selftest
+check-slot-lef:
+	python3 scripts/compare_lef.py $(RESULTS_DIR)/views/$(DESIGN_NAME).lef $(SLOT_LEF)
+
+# the copy moves the first pin rectangle of the abstract
+check-slot-lef-selftest:
+	@mkdir -p $(CHECKS_DIR)/cases
+	sed '0,/RECT [0-9.]* /s//RECT 1.000 /' $(RESULTS_DIR)/views/$(DESIGN_NAME).lef > $(CHECKS_DIR)/cases/moved_pin.lef
+	@! cmp -s $(RESULTS_DIR)/views/$(DESIGN_NAME).lef $(CHECKS_DIR)/cases/moved_pin.lef || { echo "FAIL no pin moved in the copy"; exit 1; }
+	@status=0; python3 scripts/compare_lef.py $(CHECKS_DIR)/cases/moved_pin.lef $(SLOT_LEF) > $(CHECKS_DIR)/cases/moved_pin_lef.log || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL lef_pins: .* 1 changed' $(CHECKS_DIR)/cases/moved_pin_lef.log; then \
+	    echo "PASS check-slot-lef fails on an abstract with a pin moved"; \
+	else \
+	    echo "FAIL check-slot-lef gave exit $$status on an abstract with a pin moved"; exit 1; \
+	fi
 
 # the copy moves the first result pin one track along the east edge
 check-slot-selftest:
