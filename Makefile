@@ -144,6 +144,11 @@ grade-%: FORCE
 	$(MAKE) --no-print-directory floorplan
 	$(MAKE) --no-print-directory LEVEL=$(GRADE) $*
 
+# the grade's routed layout for its run record, committed
+doc/layout_1200.png: build/$(GRADE)/6_final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=0.45 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee build/$(GRADE)/doc_picture.log
+
 model:
 	python3 model/run_model.py
 
