@@ -209,4 +209,6 @@ the released design's measured figures.
        plus 5 mW, and the grade takes 5.4 mW plus the Liberty power at its
        own activity.
      - * The grade's recorded power and IR figures
-     - See the README's table of the grade
+     - Checked. 90.6 mW in all, of which the eight SRAMs 71.2 mW, and a
+       static IR drop of 0.97% against 3% (recorded sign-off run of the
+       grade, commit ac8a229)

@@ -7,7 +7,8 @@ handshake tracker to the north and the port statistics block to the south.
 Eight ``fakeram_256x128`` SRAMs fill its west and east edges, and its logic
 lies in a band across the middle and in the spine between the SRAM columns.
 The block has five length classes (``CLASSES`` = 5) and comes in two
-steppings, A0 and B0, with the same function, pins and outline. The behavior
+steppings, A0 and B0, with the same function, pins and outline, and in a
+1.2 GHz grade for the same slot. The behavior
 at the ports and registers is specified in "Connection-ID matcher
 interface".
 
@@ -531,12 +532,92 @@ sign-off run (a clean checkout of commit 3230dac, SIGNOFF PASS) gives:
      - 84.6 mW, 0.91%
      - 84.6 mW, 0.91%
 
+The 1.2 GHz grade
+-----------------
+
+The 1.2 GHz grade, ``cid_matcher_1200``, is the same RTL laid out anew for a
+core clock of 833 ps. It fits the slot of A0: the outline, the SRAM places
+and orientations, and every pin's place, layer and order are A0's, and its
+LEF has A0's size and pin shapes, so a floorplan made with A0's LEF serves
+the grade. Its timing views, netlist, parasitics and GDS are its own, and a
+chip that uses the grade must be timed with them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - A0
+     - 1.2 GHz grade
+   * - ``clk`` period
+     - 889 ps
+     - 833 ps
+   * - Hold uncertainty, every clock and mode
+     - 5 ps
+     - 10 ps
+   * - Max transition on data nets
+     - 120 ps
+     - 90 ps
+   * - Clock crossings and ``rst_n``, bound
+     - 889 ps
+     - 833 ps
+   * - Port budgets
+     - Header 400 ps, result 445 ps, learn 355 ps, AHB 2.0 ns
+     - The same in ps
+   * - Database
+     - Built by the flow from the RTL
+     - Built by the flow from the RTL, synthesized against 833 ps, with the
+       outline and pins of A0
+   * - Constraints
+     - ``constraints/``
+     - ``constraints/cid_matcher_1200/``
+   * - Build folder and views
+     - ``build/cid_matcher/``
+     - ``build/cid_matcher_1200/``, written by ``make grade-views``
+
+Every figure of the grade below comes from the whole sign-off run recorded on
+a clean checkout of commit ac8a229 (``SIGNOFF PASS``, 28 checks, figures in
+``runs/signoff.csv``), and the SRAM clock advance from ``make
+grade-check-clocks`` on the same build.
+
+.. list-table:: The grade against A0, recorded sign-off runs of ac8a229 and 859ec5e
+   :header-rows: 1
+
+   * - Figure
+     - A0
+     - 1.2 GHz grade
+   * - Setup slack at SS
+     - +48.9 ps
+     - +29.5 ps
+   * - Hold slack at FF, with the design's own uncertainty
+     - +9.5 ps (5 ps)
+     - +6.2 ps (10 ps)
+   * - Worst transition on data nets at SS
+     - 89.6 ps
+     - 80.0 ps
+   * - Clock latency at the registers (mean at SS), port register skew
+     - 258.4 ps, 14.2 ps
+     - 269.9 ps, 9.8 ps
+   * - SRAM clock pins ahead of their launch registers
+     - 18.5 to 28.4 ps at FF, 43.4 to 64.6 ps at SS
+     - 21.0 to 23.1 ps at FF, 46.3 to 55.5 ps at SS
+   * - Standard cells, SLVT share
+     - 68,284, 8.7%
+     - 74,463, 9.7%
+   * - Power, static IR drop
+     - 84.6 mW, 0.91%
+     - 90.6 mW, 0.97% with 5.4 mW taken for each SRAM
+   * - Rate at five classes
+     - 545.6 Mpps
+     - 582.0 Mpps (0.485 headers per cycle)
+
 Hand-off views
 --------------
 
 ``make views`` writes the views of A0 into ``build/cid_matcher/views/`` and,
 once B0's ECO or its routed GDS is in place, those of B0 into
-``build/cid_matcher_b0/views/``. The views of a stepping are written again
+``build/cid_matcher_b0/views/``. ``make grade-views`` writes those of the
+1.2 GHz grade into ``build/cid_matcher_1200/views/``, from its own
+constraints. The views of a stepping are written again
 only when its routed database, netlist, parasitics, GDS, constraints or the
 view script change, and the target fails when a view is missing or empty.
 Each Liberty corner is written in a session of its own, from constraints

@@ -47,7 +47,7 @@ rising edge of ``hclk``. The two clocks are asynchronous.
      - in
      - 1
      -
-     - Core clock, 1.125 GHz
+     - Core clock, 1.125 GHz (1.2 GHz in the 1.2 GHz grade)
    * - ``rst_n``
      - in
      - 1
@@ -236,6 +236,8 @@ With headers offered every cycle and learn requests offered back to back,
 the block must carry at least one header every two cycles (562.5 Mpps at
 1.125 GHz) at three or four classes, and one every 2.5 cycles (450 Mpps) at
 five. This holds for random windows and for a burst of one repeated window.
+The 1.2 GHz grade carries the same headers per cycle, and at five classes
+must reach 562.5 Mpps, 0.469 headers per cycle at 1.2 GHz.
 
 Storage
 -------
@@ -451,7 +453,7 @@ A core-domain register is reached through a request and acknowledge
 handshake between the clocks, so such a transfer is extended by wait states
 (``ahb_hreadyout`` low). With ``clk`` at 1.125 GHz and ``hclk`` at 250 MHz
 it has 4 wait states, or 5 when its address phase falls in the last cycle of
-another core-domain transfer, because a new request waits until the
+another core-domain transfer (the same with ``clk`` at 1.2 GHz), because a new request waits until the
 acknowledge of the previous one is seen low. These are the counts of the
 RTL, and in silicon a synchronizer that resolves late can add one. A counter
 read returns the value at one core cycle during the transfer. While
@@ -514,7 +516,8 @@ the core through a synchronizer that ``hresetn`` does not reset. ``hresetn`` mus
 synchronous to ``hclk``. ``STATUS.CORE_DOWN`` is set by the core reset and
 clears once the core has seen the handshake request low after the reset and
 at least 16 ``clk`` cycles have passed since the reset ended (this assumes
-that ``hclk`` runs at no less than 100 MHz while ``clk`` runs at 1.125 GHz),
+that ``hclk`` runs at no less than 100 MHz while ``clk`` runs at 1.125 GHz or
+1.2 GHz, where 16 cycles are 14.2 or 13.3 ns),
 so that a core reset shorter than one ``hclk`` period during a core-domain
 transfer gives an ERROR response and no change, never a change with an
 ERROR or an OKAY without a change.

@@ -193,8 +193,41 @@ in um2, without the 11,236 um2 of the SRAMs.
      - 0
      - 9,558
 
+   * - `grade_1200`_, 1.2 GHz grade with the released settings
+     - d2f2f7c
+     - GDS; slack, electrical, clocks and frozen PASS
+     - +17.3 (sign-off +16.3)
+     - 0
+     - +8.5 (sign-off +8.7, 10 ps uncertainty)
+     - 0
+     - 0
+     - 9,848 (placement)
+   * - `grade_1200`_, hold delay cells kept off the learn window D nets
+     - ac8a229
+     - GDS; slack and electrical PASS
+     - +23.2 (sign-off +29.5)
+     - 0
+     - +6.7 (sign-off +6.2)
+     - 0
+     - 0
+     - 10,161
+   * - `grade_1200`_, whole sign-off run of a clean checkout, recorded
+     - ac8a229
+     - Sign-off, PASS; clock check, floorplan and slot checks PASS
+     - +29.5
+     - 0
+     - +6.2 (10 ps uncertainty)
+     - 0
+     - 0
+     - 10,161
+
 The sign-off rows give the sign-off command's own figures (extracted afresh,
 one corner a session), and its cell area leaves out taps and fill.
+
+Records without a layout run of their own: `placement_growth`_ (the cells
+that A0's placement adds and why), `learn_window_path`_ (the learn window
+paths of the four- and five-class layouts) and `mutant_proofs`_ (the
+equivalence proofs of mutants 29, 98 and 109).
 
 Releases
 --------
@@ -238,3 +271,7 @@ The testbench and model runs at five classes are recorded in
 .. _a0_five_classes: a0_five_classes.rst
 .. _b0_eco: b0_eco.rst
 .. _bench_five_classes: bench_five_classes.rst
+.. _grade_1200: grade_1200.rst
+.. _placement_growth: placement_growth.rst
+.. _learn_window_path: learn_window_path.rst
+.. _mutant_proofs: mutant_proofs.rst
