@@ -277,8 +277,11 @@ module cid_matcher_resolver_tb;
   int          results = 0;
   int          hits = 0;
 
+  // Outputs are known only once the core reset has taken effect.
+  logic checking = 1'b0;
+
   always @(posedge clk) begin
-    if (res_valid && res_ready) begin
+    if (checking && res_valid && res_ready) begin
       if (expected_results.size() == 0) begin
         fail($sformatf("result %h without a header", res_data));
       end else begin
@@ -382,6 +385,7 @@ module cid_matcher_resolver_tb;
     hresetn <= 1'b1;
     repeat (2) @(negedge hclk);
     rst_n <= 1'b1;
+    checking <= 1'b1;
     waited = 0;
     while (!(hdr_ready && lrn_ready) && waited < 2000) begin
       @(negedge clk);
