@@ -129,7 +129,8 @@ if {[info exists ::env(SLOT_DEF)]} {
     # every pin's shape, layer and place as in the released slot
     set tech [ord::get_db_tech]
     set copied 0
-    foreach line $slot_lines {
+    set first [lsearch -regexp $slot_lines {^PINS }]
+    foreach line [lrange $slot_lines $first end] {
         if {[regexp {^\s*- (\S+) \+ NET } $line -> pin_name]} {
             set bterm [$block findBTerm $pin_name]
             if {$bterm eq "NULL"} { error "pin $pin_name of the slot is not a port of the design" }
