@@ -17,7 +17,7 @@ FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
 CI_STEPS = function place check-floorplan check-placed equiv early check-xprop check-scan check-capture check-vt \
            check-floorplan-selftest check-placed-selftest equiv-selftest check-xprop-selftest \
-           check-scan-selftest check-capture-selftest check-vt-selftest test-mutants
+           check-scan-selftest check-capture-selftest check-vt-selftest test-mutants test-mutant-27
 CI_GRADE_STEPS = grade-place grade-check-floorplan grade-early grade-check-slot-selftest
 CI_GRADE_LOG = build/ci/grade.log
 

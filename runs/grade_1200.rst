@@ -294,9 +294,11 @@ stages), the SLVT share (5.7% synthesized, 9.7% routed), the floorplan check
 against A0's routed DEF (30 targets met) and its moved-pin self-test.
 
 The mutants check of the grade's run left survivor 27 (bit 3 of
-``pending_a_q`` of resolver entry 7) beside 29, 98 and 109. The locked
-testbench runs here with a core period of 0.833 ns against a 4 ns fabric
-clock, so its traffic meets the resolver in other cycles than at 0.889 ns.
+``pending_a_q`` of resolver entry 7) beside 29, 98 and 109. At 0.889 ns only
+the random run with seed 1 catches it, by one learn access that holds the
+class 3 bucket A probe of a header in entry 7, and at 0.833 ns the same seed
+draws other traffic. A resolver bench now catches it at both periods
+(`mutant_27`_).
 
 A0 and B0 rebuilt
 -----------------
@@ -342,4 +344,5 @@ ps with the fix, to +6.2 ps, on scan input paths inside the router that the
 fix does not touch; why they moved was not traced.
 
 .. _placement_growth: placement_growth.rst
+.. _mutant_27: mutant_27.rst
 .. _learn_window_path: learn_window_path.rst
