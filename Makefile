@@ -160,3 +160,4 @@ include tests/scan/scan.mk
 include eco/eco.mk
 include tests/mutants/mutants.mk
 include tests/mutants/mutant_27.mk
+include tests/formal/formal.mk
