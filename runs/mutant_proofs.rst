@@ -187,3 +187,198 @@ synthesis of each copy. An attempt with open tools on the same wrapper, a
 Yosys miter of the released and mutated RTL of the store and learn engine
 from an all-zero start given to ABC's ``pdr``, was stopped by its 900 s limit
 at frame 18 with no answer.
+
+Unit proofs of mutants 29 and 98 with open tools
+------------------------------------------------
+
+Mutants 29 and 98 are now proved equivalent with Yosys and SBY, on the
+smallest unit that contains the change and every reader of the changed
+register. Each unit is built twice in one miter, once from the released RTL
+and once from a copy with the mutant's patch, with the same inputs and the
+same reset. Every output of the unit is asserted equal in every cycle after
+the first, and SBY proves the assertions by k-induction, which is unbounded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Unit and miter
+     - Inputs
+     - Property
+   * - Mutant 29
+     - ``cidm_store`` and ``cidm_learn``, wired as in ``cid_matcher``
+       (``tests/formal/store_learn_miter.sv``)
+     - All free
+     - The store's ``found_*`` and ``store_used`` and every output of the
+       learn engine are equal
+   * - Mutant 98
+     - ``cidm_learn`` (``tests/formal/learn_miter.sv``)
+     - Free, with ``bank_read_valid`` assumed high only five cycles after a
+       read request
+     - Every output of the learn engine is equal
+   * - Read return
+     - ``cidm_router`` and the eight ``cidm_bank``, wired as in
+       ``cid_matcher``, SRAM read data free
+       (``tests/formal/learn_return.sv``)
+     - All free
+     - ``learn_read_valid`` is high only five cycles after
+       ``learn_request_valid`` with ``learn_request_write`` low, with no
+       reset in between
+
+The learn engine reads ``free_index`` only through ``store_free_index``,
+and nothing else in ``cid_matcher`` reads either, so the first unit holds
+every reader of the register that mutant 29 changes. Mutant 98 changes only
+``match``, which the learn engine alone reads. The store and learn engine
+take their lookup and write ports only from each other, so the other inputs
+of the first unit can be left free. The learn engine of the second unit
+needs one assumption, because a third bank read in the last ``WAIT_READ``
+cycle does change the outputs of mutant 98. The read return proof
+discharges it on the router and banks that drive ``bank_read_valid``, with
+their learn request inputs free, so it holds whatever the learn engine
+requests. Its history register is built from the released copy's requests,
+which the miter proves equal to the mutated copy's.
+
+Both miters start with ``rst`` high in the first cycle, and every register
+of the two copies starts with the same value. ``rst`` is free after that,
+so resets in mid-operation are covered. The store and router have clock
+gates, so those two proofs run with ``multiclock on`` and the latch model of
+the gate cell from the unit benches (``tests/unit/ICGx1_ASAP7_75t_R.sv``).
+
+Invariants and register sharing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A miter that asserts only its outputs is not inductive, so each miter also
+asserts the invariants of the reading in "Testbench and model at five
+classes", section Mutants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Miter
+     - Register that may differ
+     - Invariant
+   * - Mutant 29
+     - ``free_index`` in the store
+     - Equal or ``free_found`` low
+   * - Mutant 29
+     - ``store_free_index`` in the learn engine
+     - Equal or ``store_free`` low
+   * - Mutant 98
+     - ``match``
+     - Equal in ``DECIDE``, and in ``MATCH`` the mutated ``match`` equals
+       the released ``entry_match``
+   * - Mutant 98
+     - (released copy)
+     - No read in flight outside ``WAIT_READ``, reads seen plus reads in
+       flight plus the current request at most 2 in ``WAIT_READ``, no reads
+       seen from ``HASH_KEY`` to ``READ_B``, and a bank request held only in
+       ``READ_B``, ``WAIT_READ`` (reads) and ``WAIT_WRITE`` (writes)
+
+Every other register pair is asserted equal. These pairs are not written by
+hand: ``tests/formal/share_registers.py`` finds them in the flattened miter
+(120 pairs for mutant 29, 39 for mutant 98), adds the assertion and the
+start assumption for each, and makes the mutated logic read the released
+register. That rewrite is sound because a reader then sees a value that the
+added assertion holds equal to its own. It is needed because the solver
+cannot show two separate copies of the CRC trees equal bit by bit. A first
+store and learn miter with every pair asserted but not shared had no answer
+after 900 s (yices at basecase step 1), and two copies of ``cidm_crc_frame``
+with equal inputs had none after 120 s. With the logic shared, Yosys merges
+the two copies, and only the logic behind the registers that may differ is
+left to the solver.
+
+Results
+~~~~~~~
+
+``make prove-mutants`` at commit 2f3e250 (the miters, script and patches in
+d48a9c1, the include line in 378dcdc):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Engine
+     - Verdict
+     - Time
+   * - Read return
+     - smtbmc yices, k-induction, depth 4
+     - PASS
+     - 3 s
+   * - Mutant 29
+     - smtbmc yices, k-induction, depth 4
+     - PASS
+     - 154 s
+   * - Mutant 98
+     - smtbmc z3, k-induction, depth 1
+     - PASS
+     - 23 s
+
+.. code-block:: text
+
+   PASS learn reads return five cycles after their request (3 s)
+   PASS mutant 29 equal to the released RTL at the outputs of the store and learn engine (154 s)
+   PASS mutant 98 equal to the released RTL at the outputs of the learn engine (23 s)
+
+On the learn miter yices gave no answer to the induction step in 300 s at
+depth 1, and ABC's ``pdr`` was stopped by hand at frame 15 after about two
+minutes, so that proof uses z3. A first version of the
+in-flight invariant summed into 3 bits, and the induction step found the
+overflow (8 counted as 0) at once.
+
+``make prove-mutants-selftest`` applies a change that reaches the outputs
+to each unit and passes only if the proof does not pass and a bounded run
+of the same miter ends in a trace:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Change
+     - Proof
+     - Bounded run
+   * - ``store_free_index_odd.patch``
+     - ``free_index`` odd whenever a free entry is found
+     - FAIL at basecase step 1 (exit 2, 6 s)
+     - Trace at step 1, ``free_index`` invariant (6 s)
+   * - ``learn_match_early.patch``
+     - ``match`` loaded in ``READ_B``, before the reads arrive
+     - Induction fails (exit 4, 3 s)
+     - Trace at step 13, ``MATCH`` invariant (32 s)
+   * - ``bank_read_early.patch``
+     - A learn read returned one cycle early
+     - Induction fails (exit 4, 2 s)
+     - Trace at step 7, bank stage of the return (2 s)
+
+.. code-block:: text
+
+   PASS store_free_index_odd.patch in the store and learn miter refuted, proof exit 2, trace found in 6 s
+   PASS learn_match_early.patch in the learn miter refuted, proof exit 4, trace found in 32 s
+   PASS bank_read_early.patch in the read return proof refuted, proof exit 4, trace found in 2 s
+
+What is proved
+~~~~~~~~~~~~~~
+
+For mutant 29 the outputs of the store and learn engine are equal to the
+released ones in every cycle after a reset, for every input sequence. For
+mutant 98 the outputs of the learn engine are equal for every input
+sequence in which bank reads return as the router and banks return them,
+and the read return proof shows that they always do. The rest of
+``cid_matcher`` is the same in the released and mutated designs and sees
+the unit only through these outputs, so the whole block, with the same
+power-up values, gives the same values at its ports and at every register
+outside the unit. Mutants 29 and 98 are therefore equivalent to the
+released RTL, and no test can catch them.
+
+What remains unchecked
+~~~~~~~~~~~~~~~~~~~~~~
+
+The proofs rest on ``share_registers.py``, which the project wrote, and on
+its argument above. The gate cell is the unit benches' model, not the
+kit's, and inputs may change on either clock phase in the two multiclock
+proofs, which allows more behaviours than the design has. The units start
+from equal power-up values in both copies. Each self-test ends on an
+invariant before the changed value reaches an output, so it shows that the
+miter sees the change, not that the output assertion alone would.
+The sign-off's mutants check runs only the top-level bench, so 29 and 98
+stay on its list of survivors. The equivalence checker was not rerun on
+them, and neither target runs in CI.
