@@ -6,7 +6,9 @@ reading of the RTL in "Testbench and model at five classes", section Mutants.
 Each has now been applied to a copy of the released RTL, synthesized and given
 to the equivalence checker. The checker finds the difference of mutant 109
 at the enable pin of its SRAM, and a new bench of the SRAM enables catches it.
-The proofs of mutants 29 and 98 give no answer, and these two stay open.
+The checker's proofs of mutants 29 and 98 give no answer. An open formal
+tool then proved both equivalent by k-induction on miters of the units that
+they change (section Formal proofs of mutants 29 and 98 below).
 
 The mutants
 -----------
