@@ -8,7 +8,7 @@ to the equivalence checker. The checker finds the difference of mutant 109
 at the enable pin of its SRAM, and a new bench of the SRAM enables catches it.
 The checker's proofs of mutants 29 and 98 give no answer. An open formal
 tool then proved both equivalent by k-induction on miters of the units that
-they change (section Formal proofs of mutants 29 and 98 below).
+they change (section Unit proofs of mutants 29 and 98 with open tools).
 
 The mutants
 -----------
@@ -179,8 +179,8 @@ The bench also passes in Verilator on the released RTL.
 What failed or went unchecked
 -----------------------------
 
-Mutants 29 and 98 are open: equivalent by reading, not proved by the
-checker, and not caught by any test. The new bench is not in
+The checker did not prove mutants 29 and 98, and no test catches them. The
+section below proves them with open tools. The new bench is not in
 ``tests/unit/run.sh`` and not among the runs of ``design.json``, and the
 sign-off's mutants check runs only the top-level bench, so mutant 109 will
 still be a survivor there. The proofs compare synthesized netlists, so they
