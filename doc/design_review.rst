@@ -179,7 +179,8 @@ the released design's measured figures.
        at 52% or less, about 10% growth of the released standard-cell area.
      - * ``make grade-check-floorplan``, item ``start_utilization``
        * Synthesized area beside the release's in the grade's run record
-     - Met. 18,754 um2, 50.2%, against 18,661 um2 released (commit d2f2f7c)
+     - Met. 18,754 um2, 50.2%, against 18,661 um2 released (commit ac8a229,
+       ``make signoff``)
    * - G2. Four SRAMs of 84 um in each column take 336 um of the 432 um
        height, so keeping their places fixes the band at 170.4 to 261.4 um,
        while the plan listed the band height among the floorplan's levers.
@@ -190,7 +191,7 @@ the released design's measured figures.
      - * ``make grade-check-floorplan``, items ``slot_macros`` and ``band``
          against A0's routed DEF
      - Met. Eight SRAMs in the released places and orientations, band 170.40
-       to 261.36 um (commit d2f2f7c)
+       to 261.36 um (commit ac8a229, ``make signoff``)
    * - G3. In the released outline the far result transport is about 261 um,
        not 250, and the tree's 54 ps of skew can work against it: (676 - 54)
        x 0.95 = 591 ps, 2.3 ps per um against the 2.6 stated.
@@ -199,8 +200,8 @@ the released design's measured figures.
        and 2.3 ps per um.
      - * Placed and routed timing at SS of the request and result
          transports of every bank, ``make grade-path-groups``
-     - Met. Requests keep +472.6 ps or more and results +584.4 ps or more
-       after routing (grade run record, commit d2f2f7c)
+     - Met. Requests keep +461.6 ps or more and results +584.8 ps or more
+       after routing at SS (grade run record, commit ac8a229)
    * - G4. The SRAM power taken for IR, 5.4 mW, seemed kinder than the 8.3 mW
        per SRAM of the released power run.
      - None
