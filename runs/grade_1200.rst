@@ -293,6 +293,16 @@ design: ``check-clocks`` (22 passed, 0 failed; insertion 334.8 ps and skew
 stages), the SLVT share (5.7% synthesized, 9.7% routed), the floorplan check
 against A0's routed DEF (30 targets met) and its moved-pin self-test.
 
+The same ``make signoff`` went on with A0's whole sign-off run (``SIGNOFF
+PASS cid_matcher: 28 passed``, record 22 of 22 within its bounds), A0's clock
+check (22 passed) and off-chain flops, and B0's whole run (``SIGNOFF PASS
+cid_matcher_b0: 29 passed``). It then stopped in B0's disturbance check with
+``OSError: [Errno 28] No space left on device``, because earlier builds had
+filled the disk. Once the disk was cleared, ``make b0 check-disturbance
+check-hold-buffers equiv-b0`` on the same build passed (0.018% disturbed,
+hold buffers 0.64% of the cell area, B0 equal to A0's netlist and to the
+RTL).
+
 The mutants check of the grade's run left survivor 27 (bit 3 of
 ``pending_a_q`` of resolver entry 7) beside 29, 98 and 109. At 0.889 ns only
 the random run with seed 1 catches it, by one learn access that holds the
