@@ -6,8 +6,8 @@ grade-gds``), with the flow settings of the released A0 and its own
 constraints: ``clk`` at 833 ps, 10 ps of hold uncertainty on every clock and
 90 ps of transition on data nets. The floorplan takes the outline and every
 pin from A0's floorplan, and places the SRAMs by the released script, so the
-slot is A0's. That run met every target, with the learn window paths at
-+16.3 ps by sign-off. The second run, at commit ac8a229, keeps the hold
+slot is A0's. That run passed the sign-off's slack, electrical, clock and
+frozen checks, with the learn window paths at +16.3 ps. The second run, at commit ac8a229, keeps the hold
 repair's delay cells off the learn window D nets and is the grade that was
 signed off.
 
@@ -53,7 +53,8 @@ Placement adds 554 port buffers and 12,566 transition buffers, against 9,510
 at A0, because the transition limit falls from 120 to 90 ps (the cause is
 given in `placement_growth`_). The setup repair then removes 4,583 buffers,
 inserts 10,989 and resizes most cells, 27,283 of them to another threshold.
-The clock tree step adds 804 hold buffers and global routing 43.
+The clock tree step adds 804 hold buffers and the repair after global
+routing 1,244.
 
 .. image:: ../doc/layout_1200.png
    :width: 120
