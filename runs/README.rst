@@ -244,6 +244,12 @@ Releases
      - A0 and B0 at five length classes
      - ``make signoff SIGNOFF_FLAGS="--release -j 10"`` on a clean checkout
        of cb027c4: A0 and B0 SIGNOFF PASS, and the project's own checks
+   * - 1.1
+     - The commit that adds this row (tag ``v1.1``), built from e002dae
+     - A0 and B0 as released, and the 1.2 GHz grade
+     - The release runs of the grade, A0 and B0 on a clean checkout of
+       e002dae, SIGNOFF PASS each, and the project's own checks (see
+       `grade_1200`_)
 
 Release 1.0 was ``make signoff SIGNOFF_FLAGS="--release -j 10"`` on a clean
 checkout of commit cb027c4, 79 minutes, ending without error:

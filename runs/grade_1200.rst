@@ -311,6 +311,32 @@ class 3 bucket A probe of a header in entry 7, and at 0.833 ns the same seed
 draws other traffic. A resolver bench now catches it at both periods
 (`mutant_27`_).
 
+Release runs
+------------
+
+Release 1.1 was built from a clean checkout of commit e002dae. ``make
+signoff SIGNOFF_FLAGS="--release -j 5"`` there ran beside the sign-off of
+ac8a229 and a CI run, and its grade run lost the routing check
+(``openroad exited with -9`` in one routing tile, killed for memory), after
+which A0's DRC stopped on a full disk. The same steps were then run one at a
+time on the same build:
+
+.. code-block:: text
+
+   signoff run signoff/cid_matcher_1200.toml --release -j 6
+   SIGNOFF PASS cid_matcher_1200: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   signoff run signoff/cid_matcher.toml --release -j 3
+   SIGNOFF PASS cid_matcher: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   signoff run signoff/cid_matcher_b0.toml -D a0=build/cid_matcher -D b0=build/cid_matcher_b0 --release -j 4
+   SIGNOFF PASS cid_matcher_b0: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Each compared its figures with ``runs/signoff.csv``. The grade's checks
+(``check-clocks`` 22 passed, ``list-unscanned``, ``check-vt-routed``,
+``check-floorplan`` 30 targets met, ``check-slot-selftest``,
+``check-slot-lef`` and its self-test), A0's ``check-clocks`` (22 passed) and
+``list-unscanned``, and B0's ``check-disturbance``, ``check-hold-buffers``,
+``equiv-b0`` and ``equiv-b0-rtl`` passed on the same build.
+
 A0 and B0 rebuilt
 -----------------
 
