@@ -70,7 +70,7 @@ $(RESULTS_DIR)/2_2_scan.odb: $(RESULTS_DIR)/2_2_scan.stamp $(RESULTS_DIR)/2_1_pd
 	$(LAYOUT) flow/scan_swap.tcl 2>&1 | tee $(RESULTS_DIR)/2_2_scan.log
 
 $(RESULTS_DIR)/3_place.stamp: $(RESULTS_DIR)/2_2_scan.odb FORCE
-	$(call stamp,,$(RESULTS_DIR)/2_2_scan.odb flow/place.tcl flow/scan_stitch.tcl $(SETTINGS) $(CONSTRAINTS))
+	$(call stamp,,$(RESULTS_DIR)/2_2_scan.odb flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(SETTINGS) $(CONSTRAINTS))
 
 $(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/3_place.stamp $(RESULTS_DIR)/2_2_scan.odb
 	$(LAYOUT) flow/place.tcl 2>&1 | tee $(RESULTS_DIR)/3_place.log

@@ -11,6 +11,10 @@ unset_case_analysis [get_ports test_mode]
 
 # first placement for the scan order
 global_placement -skip_io -density $::env(PLACE_DENSITY)
+set with_spares [info exists ::env(SPARE_PITCH)]
+if {$with_spares} {
+    source flow/spares.tcl
+}
 source flow/scan_stitch.tcl
 
 # a buffer at every port, so that no port meets logic directly
@@ -27,6 +31,9 @@ report_checks -path_delay max -group_path_count 20 -sort_by_slack -format end > 
 report_tns -digits 1 >> $reports/3_place_before_repair.rpt
 
 repair_timing -setup
+if {$with_spares} {
+    release_spares
+}
 detailed_placement
 improve_placement
 
