@@ -220,6 +220,15 @@ in um2, without the 11,236 um2 of the SRAMs.
      - 0
      - 0
      - 10,161
+   * - `grade_spares`_, grade with 49 spare groups, whole sign-off run (not recorded)
+     - 7e940be
+     - GDS; sign-off FAIL on frozen alone (its start was being built), frozen PASS alone after
+     - +27.9 (sign-off +34.4)
+     - 0
+     - +7.9 (sign-off +8.3, 10 ps uncertainty)
+     - 0
+     - 0
+     - 10,270
 
 The sign-off rows give the sign-off command's own figures (extracted afresh,
 one corner a session), and its cell area leaves out taps and fill.
@@ -278,6 +287,7 @@ The testbench and model runs at five classes are recorded in
 .. _b0_eco: b0_eco.rst
 .. _bench_five_classes: bench_five_classes.rst
 .. _grade_1200: grade_1200.rst
+.. _grade_spares: grade_spares.rst
 .. _placement_growth: placement_growth.rst
 .. _learn_window_path: learn_window_path.rst
 .. _mutant_proofs: mutant_proofs.rst

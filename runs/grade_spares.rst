@@ -43,11 +43,27 @@ Flow figures
        target before the repair after global routing
    * - Global route, after repair
      - setup +13.2 ps, hold +8.3 ps
+   * - Global route, edges over the adjusted capacity
+     - 2,400 after repair (all with free tracks, no overflow)
    * - Detailed route
      - 0 violations, 734,514 um of wire, nothing on M8 and M9
    * - Final, extracted (flow)
      - setup +27.9 ps, hold +7.9 ps at FF
        (``u_resolver.g_entry[0].lower_wins_q[0]`` scan input)
+
+.. image:: ../doc/layout_1200_spares.png
+   :width: 120
+   :alt: routed layout of the grade with spares, drawn by flow/picture.tcl from the routed DEF
+
+The picture does not mark the spare groups.
+
+The sign-off run's last line and the frozen run's:
+
+.. code-block:: text
+
+   SIGNOFF FAIL cid_matcher_1200 (not signed off): 29 passed; failed: frozen; not applicable: antenna, rebuilt, levels, faults
+   error run: frozen.start: there is no file build/cid_matcher/6_final.def
+   PASS  frozen       4 of 4 items passed, 126 s
 
 The routed DEF has MD5 fde3bed5e605e58791a5e7ff22d40299. A0 rebuilt at the
 same commit gives its released DEF (68821b8c4f169491494aef930e172927).
