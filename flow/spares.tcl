@@ -4,7 +4,7 @@
 # block and its used register come from where the placer put them. Groups stand on a grid of
 # SPARE_PITCH over the middle band and the spine, at twice the density within SPARE_DENSE_REACH of
 # the AHB slave and the register block, with more near used until SPARE_USED_FLOPS clk flops lie
-# within SPARE_USED_REACH of it. Logic inputs are tied to the group's tie cells and outputs left
+# within SPARE_USED_REACH of it, less 5 um for the legalizer's moves. Logic inputs are tied to the group's tie cells and outputs left
 # open; logic and tie cells are dont_touch. The flops stay free for the clock tree, take the
 # clock port's net, scan_en and a tie-low D, and the stitch that follows puts them on the chains.
 
