@@ -93,26 +93,26 @@ $(B0_DIR)/6_final.gds: $(B0_DIR)/6_final.def flow/gds.py
 
 # disturbance limit: the sign-off's goal on the frozen figures
 B0_CHECKS = $(CHECKS_DIR)/b0
+B0_SIGNOFF_REPORT ?= build/signoff/$(DESIGN_NAME)_b0/report.json
 
-define disturbance_run
-	@mkdir -p $(B0_CHECKS)
-	signoff run signoff/$(DESIGN_NAME)_b0.toml -D a0=$(A0_DIR) -D b0=$(2) --only frozen,placement,goals \
-	    --out $(B0_CHECKS)/$(1) -j $(CHECK_THREADS) > $(B0_CHECKS)/$(1).log 2>&1 || true
-	@tail -n 1 $(B0_CHECKS)/$(1).log
-endef
-
+# The goal is read from B0's whole sign-off run, which make signoff runs just before this step. A run
+# of frozen, placement and goals alone ends in SIGNOFF FAIL, because the goals on bench figures have
+# nothing to read there.
 check-disturbance:
-	$(call disturbance_run,disturbance,$(B0_DIR))
-	python3 scripts/report_item.py $(B0_CHECKS)/disturbance/report.json goals:b0_disturbed_pct
+	python3 scripts/report_item.py $(B0_SIGNOFF_REPORT) goals:b0_disturbed_pct --newer-than $(B0_DIR)/6_final.def
 
 # One in ten of the copy's plainly placed standard cells is moved by one site, which takes it well
-# over the 5% limit.
+# over the 5% limit. The partial run's own verdict is a failure, so only the goal's item is printed.
+B0_DISTURBED = $(B0_CHECKS)/cases/disturbed
+
 check-disturbance-selftest:
-	@mkdir -p $(B0_CHECKS)/cases/disturbed
-	python3 scripts/move_cells.py $(B0_DIR)/6_final.def $(B0_CHECKS)/cases/disturbed/6_final.def --every 10
-	ln -sf $(abspath $(B0_DIR)/6_final.gds) $(B0_CHECKS)/cases/disturbed/6_final.gds
-	$(call disturbance_run,disturbed,$(B0_CHECKS)/cases/disturbed)
-	python3 scripts/report_item.py $(B0_CHECKS)/disturbed/report.json goals:b0_disturbed_pct --expect fail
+	@mkdir -p $(B0_DISTURBED)
+	python3 scripts/move_cells.py $(B0_DIR)/6_final.def $(B0_DISTURBED)/6_final.def --every 10
+	ln -sf $(abspath $(B0_DIR)/6_final.gds) $(B0_DISTURBED)/6_final.gds
+	signoff run signoff/$(DESIGN_NAME)_b0.toml -D a0=$(A0_DIR) -D b0=$(B0_DISTURBED) --only frozen,placement,goals \
+	    --out $(B0_CHECKS)/disturbed -j $(CHECK_THREADS) > $(B0_CHECKS)/disturbed.log 2>&1 || true
+	python3 scripts/report_item.py $(B0_CHECKS)/disturbed/report.json goals:b0_disturbed_pct --expect fail \
+	    --newer-than $(B0_DISTURBED)/6_final.def
 
 # hold buffers' share of the standard-cell area
 check-hold-buffers:
