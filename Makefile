@@ -158,6 +158,7 @@ clean:
 include checks.mk
 include tests/scan/scan.mk
 include eco/eco.mk
+include eco/a1/a1.mk
 include tests/mutants/mutants.mk
 include tests/mutants/mutant_27.mk
 include tests/formal/formal.mk
