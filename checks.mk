@@ -12,13 +12,13 @@ CHECK_THREADS = 4
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: ci function early check-floorplan check-slot-selftest check-placed equiv check-xprop check-scan check-vt check-vt-routed \
-        check-floorplan-selftest check-placed-selftest equiv-selftest check-xprop-selftest \
+        check-floorplan-selftest check-floorplan-spares-selftest check-placed-selftest equiv-selftest check-xprop-selftest \
         check-scan-selftest check-vt-selftest placed-netlist cell-models
 
 CI_STEPS = function place check-floorplan check-placed equiv early check-xprop check-scan check-capture check-vt \
            check-floorplan-selftest check-placed-selftest equiv-selftest check-xprop-selftest \
            check-scan-selftest check-capture-selftest check-vt-selftest test-mutants test-mutant-27
-CI_GRADE_STEPS = grade-place grade-check-floorplan grade-early grade-check-slot-selftest
+CI_GRADE_STEPS = grade-place grade-check-floorplan grade-early grade-check-slot-selftest grade-check-floorplan-spares-selftest
 CI_GRADE_LOG = build/ci/grade.log
 
 # Every step runs, and the last line counts them. The grade's steps need A0's floorplan, so they
@@ -125,6 +125,27 @@ check-floorplan-selftest:
 	    echo "PASS check-floorplan fails on a turned SRAM"; \
 	else \
 	    echo "FAIL check-floorplan gave exit $$status on a turned SRAM"; exit 1; \
+	fi
+
+# The first copy moves every spare clk flop to 400 um, far from the used register. The second run
+# bounds the starting utilization below the figure that the spares bring.
+check-floorplan-spares-selftest:
+	@mkdir -p $(CHECKS_DIR)/cases
+	awk '/^ *- spare_g[0-9]+_flop[0-9]+ .* PLACED \(/ { $$8 = 400000 } { print }' $(PLACED_DEF) > $(CHECKS_DIR)/cases/spares_away.def
+	@! cmp -s $(PLACED_DEF) $(CHECKS_DIR)/cases/spares_away.def || { echo "FAIL no spare flop moved in the copy"; exit 1; }
+	@status=0; python3 scripts/check_floorplan.py $(CHECKS_DIR)/cases/spares_away.def $(FLOORPLAN_LEFS) $(FLOORPLAN_SETTINGS) \
+	    $(FLOORPLAN_SLOT) > $(CHECKS_DIR)/cases/spares_away.log || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL spare_flops_near_used: 0 spare clk flops' $(CHECKS_DIR)/cases/spares_away.log; then \
+	    echo "PASS check-floorplan fails on spare flops moved away from the used register"; \
+	else \
+	    echo "FAIL check-floorplan gave exit $$status on spare flops moved away from the used register"; exit 1; \
+	fi
+	@status=0; python3 scripts/check_floorplan.py $(PLACED_DEF) $(FLOORPLAN_LEFS) $(FLOORPLAN_SETTINGS) \
+	    $(FLOORPLAN_SLOT) --start-max-pct 50 > $(CHECKS_DIR)/cases/spares_start.log || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL start_utilization: .* from synthesis and the spares' $(CHECKS_DIR)/cases/spares_start.log; then \
+	    echo "PASS check-floorplan fails on a starting utilization with spares over a bound of 50%"; \
+	else \
+	    echo "FAIL check-floorplan gave exit $$status on a starting utilization with spares over a bound of 50%"; exit 1; \
 	fi
 
 # placement, supply and constraints

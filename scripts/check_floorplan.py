@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import gzip
+import math
 import os
 import re
 import sys
@@ -16,6 +17,11 @@ MACRO_COUNT = 8
 SIGNAL_TOP_LAYER = "M7"
 SUPPLY_LAYERS = ("M8", "M9")
 MAX_CHAIN_FLOPS = 500
+SPARE_USED_REACH_UM = 25.0
+SPARE_USED_FLOPS = 10
+SPARE_GROUP_FLOPS = 2
+SPARE_NAME = re.compile(r"^(spare_g\d+)_([a-z]+)\d+$")
+USED_NAME = re.compile(r"^u_control\.u_csr\.used\[\d+\]")
 
 PIN_SIDES = [
     (re.compile(r"^(hdr_|clk$|rst_n$)"), "W"),
@@ -153,6 +159,49 @@ def bank_number(name):
     return int(match.group(1))
 
 
+def centre(sizes, master, location):
+    width, height = sizes[master]
+    return location[0] + width / 2.0, location[1] + height / 2.0
+
+
+def check_spares(report, design, sizes, spares, spare_area, cell_area, spare_settings, arguments):
+    reach = arguments.spare_reach
+    wanted = arguments.spare_flops
+    if "SPARE_USED_REACH" in spare_settings or "SPARE_USED_FLOPS" in spare_settings:
+        set_reach = spare_settings.get("SPARE_USED_REACH")
+        set_flops = spare_settings.get("SPARE_USED_FLOPS")
+        report.item("spare_settings", set_reach is not None and set_flops is not None
+                    and float(set_reach) <= SPARE_USED_REACH_UM and int(set_flops) >= SPARE_USED_FLOPS,
+                    f"SPARE_USED_REACH {set_reach}, SPARE_USED_FLOPS {set_flops}"
+                    f" (at most {SPARE_USED_REACH_UM:g} um, at least {SPARE_USED_FLOPS})")
+
+    cells = sum(len(group) for group in spares.values())
+    short = sorted(name for name, group in spares.items() if sum(kind == "flop" for kind, _, _ in group) < SPARE_GROUP_FLOPS)
+    unplaced = sum(location is None for group in spares.values() for _, _, location in group)
+    clk_flops = [(master, location) for group in spares.values() for kind, master, location in group if kind == "flop"]
+    hclk_flops = sum(kind == "hflop" for group in spares.values() for kind, _, _ in group)
+    report.item("spare_groups", bool(spares) and not short and unplaced == 0,
+                f"{len(spares)} groups, {cells} cells, {spare_area:.1f} um2 ({100.0 * spare_area / cell_area:.1f}% of the"
+                f" standard-cell area), {len(clk_flops)} clk and {hclk_flops} hclk flops, {unplaced} unplaced"
+                + (f", {len(short)} groups with fewer than {SPARE_GROUP_FLOPS} clk flops ({short[0]})" if short else ""))
+
+    # distances from cell centres to the centre of the used register
+    used = [centre(sizes, master, location) for name, master, location in design["components"]
+            if USED_NAME.match(name) and master.startswith("SDF") and location is not None]
+    if not used or not clk_flops:
+        report.item("spare_flops_near_used", False,
+                    f"{len(used)} placed flops of u_control.u_csr.used, {len(clk_flops)} spare clk flops")
+        return
+    used_x = sum(x for x, _ in used) / len(used)
+    used_y = sum(y for _, y in used) / len(used)
+    flops = [centre(sizes, master, location) for master, location in clk_flops if location is not None]
+    near = sum(math.hypot(x - used_x, y - used_y) <= reach for x, y in flops)
+    near_any = sum(min(math.hypot(x - ux, y - uy) for ux, uy in used) <= reach for x, y in flops)
+    report.item("spare_flops_near_used", near >= wanted,
+                f"{near} spare clk flops within {reach:g} um of the centre of the {len(used)} used flops at"
+                f" ({used_x:.1f}, {used_y:.1f}), at least {wanted} ({near_any} within {reach:g} um of the nearest used flop)")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed DEF and the flow settings to the floorplan and scan targets.")
     parser.add_argument("def_file")
@@ -162,6 +211,10 @@ def main():
     parser.add_argument("--slot", help="DEF of the released design whose outline, SRAM places and pins this one keeps")
     parser.add_argument("--start", help="floorplan DEF with the synthesized cells, for the starting utilization")
     parser.add_argument("--start-max-pct", type=float, default=52.0)
+    parser.add_argument("--spare-reach", type=float, default=SPARE_USED_REACH_UM,
+                        help="um from the centre of the used register within which spare clk flops are counted")
+    parser.add_argument("--spare-flops", type=int, default=SPARE_USED_FLOPS,
+                        help="spare clk flops wanted within that reach")
     arguments = parser.parse_args()
 
     try:
@@ -232,17 +285,32 @@ def main():
     report.item("placed_utilization", utilization < 65.0,
                 f"{utilization:.1f}% of the core (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2)")
 
-    # starting utilization of the synthesized cells and SRAMs in the given outline
+    # spare cell groups, which the synthesized netlist of the floorplan does not have
+    spares = {}
+    for name, master, location in design["components"]:
+        match = SPARE_NAME.match(name)
+        if match:
+            spares.setdefault(match.group(1), []).append((match.group(2), master, location))
+    spare_area = sum(sizes[master][0] * sizes[master][1] for group in spares.values() for _, master, _ in group)
+    spare_settings = {key: settings[key] for key in ("SPARE_USED_REACH", "SPARE_USED_FLOPS") if key in settings}
+    if spares or spare_settings:
+        check_spares(report, design, sizes, spares, spare_area, cell_area, spare_settings, arguments)
+
+    # starting utilization of the synthesized cells, spares and SRAMs in the given outline
     if start:
         missing = sorted({master for _, master, _ in start["components"] if master not in sizes})
         if missing:
             print(f"ERROR masters without a LEF size in {arguments.start}: {' '.join(missing[:8])}")
             return 2
-        start_area = sum(sizes[master][0] * sizes[master][1] for _, master, _ in start["components"]
-                         if not master.startswith("TAPCELL"))
-        start_pct = 100.0 * start_area / (core_width * core_height)
-        report.item("start_utilization", start_pct <= arguments.start_max_pct,
-                    f"{start_pct:.1f}% of the core from synthesis ({start_area:.0f} um2, at most {arguments.start_max_pct:g}%)")
+        start_area = sum(sizes[master][0] * sizes[master][1] for name, master, _ in start["components"]
+                         if not master.startswith("TAPCELL") and not SPARE_NAME.match(name))
+        start_pct = 100.0 * (start_area + spare_area) / (core_width * core_height)
+        if spares:
+            figure = (f"{start_pct:.1f}% of the core from synthesis and the spares ({start_area:.0f} + {spare_area:.1f} um2,"
+                      f" at most {arguments.start_max_pct:g}%)")
+        else:
+            figure = f"{start_pct:.1f}% of the core from synthesis ({start_area:.0f} um2, at most {arguments.start_max_pct:g}%)"
+        report.item("start_utilization", start_pct <= arguments.start_max_pct, figure)
 
     # the released slot: outline, SRAM places and orientations, every pin's shape, layer, place and order
     if slot:
