@@ -144,10 +144,15 @@ grade-%: FORCE
 	$(MAKE) --no-print-directory floorplan
 	$(MAKE) --no-print-directory LEVEL=$(GRADE) $*
 
-# the grade's routed layout for its run record, committed
-doc/layout_1200.png: build/$(GRADE)/6_final.def flow/picture.tcl
-	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=0.45 QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee build/$(GRADE)/doc_picture.log
+# the grade's routed layout for its run record, committed, with its spare groups and the reach
+# around the used register marked
+GRADE_PICTURE_DIR ?= build/$(GRADE)
+doc/layout_1200.png: build/$(GRADE)/6_final.def flow/picture.tcl flow/picture_spares.py flow/$(GRADE).mk
+	@mkdir -p $(GRADE_PICTURE_DIR)
+	PICTURE_DEF=$< PICTURE_FILE=$(GRADE_PICTURE_DIR)/layout_plain.png PICTURE_RESOLUTION=0.45 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(GRADE_PICTURE_DIR)/doc_picture.log
+	$(PYTHON_EXE) flow/picture_spares.py $< $(GRADE_PICTURE_DIR)/layout_plain.png $@ --resolution 0.45 \
+	    --settings flow/$(GRADE).mk $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 model:
 	python3 model/run_model.py
@@ -159,6 +164,7 @@ include checks.mk
 include tests/scan/scan.mk
 include eco/eco.mk
 include eco/a1/a1.mk
+include eco/a1/bench.mk
 include tests/mutants/mutants.mk
 include tests/mutants/mutant_27.mk
 include tests/formal/formal.mk
