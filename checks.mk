@@ -374,3 +374,22 @@ path-groups:
 	    $(LAYOUT) scripts/path_groups.tcl > $(RESULTS_DIR)/$(GROUPS_STAGE)_groups.log 2>&1 \
 	    || { tail -n 5 $(RESULTS_DIR)/$(GROUPS_STAGE)_groups.log; exit 1; }
 	cat $(RESULTS_DIR)/reports/$(GROUPS_STAGE)_groups.rpt
+
+# worst hold paths at FF into scan inputs, after the clock tree on placement estimates and after
+# routing on extracted parasitics, each slack split into data delay, skew, uncertainty and hold time
+HOLD_ENDPOINTS ?= u_router.*/SI
+HOLD_DIR ?= $(CHECKS_DIR)/hold
+.PHONY: hold-scan-inputs
+hold-scan-inputs:
+	@mkdir -p $(HOLD_DIR)
+	@for stage in 4_cts 6_final; do \
+	    test -f $(RESULTS_DIR)/$$stage.odb || { echo "FAIL $(RESULTS_DIR)/$$stage.odb missing"; exit 1; }; \
+	    parasitics=; \
+	    if [ $$stage = 6_final ]; then parasitics=HOLD_SPEF=$(FINAL_SPEF); fi; \
+	    env HOLD_DB=$(RESULTS_DIR)/$$stage.odb $$parasitics HOLD_SDC=$(CONSTRAINTS_DIR)/func.sdc HOLD_ENDPOINTS='$(HOLD_ENDPOINTS)' \
+	        HOLD_EXPANDED=3 HOLD_REPORT=$(HOLD_DIR)/$$stage.rpt THREADS=$(CHECK_THREADS) \
+	        $(LAYOUT) scripts/hold_scan_inputs.tcl > $(HOLD_DIR)/$$stage.log 2>&1 || true; \
+	    grep -q '^hold report written' $(HOLD_DIR)/$$stage.log \
+	        || { tail -n 5 $(HOLD_DIR)/$$stage.log; echo "FAIL hold report of $$stage not finished"; exit 1; }; \
+	done
+	python3 scripts/compare_hold.py $(HOLD_DIR)/4_cts.rpt $(HOLD_DIR)/6_final.rpt | tee $(HOLD_DIR)/compare.txt
