@@ -102,3 +102,114 @@ highlight needs the viewer, which the picture run does not start); the
 project's own checks of the grade were not run on this build; the routed DEF
 MD5 is not yet a recorded release figure; and A1 (its level, patch stage,
 bench patch, specification and model) is not built.
+
+Hold at the fast corner on scan inputs
+--------------------------------------
+
+``make LEVEL=cid_matcher_1200 hold-scan-inputs`` was run on this build with
+four threads. It times the grade at FF with the flow's corners and the
+functional constraints, once on the clock tree database with placement
+estimates and once on the routed database with its extracted parasitics.
+Each of the router's 1,913 scan inputs gets its worst path, whose slack is
+split into data delay, skew (capture clock less launch clock, after the
+reconvergence pessimism), uncertainty and library hold time, together with
+the nearest clock gate above each register and the cells between them. The
+same run with ``HOLD_ENDPOINTS='*/SI'`` covered all 9,300 scan inputs. The
+script alone with the scan shift constraints gave the same router paths and
+slacks, since ``test_mode`` only opens the gates.
+
+The worst router paths in the routed database:
+
+.. code-block:: text
+
+   slack data skew launch capture crpr uncertainty hold distance cells gates common start end
+   9.62 37.99 11.29 135.49 160.02 -13.23 10.00 7.08 0.9 0 other clkbuf_leaf_2_clk/Y u_router.g_slot[0].fingerprint_q[73]$_DFF_P_ u_router.g_slot[1].fingerprint_q[73]$_DFF_P_
+     gates u_router.g_slot[0].u_gate.u_icg -> u_router.g_slot[1].u_gate.u_icg
+   9.65 38.07 11.39 135.32 159.94 -13.23 10.00 7.03 1.0 0 other clkbuf_leaf_2_clk/Y u_router.g_slot[0].fingerprint_q[192]$_DFF_P_ u_router.g_slot[1].fingerprint_q[192]$_DFF_P_
+   10.09 37.38 12.44 135.31 160.99 -13.23 10.00 4.85 0.8 0 other clkbuf_leaf_2_clk/Y u_router.g_slot[2].row_a_q[38]$_DFF_P_ u_router.g_slot[1].row_a_q[38]$_DFF_P_
+   10.29 29.11 0.35 133.73 155.58 -21.50 10.00 8.48 0.9 0 same clkbuf_leaf_197_clk/Y u_clear.clear_busy$_DFFE_PP_ u_router.request_fingerprint[86]$_DFF_P_
+   group same paths 1008 worst 10.29 mean 26.17 below_margin 0
+   group other paths 900 worst 9.62 mean 25.08 below_margin 2
+
+These are direct chain links between the same bit of two slot registers,
+launched in slot 0 or slot 2 and captured in slot 1. The two flops lie about
+1 um apart, and the data path is the launching flop's clock to QN (37.9 ps
+for the RVT ``SDFHx1``) and 0.06 ps of wire, with no cell between them. The
+placer puts the same bit of the three slots side by side, and the stitch,
+which orders each chain by place, links them, so 900 of the router's scan
+inputs are launched under another clock gate than their own.
+
+The slack is set by the clock. Each slot register has its own gate
+(``u_router.g_slot[N].u_gate.u_icg``), and the three gates hang from one leaf
+buffer, ``clkbuf_leaf_2_clk``, each with two levels of buffers of its own
+below it. That is about 50 ps of tree that the two flops do not share:
+
+.. code-block:: text
+
+     3   18.25   14.47   11.79   86.73 ^ clkbuf_leaf_2_clk/Y (BUFx12f_ASAP7_75t_L)
+     3   17.20   14.56   14.07  100.80 ^ u_router.g_slot[0].u_gate.u_icg/GCLK (ICGx8DC_ASAP7_75t_SL)
+     3   13.97   11.90   15.35  116.15 ^ clkbuf_2_0__f__010245_/Y (BUFx12f_ASAP7_75t_L)
+    29   22.39   16.58   17.46  133.60 ^ clkbuf_leaf_1__010245_/Y (BUFx12f_ASAP7_75t_L)
+                 17.41    1.89  135.49 ^ u_router.g_slot[0].fingerprint_q[73]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+   ...
+     3   25.86   18.66   14.18   99.96 ^ clkbuf_leaf_2_clk/Y (BUFx12f_ASAP7_75t_L)
+     3   18.44   16.03   16.86  116.82 ^ u_router.g_slot[1].u_gate.u_icg/GCLK (ICGx8DC_ASAP7_75t_SL)
+     3   16.63   13.83   21.36  138.19 ^ clkbuf_2_1__f__010244_/Y (BUFx12f_ASAP7_75t_L)
+    30   24.18   17.36   19.61  157.80 ^ clkbuf_leaf_4__010244_/Y (BUFx12f_ASAP7_75t_L)
+                 18.26    2.22  160.02 ^ u_router.g_slot[1].fingerprint_q[73]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+
+Slot 1's flop is clocked 24.5 ps after slot 0's. The shared part gives back
+13.2 ps of reconvergence pessimism, which leaves 11.3 ps of skew. About
+5.9 ps of that is a real difference between the two gate branches, 4.2 ps of
+it at the first buffer under slot 1's gate (``clkbuf_2_1__f__010244_``,
+larger input wire and load than its twin under slot 0), and about 5.4 ps is
+the early and late derates of 5% on the unshared branches. Against 38.0 ps of data delay, the
+10 ps uncertainty and 7.1 ps of library hold time leave +9.6 ps. Links whose
+two flops share a gate see less than 1 ps of skew, and their worst
+(+10.29 ps) comes from an SLVT launching flop's clock to Q of 29.1 ps.
+
+The hold repair works to a margin of 10 ps (``HOLD_MARGIN``). On the clock
+tree database with placement estimates these links had +10.8 to +13.4 ps, so
+they got no delay cell. Routing then added 0.8 to 3.2 ps of skew to the
+slot 1 branch while their data delay moved by less than 0.8 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``g_slot[0].fingerprint_q[73]`` to ``g_slot[1]``
+     - Clock tree, placement estimates
+     - Routed, extracted
+   * - Data delay
+     - 37.89 ps
+     - 37.99 ps
+   * - Skew
+     - 9.78 ps
+     - 11.29 ps
+   * - Library hold time
+     - 7.03 ps
+     - 7.08 ps
+   * - Slack
+     - +11.09 ps
+     - +9.62 ps
+
+Over all scan inputs the worst links are of the same kind, from a register
+on the ungated clock into one under a gate: ``spare_g12_flop0`` into
+``u_resolver.g_entry[0].lower_wins_q[0]`` at +7.95 ps (10.38 ps of skew) and
+``u_resolver.tail_data[29]`` into ``g_entry[5].handle_q[44]`` at +8.90 ps.
+The spare flops are on the ungated clock and are stitched between gated
+registers, so they add such links. Two of the five worst scan input paths
+start at a spare flop.
+
+The routed databases of release 1.1 were not kept and were not rebuilt,
+so its fall from +8.7 to +6.2 ps was not traced path by path. Its worst path,
+``u_router.request_fingerprint[211]`` into ``u_router.g_slot[0].fingerprint_q[48]``,
+is a link of this kind, from the ungated clock into slot 0's gate. In this
+build the same link has 15.8 ps of skew, two hold delay cells and +32.35 ps.
+The slack of such a link therefore follows the skew between two gate
+branches, which the tree builder sets again in every build, and whether the
+repair saw it below its margin before routing. The window fix of release 1.1
+rebuilt the tree, which is the likely reason why links that it did not touch
+moved. Stitching each chain so that neighbours share a gate, or a wider hold
+margin on scan inputs, would raise these figures; neither was tried. The
+repair's own view after global routing was not reproduced, and the sign-off
+timer's figures (+8.3 ps worst) were not compared path by path.
