@@ -59,3 +59,107 @@ a1-base-check-selftest:
 	    echo "FAIL a1-base-check gave exit $$status on the grade's DEF with one cell moved"; exit 1; \
 	fi
 	rm -f $(A1_BASE_CASE)
+
+# Own checks of A1's routed design, by the grade's targets where they exist. A1_CHECK_DIR may name
+# another routed folder, such as the grade's, for a trial. The scan chains are the grade's, since
+# the change keeps every spare flop on its chain.
+A1_CHECK_DIR ?= $(A1_DIR)
+A1_CHECKS_DIR = $(A1_DIR)/checks
+A1_GRADE_DIR = build/$(GRADE)
+A1_CHAINS = $(A1_GRADE_DIR)/scan_chains.txt
+A1_ROUTED_NETLIST = $(A1_CHECK_DIR)/6_final.v
+
+A1_GRADE_CHECKS = check-clocks list-unscanned check-vt-routed check-floorplan check-slot-selftest check-slot-lef \
+                  check-slot-lef-selftest
+A1_GRADE_FLAGS = LEVEL=$(GRADE) RESULTS_DIR=$(A1_CHECK_DIR) CHECKS_DIR=$(A1_CHECKS_DIR) CHAIN_LIST=$(A1_CHAINS) \
+                 SYNTH_NETLIST=$(A1_DIR)/synth.v PLACED_DEF=$(A1_CHECK_DIR)/6_final.def \
+                 FLOORPLAN_SLOT="--slot build/$(DESIGN_NAME)/6_final.def --start $(A1_GRADE_DIR)/1_floorplan.def"
+
+A1_CHECKS = a1-base-check a1-base-check-selftest a1-check-scan a1-check-xprop $(addprefix a1-,$(A1_GRADE_CHECKS)) \
+            equiv-a1-base equiv-a1-base-selftest
+
+.PHONY: a1-checks a1-check-scan a1-check-xprop $(addprefix a1-,$(A1_GRADE_CHECKS))
+
+a1-checks:
+	status=0; \
+	for check in $(A1_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
+# The slot is checked on the routed DEF against A0's routed DEF, and the starting utilization on the
+# grade's floorplan, which A1 keeps.
+$(addprefix a1-,$(A1_GRADE_CHECKS)): a1-%: FORCE
+	$(MAKE) --no-print-directory $(A1_GRADE_FLAGS) $*
+
+# scan shift through every chain of the routed netlist
+a1-check-scan: CHECKS_DIR = $(A1_CHECKS_DIR)
+a1-check-scan: CHAIN_LIST = $(A1_CHAINS)
+a1-check-scan: cell-models
+	@test -f $(A1_ROUTED_NETLIST) || { echo "FAIL $(A1_ROUTED_NETLIST) missing"; exit 1; }
+	$(call scan_run,scan,$(A1_ROUTED_NETLIST))
+	@test "$$(cat $(CHECKS_DIR)/scan/status)" = 0
+
+# control outputs from an all-unknown start, in the patched RTL, its synthesis and the routed netlist
+A1_GATE_MODELS = $(abspath sim/fakeram_256x128.v $(LOGIC_MODELS) $(FLOP_MODELS))
+
+a1-check-xprop: CHECKS_DIR = $(A1_CHECKS_DIR)
+a1-check-xprop: cell-models a1-synth
+	@test -f $(A1_ROUTED_NETLIST) || { echo "FAIL $(A1_ROUTED_NETLIST) missing"; exit 1; }
+	$(call xprop_run,xprop_rtl,$(SIMULATE),$(XPROP_MODELS) $(abspath $(A1_RTL_FILES)))
+	$(call xprop_run,xprop_synth,$(SIMULATE_GATES),$(A1_GATE_MODELS) $(abspath $(A1_DIR)/synth.v))
+	$(call xprop_run,xprop_routed,$(SIMULATE_GATES),$(A1_GATE_MODELS) $(abspath $(A1_ROUTED_NETLIST)))
+	@for run in xprop_rtl xprop_synth xprop_routed; do \
+	    test "$$(cat $(CHECKS_DIR)/$$run/status)" = 0 || { echo "FAIL a1-check-xprop: $$run"; exit 1; }; \
+	done
+
+# A1 against the grade wherever the function is unchanged. The registers whose next state the patch
+# changes are cut in both netlists: each becomes a buffer from an input port that both share, so
+# every other register and every output is compared. The five peak registers are spare flops of the
+# grade, found by their reconnected D pin.
+A1_EQUIV_GOLDEN = $(A1_GRADE_DIR)/6_final.v
+A1_EQUIV_CUT = --cut 'u_control\.u_csr\.read_snapshot\[[0-4]\]' \
+               --cut 'u_control\.u_ahb\.state\[[01]\]' \
+               --cut 'u_control\.u_ahb\.ahb_hresp' \
+               --cut 'u_control\.u_ahb\.ahb_hreadyout' \
+               --cut 'u_control\.u_ahb\.request_address\[[0-4]\]' \
+               --cut 'u_control\.u_ahb\.request_write' \
+               --cut 'u_control\.u_ahb\.ahb_hrdata\[[01]\]' \
+               --cut-if-present 'u_control\.u_csr\.peak\[[0-4]\]'
+
+.PHONY: equiv-a1-base equiv-a1-base-selftest
+
+define equiv_a1_run
+	@mkdir -p $(A1_CHECKS_DIR)/$(1)/in
+	@for file in $(A1_EQUIV_GOLDEN) $(A1_ROUTED_NETLIST); do test -f $$file || { echo "FAIL $$file missing"; exit 1; }; done
+	python3 scripts/cut_registers.py $(A1_EQUIV_GOLDEN) $(A1_ROUTED_NETLIST) \
+	    $(A1_CHECKS_DIR)/$(1)/in/grade.v $(A1_CHECKS_DIR)/$(1)/in/a1.v $(A1_EQUIV_CUT) --report $(A1_CHECKS_DIR)/$(1)/cut.txt
+	sed -e "s#@BUDGET@#$(2)#" -e "s#@LIBRARIES@#$(EQUIV_LIB_LIST)#" $(EQUIV_A1_JOB) > $(A1_CHECKS_DIR)/$(1)/job.yaml
+endef
+
+equiv-a1-base:
+	$(call equiv_a1_run,equiv_base,$(EQUIV_BUDGET))
+	@cd $$(realpath $(A1_CHECKS_DIR)/equiv_base) && status=0 && { $(EQUIV) job.yaml > run.log 2>&1 || status=$$?; }; \
+	tail -n 1 run.log; \
+	if [ $$status -eq 0 ]; then echo "PASS equiv-a1-base: $(A1_ROUTED_NETLIST) equal to the grade's final netlist but for the cut registers"; \
+	else echo "FAIL equiv-a1-base: exit $$status, see $(A1_CHECKS_DIR)/equiv_base/run.log"; exit 1; fi
+
+# the same gate swap as in equiv-selftest, here in the cut copy of A1's netlist
+equiv-a1-base-selftest:
+	$(call equiv_a1_run,equiv_base_broken,300)
+	python3 scripts/break_netlist.py $(A1_CHECKS_DIR)/equiv_base_broken/in/a1.v $(A1_CHECKS_DIR)/equiv_base_broken/in/a1.v \
+	    --swap AND2x2_ASAP7_75t_R OR2x2_ASAP7_75t_R --feeding 'u_learn\.response'
+	@cd $$(realpath $(A1_CHECKS_DIR)/equiv_base_broken) && status=0 && { $(EQUIV) job.yaml > run.log 2>&1 || status=$$?; }; \
+	tail -n 1 run.log; \
+	if [ $$status -eq 1 ]; then echo "PASS equiv-a1-base finds the difference of an OR for an AND"; \
+	else echo "FAIL equiv-a1-base gave exit $$status on a netlist with an OR for an AND"; exit 1; fi
+
+# Hand-off views of A1 by the rules of A0's and B0's, one corner a session, from its routed folder
+# and the grade's constraints. A1_VIEW_DIR may name another routed folder for a trial.
+A1_VIEW_DIR ?= $(A1_DIR)
+
+.PHONY: a1-views
+a1-views: $(A1_VIEW_DIR)/views.stamp
+
+ifneq ($(A1_VIEW_DIR),$(RESULTS_DIR))
+$(eval $(call views_rules,$(A1_VIEW_DIR),constraints/$(GRADE)))
+$(A1_VIEW_DIR)/views_inputs.stamp: $(A1_VIEW_DIR)/6_final.odb $(A1_VIEW_DIR)/6_final.spef $(A1_VIEW_DIR)/6_final.v
+endif
