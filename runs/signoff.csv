@@ -26,20 +26,20 @@ cid_matcher_1200,bench_fill_first_fail,2307
 cid_matcher_1200,bench_latency_cycles,11
 cid_matcher_1200,bench_learn_share_pct,1.93
 cid_matcher_1200,bench_mpps,545.6
-cid_matcher_1200,cell_area_um2,10161.4
+cid_matcher_1200,cell_area_um2,10269.9
 cid_matcher_1200,core_area_um2,37324.8
 cid_matcher_1200,die_area_um2,37324.8
 cid_matcher_1200,excepted_endpoints,192
 cid_matcher_1200,exceptions,10
-cid_matcher_1200,hold_slack_ns,0.006227
+cid_matcher_1200,hold_slack_ns,0.008254
 cid_matcher_1200,max_delays_ns,0.833
 cid_matcher_1200,mpps_at_1200,581.973
 cid_matcher_1200,period_ns,0.833
-cid_matcher_1200,power_mw,90.5916
-cid_matcher_1200,setup_slack_ns,0.02955
+cid_matcher_1200,power_mw,90.7212
+cid_matcher_1200,setup_slack_ns,0.034357
 cid_matcher_1200,synth_cells,52037
-cid_matcher_1200,timed_endpoints,39322
-cid_matcher_1200,wire_length_um,736706
+cid_matcher_1200,timed_endpoints,39526
+cid_matcher_1200,wire_length_um,734515
 cid_matcher_b0,b0_disturbed_pct,0.0175737
 cid_matcher_b0,bench_burst_learn_mpps,506.2
 cid_matcher_b0,bench_burst_mpps,562.5
