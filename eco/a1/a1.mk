@@ -20,6 +20,22 @@ $(A1_DIR)/rtl_patch.log: $(A1_DIR)/rtl.stamp
 	cat $@.new
 	mv $@.new $@
 
+# the locked bench with A1's patch, in a copy, for the sign-off's function checks
+A1_TB_PATCH = eco/a1/tb.patch
+
+.PHONY: a1-tb
+a1-tb: $(A1_DIR)/tb_patch.log
+
+$(A1_DIR)/tb.stamp: FORCE
+	$(call stamp,,$(wildcard tb/*.sv) $(A1_TB_PATCH))
+
+$(A1_DIR)/tb_patch.log: $(A1_DIR)/tb.stamp
+	rm -rf $(A1_DIR)/tb
+	cp -r tb $(A1_DIR)/tb
+	patch -d $(A1_DIR) -p1 --fuzz=0 --batch --no-backup-if-mismatch < $(A1_TB_PATCH) > $@.new
+	cat $@.new
+	mv $@.new $@
+
 # the grade's own synthesis rule, on the patched copy
 a1-synth: a1-rtl
 	$(MAKE) --no-print-directory LEVEL=$(GRADE) RESULTS_DIR=$(A1_DIR) RTL_FILES="$(A1_RTL_FILES)" synth
@@ -156,10 +172,15 @@ equiv-a1-base-selftest:
 # and the grade's constraints. A1_VIEW_DIR may name another routed folder for a trial.
 A1_VIEW_DIR ?= $(A1_DIR)
 
+# The layout's final stage writes the database, netlist and parasitics that the views read. Like the
+# layout, the views are made with the grade's settings.
 .PHONY: a1-views
-a1-views: $(A1_VIEW_DIR)/views.stamp
+a1-views: FORCE
+	$(MAKE) --no-print-directory LEVEL=$(GRADE) $(A1_VIEW_DIR)/views.stamp
 
 ifneq ($(A1_VIEW_DIR),$(RESULTS_DIR))
 $(eval $(call views_rules,$(A1_VIEW_DIR),constraints/$(GRADE)))
-$(A1_VIEW_DIR)/views_inputs.stamp: $(A1_VIEW_DIR)/6_final.odb $(A1_VIEW_DIR)/6_final.spef $(A1_VIEW_DIR)/6_final.v
+endif
+ifeq ($(A1_VIEW_DIR),$(A1_DIR))
+$(A1_DIR)/views_inputs.stamp: $(A1_DIR)/reports/6_final_summary.rpt
 endif
