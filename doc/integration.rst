@@ -8,7 +8,8 @@ Eight ``fakeram_256x128`` SRAMs fill its west and east edges, and its logic
 lies in a band across the middle and in the spine between the SRAM columns.
 The block has five length classes (``CLASSES`` = 5) and comes in two
 steppings, A0 and B0, with the same function, pins and outline, and in a
-1.2 GHz grade for the same slot. The behavior
+1.2 GHz grade for the same slot. The grade's metal revision A1 adds one
+register (see `Revisions`_). The behavior
 at the ports and registers is specified in "Connection-ID matcher
 interface".
 
@@ -304,6 +305,32 @@ After any change to a ``CLASS`` register, software writes 1 to
 ``CTRL.TABLE_CLEAR``, waits until the bit reads 0 and loads the entries again.
 Headers accepted between the ``CLASS`` write and the end of the reload may
 miss.
+
+Revisions
+~~~~~~~~~
+
+One driver serves every revision. It reads ``ID``, a fabric register that
+answers at once even while the core is down, and takes the revision from bits
+7:0. Bits 31:8 read 0x434944 on every revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ID`` bits 7:0
+     - Revision
+     - ``STORE_PEAK`` at 0x058
+   * - 1
+     - Base: A0, B0 and the 1.2 GHz grade
+     - Not present, the address answers ERROR
+   * - 2
+     - A1, the metal revision of the 1.2 GHz grade
+     - Present
+
+On the base, software can only sample ``STORE_USED`` and misses any peak
+between two reads. On A1 it reads ``STORE_PEAK`` for the highest occupancy of
+the overflow store since the last ``COUNT_CLEAR``, which shows how close the
+table has come to failing inserts. A new interval is started by writing
+``CTRL.COUNT_CLEAR``, which also zeroes the five counters.
 
 Power
 -----

@@ -7,7 +7,9 @@ connection ID that they begin with. Entries are written and removed through
 the learn port. Class lengths are set and counters are read through an
 AHB-Lite slave on the fabric clock. This document gives everything that is
 seen at the ports and registers, and is the reference for the testbench and
-the reference model.
+the reference model. It describes the base design, which A0, B0 and the
+1.2 GHz grade share, and the grade's metal revision A1, which adds one
+register (see `Revisions`_).
 
 Parameters
 ----------
@@ -27,6 +29,25 @@ Parameters
      - fixed
      - 24
      - Width of ``scan_in`` and ``scan_out``
+
+Revisions
+---------
+
+A1 differs from the base only in the registers. Everything that this
+document does not give for A1 alone holds for both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``ID``
+     - Registers added to the base
+   * - Base: A0, B0 and the 1.2 GHz grade
+     - 0x4349_4401
+     - None
+   * - A1, the metal revision of the 1.2 GHz grade
+     - 0x4349_4402
+     - ``STORE_PEAK`` at 0x058
 
 Ports
 -----
@@ -387,8 +408,8 @@ with a two-cycle ERROR response and has no effect.
      - ``ID``
      - read
      - fabric
-     - 0x4349_4401
-     - Block identifier and version
+     - 0x4349_4401, on A1 0x4349_4402
+     - Block identifier and version. Bits 7:0 give the revision, 1 on the base and 2 on A1.
    * - 0x004
      - ``STATUS``
      - read
@@ -400,7 +421,7 @@ with a two-cycle ERROR response and has no effect.
      - read, write
      - core
      - 0
-     - Bit 0 ``TABLE_CLEAR``: write 1 to clear the table, reads 1 while a clear runs. Bit 1 ``COUNT_CLEAR``: write 1 to zero all counters, reads 0.
+     - Bit 0 ``TABLE_CLEAR``: write 1 to clear the table, reads 1 while a clear runs. Bit 1 ``COUNT_CLEAR``: write 1 to zero all counters (on A1 also ``STORE_PEAK``), reads 0.
    * - 0x010 + 4 *c*
      - ``CLASS`` *c*, *c* below ``CLASSES`` (0x010 to 0x020 at five classes)
      - read, write
@@ -443,11 +464,31 @@ with a two-cycle ERROR response and has no effect.
      - core
      - 0
      - Valid entries in the overflow store, 0 to 16
+   * - 0x058
+     - ``STORE_PEAK``, A1 only
+     - read
+     - core
+     - 0
+     - Bits 4:0, the highest value that ``STORE_USED`` has taken since the
+       core reset or the last ``COUNT_CLEAR``. On the base the address is not
+       listed and answers ERROR.
 
 Counters are 32 bits wide and wrap. Result counters advance on the result
 transfer. ``COUNT_CLEAR`` zeroes the five counters and leaves ``STORE_USED``,
 which is an occupancy. Bits that no field names read 0. Writes to read-only
 registers are ignored and answer OKAY.
+
+On A1, ``STORE_PEAK`` is loaded from the same registered occupancy that
+``STORE_USED`` reads, on the same clock edge, so in every core cycle it is at
+least the value that ``STORE_USED`` holds. A read of ``STORE_USED`` followed by
+a read of ``STORE_PEAK``, with no ``COUNT_CLEAR`` or core reset between them,
+therefore never gives a lower peak. ``COUNT_CLEAR`` zeroes ``STORE_PEAK`` with
+the counters, and one core cycle later it holds the current occupancy again.
+No read can fall in that cycle, so a read after the clear returns the highest
+occupancy since the write. A table clear empties the overflow store and leaves
+``STORE_PEAK`` as it is. ``STORE_PEAK`` is a core-domain register, so it
+answers ERROR while ``STATUS.CORE_DOWN`` is set and returns to 0 with the core
+reset.
 
 A core-domain register is reached through a request and acknowledge
 handshake between the clocks, so such a transfer is extended by wait states
@@ -495,10 +536,10 @@ Resets
      - What it leaves
    * - ``rst_n`` low
      - The whole core domain: headers and learn requests in flight are
-       dropped, results and responses not yet taken are lost, counters and
-       ``CLASS`` and ``CTRL`` return to 0. After the release the table clear
-       runs (about 260 cycles), during which ``hdr_ready`` and ``lrn_ready``
-       stay low. The first transfer after ready rises is taken.
+       dropped, results and responses not yet taken are lost, counters,
+       ``CLASS``, ``CTRL`` and on A1 ``STORE_PEAK`` return to 0. After the
+       release the table clear runs (about 260 cycles), during which
+       ``hdr_ready`` and ``lrn_ready`` stay low. The first transfer after ready rises is taken.
      - The fabric domain. AHB accesses to fabric registers go on.
        Core-domain accesses answer ERROR while ``STATUS.CORE_DOWN`` is set.
    * - ``hresetn`` low
@@ -546,3 +587,14 @@ Where requests meet
      - They complete first, then the table is cleared
    * - An AHB transfer during a core-domain transfer's wait states
      - Not possible in AHB-Lite, since the bus is held
+   * - A learn write to the overflow store during a read of ``STORE_USED`` or
+       ``STORE_PEAK``
+     - The read returns the value of one core cycle of the transfer, before
+       or after the write (order free)
+   * - ``COUNT_CLEAR`` while a learn operation changes the overflow store (A1)
+     - ``STORE_PEAK`` restarts from the occupancy one cycle after the clear and
+       follows every later change
+   * - ``TABLE_CLEAR`` and ``COUNT_CLEAR`` in one write (A1)
+     - ``STORE_PEAK`` restarts from the occupancy at the write, follows the
+       store while the clear lets the learn operation in flight finish, and
+       keeps its value when the store is emptied
