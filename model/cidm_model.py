@@ -25,8 +25,15 @@ PLACE_B = 1
 PLACE_STORE = 2
 PLACE_NONE = 3
 
-ID_VALUE = 0x43494401
+# A0, B0 and the 1.2 GHz grade are the base, revision 1. The grade's metal revision A1 is 2.
+BASE = 1
+A1 = 2
+ID_VALUES = {BASE: 0x43494401, A1: 0x43494402}
 HANDLE_MASK = (1 << 18) - 1
+
+
+class ErrorResponse(KeyError):
+    pass
 
 
 def crc_table(poly):
@@ -144,10 +151,13 @@ def unpack_entry(entry):
 
 
 class Matcher:
-    def __init__(self, classes=5):
+    def __init__(self, classes=5, revision=BASE):
         if not 3 <= classes <= MAX_CLASSES:
             raise ValueError("CLASSES must be 3 to 5")
+        if revision not in ID_VALUES:
+            raise ValueError("revision must be 1 (base) or 2 (A1)")
         self.classes = classes
+        self.revision = revision
         self.class_length = [0] * classes
         self.class_enable = [False] * classes
         self.banks = [[[0] * WAYS for _ in range(ROWS)] for _ in range(BANKS)]
@@ -156,6 +166,10 @@ class Matcher:
         self.miss_count = 0
         self.overflow_count = 0
         self.fail_count = 0
+        self.store_peak = 0
+
+    def core_reset(self):
+        self.__init__(self.classes, self.revision)
 
     # configuration and registers
 
@@ -185,9 +199,16 @@ class Matcher:
     def store_used(self):
         return sum(1 for entry in self.store if entry >> 63)
 
+    def note_store(self):
+        self.store_peak = max(self.store_peak, self.store_used())
+
     def read_register(self, address):
         if address == 0x000:
-            return ID_VALUE
+            return ID_VALUES[self.revision]
+        if address == 0x058:
+            if self.revision < A1:
+                raise ErrorResponse("0x058 answers ERROR on the base")
+            return self.store_peak
         if address == 0x008:
             return 0
         if 0x010 <= address < 0x010 + 4 * self.classes and address % 4 == 0:
@@ -208,10 +229,12 @@ class Matcher:
         if 0x010 <= address < 0x010 + 4 * self.classes and address % 4 == 0:
             self.set_class((address - 0x010) // 4, value & 0x1F, (value >> 8) & 1)
         elif address == 0x008:
-            if value & 1:
-                self.table_clear()
+            # with both bits, the peak takes the occupancy before the clear empties the store
             if value & 2:
                 self.hit_count = self.miss_count = self.overflow_count = self.fail_count = 0
+                self.store_peak = self.store_used()
+            if value & 1:
+                self.table_clear()
 
     # bucket placement
 
@@ -279,6 +302,7 @@ class Matcher:
             if not self.store[slot] >> 63:
                 self.store[slot] = entry
                 self.overflow_count += 1
+                self.note_store()
                 return INSERTED, PLACE_STORE, slot, handle
 
         self.fail_count += 1
@@ -401,6 +425,60 @@ def self_check(verbose=True):
     for index, (got, want) in enumerate(expected):
         if got != want:
             failures.append(f"five-class case {index}: got {got}, expected {want}")
+
+    # STORE_PEAK of A1, beside the base
+    base = Matcher(5)
+    revised = Matcher(5, A1)
+    for matcher in (base, revised):
+        for cls, length in enumerate((8, 12, 16, 20, 18)):
+            matcher.set_class(cls, length)
+    windows = [bytes((0x80 + n, n)) + bytes(range(0x20, 0x32)) for n in range(12)]
+
+    def spill(matcher, window):
+        # dummy entries fill both of the key's buckets, so that the insert goes to the store
+        _, where_a, where_b = matcher.locate(window, 0)
+        for bank, row in (where_a, where_b):
+            for slot in range(WAYS):
+                if not matcher.banks[bank][row][slot] >> 63:
+                    matcher.banks[bank][row][slot] = pack_entry(8, 0, 0)
+        return matcher.learn(window, OP_INSERT, 8, 0x700)[:2]
+
+    def registers(matcher):
+        return matcher.read_register(0x054), matcher.read_register(0x058)
+
+    expected = [(revised.read_register(0x000), 0x43494402), (base.read_register(0x000), 0x43494401),
+                (registers(revised), (0, 0))]
+    for window in windows[:5]:
+        expected.append((spill(revised, window), (INSERTED, PLACE_STORE)))
+        spill(base, window)
+    for window in windows[:3]:
+        revised.learn(window, OP_DELETE, 8, 0)
+        base.learn(window, OP_DELETE, 8, 0)
+    expected.append((registers(revised), (2, 5)))
+    revised.write_register(0x008, 2)
+    expected.append((registers(revised), (2, 2)))
+    for window in windows[5:8]:
+        spill(revised, window)
+    revised.learn(windows[5], OP_DELETE, 8, 0)
+    expected.append((registers(revised), (4, 5)))
+    revised.write_register(0x008, 1)
+    expected.append((registers(revised), (0, 5)))
+    for window in windows[8:11]:
+        spill(revised, window)
+    revised.write_register(0x008, 3)
+    expected.append((registers(revised), (0, 3)))
+    spill(revised, windows[11])
+    revised.core_reset()
+    expected.append((registers(revised), (0, 0)))
+    expected.append((base.read_register(0x054), 2))
+    try:
+        base.read_register(0x058)
+        expected.append(("0x058 read on the base", "ERROR"))
+    except ErrorResponse:
+        pass
+    for index, (got, want) in enumerate(expected):
+        if got != want:
+            failures.append(f"A1 case {index}: got {got}, expected {want}")
 
     if verbose:
         print("CRC check values (key is the window masked to its length)")
