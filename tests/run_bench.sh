@@ -1,11 +1,13 @@
 #!/bin/sh
 # Top-level testbench in Verilator, as the sign-off builds it, for every run
 # of design.json or for the runs given as arguments (each one quoted string of
-# plusargs). Run from the repository root. BUILD_DIR sets the output folder.
+# plusargs). Run from the repository root. BUILD_DIR sets the output folder,
+# SOURCE_DIR a folder that holds patched copies of rtl/ and tb/, and PERIOD_NS
+# the core clock period.
 build=${BUILD_DIR:-build}/bench
 mkdir -p $build
 
-files=$(python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+files=$(python3 -c 'import json, sys; d = json.load(open("design.json")); print(" ".join(sys.argv[1] + "/" + f for f in d["files"] + d["bench"]["files"]))' "${SOURCE_DIR:-.}")
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
     --x-initial unique --x-assign unique --top-module cid_matcher_tb -Mdir $build/obj \
     sim/fakeram_256x128.v tests/unit/ICGx1_ASAP7_75t_R.sv $files > $build/build.log 2>&1; then
@@ -24,7 +26,7 @@ status=0
 while read -r plusargs; do
   name=$(echo "$plusargs" | tr -d '+' | tr ' ' ',')
   start=$(date +%s.%N)
-  $build/obj/Vcid_matcher_tb $plusargs +period_ns=0.889 > "$build/run.$name.log" 2>&1
+  $build/obj/Vcid_matcher_tb $plusargs +period_ns=${PERIOD_NS:-0.889} > "$build/run.$name.log" 2>&1
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   grep '^FIGURE' "$build/run.$name.log" | sed "s/^/$name /"
   # the simulator's own report follows the bench's last line
