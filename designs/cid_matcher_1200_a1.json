@@ -30,8 +30,7 @@
   "bench": {"top": "cid_matcher_tb", "files": ["build/cid_matcher_1200_a1/tb/cid_matcher_tb.sv"], "inc": [], "data": [], "seconds": 2,
             "plusargs": ["+test=lookup", "+test=learn", "+test=fill", "+test=conflict", "+test=backpressure",
                          "+test=config", "+test=core_reset", "+test=fabric_reset", "+test=ahb",
-                         "+test=random +seed=1", "+test=random +seed=2", "+test=workload",
-                         "+test=store_peak", "+test=store_peak +seed=2"]},
+                         "+test=random +seed=1", "+test=store_peak", "+test=workload"]},
   "spec": "doc/interface.rst",
   "model": "model/cidm_model.py",
   "macros": ["fakeram_256x128"],

@@ -184,3 +184,6 @@ endif
 ifeq ($(A1_VIEW_DIR),$(A1_DIR))
 $(A1_DIR)/views_inputs.stamp: $(A1_DIR)/reports/6_final_summary.rpt
 endif
+
+# flags of A1's whole sign-off run in make signoff
+A1_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
