@@ -277,7 +277,7 @@ alone and reads its own goal, so that run's last line is a FAIL on the bench
 goal, which it has no bench figure for.
 
 The testbench and model runs at five classes are recorded in
-`bench_five_classes`_.
+`bench_five_classes`_, and the bench of A1 on its patched RTL in `a1_bench`_.
 
 .. _classes_trial: classes_trial.rst
 .. _cts_sram_clock: cts_sram_clock.rst
@@ -291,3 +291,4 @@ The testbench and model runs at five classes are recorded in
 .. _placement_growth: placement_growth.rst
 .. _learn_window_path: learn_window_path.rst
 .. _mutant_proofs: mutant_proofs.rst
+.. _a1_bench: a1_bench.rst
