@@ -164,6 +164,7 @@ include checks.mk
 include tests/scan/scan.mk
 include eco/eco.mk
 include eco/a1/a1.mk
+include eco/a1/layout.mk
 include eco/a1/bench.mk
 include tests/mutants/mutants.mk
 include tests/mutants/mutant_27.mk

@@ -1,0 +1,58 @@
+set results $::env(A1_DIR)
+set def_input $results/6_final.def
+source eco/a1/load_def.tcl
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_DIR)/func.sdc
+set_propagated_clock [all_clocks]
+set reports $results/reports
+file mkdir $reports
+
+write_db $results/6_final.odb
+write_verilog -remove_cells {FILLER* TAPCELL*} $results/6_final.v
+
+# routed checks
+check_placement
+check_wiring > $reports/6_final_wiring.rpt
+drt::check_drc -output_file $reports/6_final_drc.rpt
+
+# timing on extracted parasitics, as for the grade
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/6_final.spef
+read_spef $results/6_final.spef
+foreach corner {slow fast} {
+    report_checks -corner $corner -path_delay max -group_path_count 20 -sort_by_slack -format end > $reports/6_final_${corner}_setup.rpt
+    report_checks -corner $corner -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $reports/6_final_${corner}_setup.rpt
+    report_checks -corner $corner -path_delay min -group_path_count 20 -sort_by_slack -format end > $reports/6_final_${corner}_hold.rpt
+    report_checks -corner $corner -path_delay min -group_path_count 5 -digits 1 >> $reports/6_final_${corner}_hold.rpt
+}
+
+# the change's own nets and pins
+set file [open $results/8_2_rerouted_nets.txt]
+set change_nets [split [string trim [read $file]] "\n"]
+close $file
+set change_report [open $reports/6_final_change.rpt w]
+foreach corner {slow fast} {
+    set worst_slew 0.0
+    set worst_net ""
+    foreach name $change_nets {
+        set net [get_nets -quiet $name]
+        if {$net eq ""} continue
+        foreach pin [get_pins -quiet -of_objects $net] {
+            set slew [get_property -quiet $pin slew_max]
+            if {$slew ne "" && $slew > $worst_slew} {
+                set worst_slew $slew
+                set worst_net $name
+            }
+        }
+    }
+    puts $change_report "$corner worst transition on the change's nets: $worst_slew at $worst_net"
+}
+close $change_report
+report_checks -path_delay max -through [get_nets -quiet $change_nets] -group_path_count 5 -digits 1 >> $reports/6_final_change.rpt
+report_checks -path_delay min -corner fast -through [get_nets -quiet $change_nets] -group_path_count 5 -digits 1 >> $reports/6_final_change.rpt
+
+report_worst_slack -max -digits 1 > $reports/6_final_summary.rpt
+report_worst_slack -min -digits 1 >> $reports/6_final_summary.rpt
+report_tns -digits 1 >> $reports/6_final_summary.rpt
+report_design_area >> $reports/6_final_summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/6_final_summary.rpt
