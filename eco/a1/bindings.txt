@@ -4,7 +4,7 @@ net           store_used_n[0]              u_store.store_used[0]$_DFF_P_/QN
 net           store_used_n[1]              u_store.store_used[1]$_DFF_P_/QN
 net           store_used_n[2]              u_store.store_used[2]$_DFF_P_/QN
 net           store_used_n[3]              u_store.store_used[3]$_DFF_P_/QN
-net           store_used_n[4]              u_store.store_used[4]$_DFF_P_/QN
+clone         store_used_n[4]              u_store.store_used[4]$_DFF_P_/D
 register      peak[0]                      u_store.store_used[0]$_DFF_P_
 register      peak[1]                      u_store.store_used[1]$_DFF_P_
 register      peak[2]                      u_store.store_used[2]$_DFF_P_

@@ -4,4 +4,4 @@ set_input_delay 190 -clock clk [get_ports {store_used_n[*] peak[*] rst_n}]
 set_input_delay 400 -clock clk [get_ports count_clear]
 set_output_delay 330 -clock clk [get_ports {peak_d_n[*]}]
 set_load 3 [all_outputs]
-set_max_fanout 3 [current_design]
+set_max_fanout 2 [current_design]

@@ -508,14 +508,21 @@ def main():
         return spare
 
     def nearest_inverter(point):
-        away, spare = min((distance(spares[n][1], point) + (0.0 if spares[n][0] == 'inv' else 2.0), n)
-                          for n in sorted(free) if spares[n][0] in ('inv', 'nand', 'nor'))
+        # an inverter proper, since a NAND or NOR with its inputs joined loads the net twice
+        cost = {'inv': 0.0, 'nand': 10.0, 'nor': 10.0}
+        away, spare = min((distance(spares[n][1], point) + cost[spares[n][0]], n)
+                          for n in sorted(free) if spares[n][0] in cost)
         if away > args.buffer_search:
             sys.exit(f'plan: no free spare inverter within {args.buffer_search} um of {point}')
         free.discard(spare)
         return spare
 
     def inputs_of(spare):
+        # an XOR inverts with its B input tied high
+        if spares[spare][0] == 'xor':
+            tie = f'spare_g{spares[spare][2]:02d}_high'
+            pin_list.setdefault(tie, []).append((spare, 'B', spares[spare][1], False))
+            return ['A']
         return ['A'] if spares[spare][0] == 'inv' else ['A', 'B']
 
     made = {}
