@@ -52,25 +52,17 @@ base_d        term4_base[2]                  u_control.u_csr.read_snapshot[4]$_D
 drive         term4[2]                       u_control.u_csr.read_snapshot[4]$_DFFE_PP_/D<A3
 
 # AHB slave
-port          hsel                         ahb_hsel   fabric
-port          haddr[0]                     ahb_haddr[0]   fabric
-port          haddr[1]                     ahb_haddr[1]   fabric
-port          haddr[2]                     ahb_haddr[2]   fabric
-port          haddr[3]                     ahb_haddr[3]   fabric
-port          haddr[4]                     ahb_haddr[4]   fabric
-port          haddr[5]                     ahb_haddr[5]   fabric
-port          haddr[6]                     ahb_haddr[6]   fabric
-port          haddr[7]                     ahb_haddr[7]   fabric
-port          haddr[8]                     ahb_haddr[8]   fabric
-port          haddr[9]                     ahb_haddr[9]   fabric
-port          haddr[10]                    ahb_haddr[10]   fabric
-port          haddr[11]                    ahb_haddr[11]   fabric
+# the base's own decode of the AHB inputs beside the port buffers
+net           sel_ready                    _063647_/Y
+net           upper_set                    _063636_/Y
+net           size_bad                     _063644_/Y
+port          haddr_word[0]                ahb_haddr[2]   fabric
+port          haddr_word[1]                ahb_haddr[3]   fabric
+port          haddr_word[2]                ahb_haddr[4]   fabric
+port          haddr_word[3]                ahb_haddr[5]   fabric
+port          haddr_word[4]                ahb_haddr[6]   fabric
 port          htrans1                      ahb_htrans[1]   fabric
-port          hready                       ahb_hready   fabric
 port          hwrite                       ahb_hwrite   fabric
-port          hsize[0]                     ahb_hsize[0]   fabric
-port          hsize[1]                     ahb_hsize[1]   fabric
-port          hsize[2]                     ahb_hsize[2]   fabric
 port          hresetn                      hresetn   fabric
 net           state_n[0]                   u_control.u_ahb.state[0]$_SDFFE_PP0P_/QN
 net           state_n[1]                   u_control.u_ahb.state[1]$_SDFFE_PP0P_/QN

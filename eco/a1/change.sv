@@ -60,13 +60,16 @@ module cidm_a1_read (
 
 endmodule
 
+// The AHB slave's decode starts from gates of the base near the port buffers: the OR of the
+// address bits above word 31, the OR that flags a size or alignment other than a word, and the
+// AND of HSEL and HREADY.
 module cidm_a1_fabric (
-    input  logic        hsel,
-    input  logic [11:0] haddr,
+    input  logic        sel_ready,
+    input  logic        upper_set,
+    input  logic        size_bad,
+    input  logic [4:0]  haddr_word,
     input  logic        htrans1,
-    input  logic        hready,
     input  logic        hwrite,
-    input  logic [2:0]  hsize,
     input  logic        hresetn,
     input  logic [1:0]  state_n,
     input  logic        core_down_seen_n,
@@ -86,27 +89,25 @@ module cidm_a1_fabric (
     logic transfer;
     logic word_22;
     logic word_0;
-    logic size_word;
     logic capture_22;
     logic start_22;
     logic read_id;
 
     assign idle = state_n[1] & state_n[0];
-    assign transfer = hsel & htrans1 & hready;
-    assign word_22 = haddr[11:2] == 10'd22;
-    assign word_0 = haddr[11:2] == 10'd0;
-    assign size_word = (hsize == 3'b010) & (haddr[1:0] == 2'b00);
+    assign transfer = sel_ready & htrans1;
+    assign word_22 = ~upper_set & (haddr_word == 5'd22);
+    assign word_0 = ~upper_set & (haddr_word == 5'd0);
 
     // word 22 is taken as a core word: captured, and started in place of the error response
     assign capture_22 = idle & transfer & word_22;
-    assign start_22 = capture_22 & size_word & core_down_seen_n;
+    assign start_22 = capture_22 & ~size_bad & core_down_seen_n;
     assign state1_d = state1_d_base & ~start_22;
     assign hresp_d = hresp_d_base & ~start_22;
     assign request_address_d = capture_22 ? 5'd22 : request_address_d_base;
     assign request_write_d = capture_22 ? hwrite : request_write_d_base;
 
     // ID revision 2 in bits 1:0 of a read of word 0
-    assign read_id = hresetn & idle & transfer & ~hwrite & word_0 & size_word;
+    assign read_id = hresetn & idle & transfer & ~hwrite & word_0 & ~size_bad;
     assign hrdata_d[0] = hrdata_d_base[0] & ~read_id;
     assign hrdata_d[1] = hrdata_d_base[1] | read_id;
 

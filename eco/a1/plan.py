@@ -21,8 +21,8 @@ FORMS = {
                           ('xor', {'A': ['A']}, {'B': 'high'}, 1.0),
                           ('nand', {'A': ['A', 'B']}, {}, 3.0),
                           ('nor', {'A': ['A', 'B']}, {}, 3.0),
-                          ('oai', {'A': ['A1', 'A2', 'B']}, {}, 5.0),
-                          ('aoi', {'A': ['A1', 'A2', 'B1', 'B2']}, {}, 6.0)],
+                          ('oai', {'A': ['A1', 'A2', 'B']}, {}, 15.0),
+                          ('aoi', {'A': ['A1', 'A2', 'B1', 'B2']}, {}, 20.0)],
     'AOI22x1_ASAP7_75t_R': [('aoi', SAME, {}, 0.0)],
     'OAI21x1_ASAP7_75t_R': [('oai', SAME, {}, 0.0)],
     'XOR2x1_ASAP7_75t_R': [('xor', SAME, {}, 0.0)],
@@ -260,18 +260,21 @@ def main():
             port_net[port] = net
             anchors[net] = [place_of(*drivers[net])]
         elif kind == 'port':
-            # The port's own net, which the driver outside the block carries, or a strong buffered
-            # copy of it, whichever reaches nearest the part's place.
-            net = net_of[('PIN', target)]
-            copies = [net]
-            for sink, sink_pin in nets[net]:
-                if sink != 'PIN' and sink_pin == 'A' and cells[sink][0].startswith('BUF'):
-                    copy = net_of[(sink, 'Y')]
-                    if strength(copy) >= 2.0:
-                        copies.append(copy)
+            # The sign-off wants a buffer between a port and logic, so the change reads the port's
+            # input buffer, the strongest where there are several.
+            copies = [net_of[('PIN', target)]]
+            index = 0
+            while index < len(copies):
+                for sink, sink_pin in nets[copies[index]]:
+                    if sink != 'PIN' and sink_pin == 'A' and cells[sink][0].startswith(('BUF', 'HB')):
+                        copies.append(net_of[(sink, 'Y')])
+                index += 1
+            copies = copies[1:]
+            if not copies:
+                sys.exit(f'plan: port {target} has no input buffer')
             site = sites[options[0]] if options else None
-            if site:
-                net = min(copies, key=lambda n: (min(distance(place_of(i, p), site) for i, p in nets[n]), n))
+            net = max(copies, key=lambda n: (strength(n), -min(distance(place_of(i, p), site) for i, p in nets[n])
+                                             if site else 0, n))
             port_net[port] = net
             anchors[net] = [place_of(*drivers[net])]
         elif kind == 'tree':
