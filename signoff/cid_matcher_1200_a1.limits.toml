@@ -15,17 +15,14 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# Nets that the change may route anew, by the patch:
-#   new nets of the change: the next state of the 5 peak flops, the 5-bit compare with
-#     store_used, the load and the clear, the read multiplexer's STORE_PEAK term into
-#     read_snapshot bits 4:0, the decode of word 22 in the register block and in the AHB slave,
-#     and the ID bits 1:0 into ahb_hrdata
-#   old next-state nets that lose a flop pin: read_snapshot bits 4:0, ahb_hrdata bits 1:0,
-#     and the AHB slave's state, ahb_hresp, ahb_hreadyout, request_address and request_write
-#   nets that gain a load: store_used bits 4:0, the address register, count_clear,
-#     core_down_seen, ahb_haddr bits 6:2, and the outputs of the 5 spare flops taken for peak
-#   tie nets of the spare groups whose cells are used, two a group
-# 250 is a first figure, to be replaced by the sum of these terms once the change is mapped.
+# Nets that the change may route anew, from its mapping on the spare cells (eco/a1/plan.py):
+#   nets of the change's logic, its spare buffers and inverter pairs and the peak flops, with the
+#     taken-over next-state and term nets and the base's nets that gain a load: 242 in the
+#     mapping of 127 spare logic cells, 49 buffers and inverters and 5 flops, about 250 in all
+#   tie nets of the spare groups whose inputs change: at most 2 a group, about 35 groups, 70
+#   held nets released where held wires shut in a spare pin or left a router violation: up to
+#     3 rounds of about 30, 90
+# 250 + 70 + 90 = 410. The run of the recorded layout routed 318 (260 changed, 58 released).
 [[goal]]
 figure = "nets_rerouted"
-max = 250
+max = 410
