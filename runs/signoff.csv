@@ -40,6 +40,27 @@ cid_matcher_1200,setup_slack_ns,0.034357
 cid_matcher_1200,synth_cells,52037
 cid_matcher_1200,timed_endpoints,39526
 cid_matcher_1200,wire_length_um,734515
+cid_matcher_1200_a1,bench_burst_learn_mpps,506.2
+cid_matcher_1200_a1,bench_burst_mpps,562.5
+cid_matcher_1200_a1,bench_busy_learn_cycles,18
+cid_matcher_1200_a1,bench_fill_first_fail,2307
+cid_matcher_1200_a1,bench_latency_cycles,11
+cid_matcher_1200_a1,bench_learn_share_pct,1.93
+cid_matcher_1200_a1,bench_mpps,545.6
+cid_matcher_1200_a1,cell_area_um2,10269.9
+cid_matcher_1200_a1,core_area_um2,37324.8
+cid_matcher_1200_a1,die_area_um2,37324.8
+cid_matcher_1200_a1,excepted_endpoints,192
+cid_matcher_1200_a1,exceptions,10
+cid_matcher_1200_a1,hold_slack_ns,0.005333
+cid_matcher_1200_a1,max_delays_ns,0.833
+cid_matcher_1200_a1,mpps_at_1200,581.973
+cid_matcher_1200_a1,period_ns,0.833
+cid_matcher_1200_a1,power_mw,90.7084
+cid_matcher_1200_a1,setup_slack_ns,0.034565
+cid_matcher_1200_a1,synth_cells,51693
+cid_matcher_1200_a1,timed_endpoints,39538
+cid_matcher_1200_a1,wire_length_um,737323
 cid_matcher_b0,b0_disturbed_pct,0.0175737
 cid_matcher_b0,bench_burst_learn_mpps,506.2
 cid_matcher_b0,bench_burst_mpps,562.5
