@@ -47,6 +47,28 @@ foreach corner {slow fast} {
     }
     puts $change_report "$corner worst transition on the change's nets: $worst_slew at $worst_net"
 }
+
+# the change's endpoints: every flop D pin on a net of the change
+set endpoints {}
+foreach name $change_nets {
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet $name]] {
+        if {[get_property $pin lib_pin_name] eq "D" && [get_property $pin direction] eq "input"} {
+            lappend endpoints $pin
+        }
+    }
+}
+foreach {corner kind property} {slow setup slack_max fast hold slack_min} {
+    set worst ""
+    set where ""
+    foreach pin $endpoints {
+        set slack [get_property $pin $property]
+        if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+            set worst $slack
+            set where [get_full_name $pin]
+        }
+    }
+    puts $change_report "worst $kind slack at the change's [llength $endpoints] flop inputs: $worst at $where"
+}
 close $change_report
 report_checks -path_delay max -through [get_nets -quiet $change_nets] -group_path_count 5 -digits 1 >> $reports/6_final_change.rpt
 report_checks -path_delay min -corner fast -through [get_nets -quiet $change_nets] -group_path_count 5 -digits 1 >> $reports/6_final_change.rpt
