@@ -7,7 +7,8 @@ Each row is a failing case that the review showed, with its fix and the run
 that covers it. Cases R1 to R8 come from the first review and S1 to S3 from
 the second. Case F1 comes from the change to five length classes after trial
 synthesis, and cases G1 to G4 from the review of the 1.2 GHz grade against
-the released design's measured figures.
+the released design's measured figures. The review of the grade's spare cells
+and its metal revision A1 has cases S1 to S4 of its own, in the last table.
 
 .. list-table::
    :header-rows: 1
@@ -213,3 +214,62 @@ the released design's measured figures.
      - Checked. 90.6 mW in all, of which the eight SRAMs 71.2 mW, and a
        static IR drop of 0.97% against 3% (recorded sign-off run of the
        grade, commit ac8a229)
+
+Review of the spare cells and the metal revision A1
+---------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 30 20 12
+
+   * - Case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1. Every cell pin is an M1 shape reached from M2 through V1, so a
+       frozen table that holds M1 and its vias fails at the first reconnected
+       pin.
+     - High
+     - The frozen table holds only the supply layers M8 and M9 with their vias
+       (V7, V8). The cells, M1 inside them included, are held by
+       ``base_layers``.
+     - * A1's recorded sign-off run, check ``frozen``
+       * The layer-by-layer comparison of the grade's and A1's GDS
+         (``make a1-masks``)
+     - Met. ``frozen`` passes 10 of 10 (commit 6307b45, recorded A1 run)
+   * - S2. A spare 40 um from its load drives about 7 fF of wire, over the
+       90 ps transition limit from a drive-1 gate, and nothing can be
+       repaired by added or resized cells.
+     - High
+     - Logic cells of drive 1 or 2, no xp33. Each new net is held by length
+       and load: about 30 um and 5.5 fF from a drive-1 gate, a spare drive-4
+       buffer or a pair of spare inverters beyond that, and the change is
+       placed in three parts at their own places.
+     - * A1's recorded sign-off run, checks ``electrical`` and ``slack``
+       * The spares and net lengths in A1's run record
+     - Met. ``electrical`` 13 of 13 and ``slack`` 36 of 36 (commit
+       6307b45, recorded A1 run)
+   * - S3. A1's frozen start, if it were whatever main rebuilds, could differ
+       from the layout on the base masks.
+     - High
+     - The grade with spares is signed off as a base of its own and its routed
+       DEF recorded by its MD5. A1's build first checks that the rebuilt
+       grade gives that DEF.
+     - * The grade's recorded sign-off run (commit 27f2d63)
+       * ``make a1-base-check`` and its self-test, which moves one cell
+     - Met. MD5 fde3bed5e605e58791a5e7ff22d40299 rebuilt, self-test fails
+       the moved copy (commit 301fd4d)
+   * - S4. The change needs five ``clk`` flops and no ``hclk`` flop, so
+       ``hclk`` flops in the groups near the AHB slave would push the
+       ``clk`` flops further out.
+     - Medium
+     - Every group has two ``clk`` flops, the two groups nearest the AHB slave
+       two more on ``hclk``, and at least ten spare ``clk`` flops lie within
+       25 um of the register block's ``used`` register.
+     - * ``make grade-check-floorplan``, item ``spare_flops_near_used``
+       * The flops taken in A1's run record
+     - Met. 10 spare ``clk`` flops within 25 um of the ``used`` register's
+       centre, 19 by the nearest ``used`` flop (commit 0eeb5cd). A1 takes
+       six of them
+
