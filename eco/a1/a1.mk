@@ -168,6 +168,45 @@ equiv-a1-base-selftest:
 	if [ $$status -eq 1 ]; then echo "PASS equiv-a1-base finds the difference of an OR for an AND"; \
 	else echo "FAIL equiv-a1-base gave exit $$status on a netlist with an OR for an AND"; exit 1; fi
 
+# A1's masks against the grade's, layer by layer on the flattened GDS. Only metal and via layers from
+# M1 and V1 up may differ, because the cells and every layer below them stay on the base masks.
+A1_MASKS_REPORT = $(A1_DIR)/a1_masks.rpt
+A1_MASKS_THREADS ?= 2
+COMPARE_MASKS = $(PYTHON_EXE) scripts/compare_gds_layers.py --layer-names $(PLATFORM_DIR)/KLayout/asap7.lyp \
+                --may-change '^[MV][1-9]_' --threads $(A1_MASKS_THREADS)
+
+.PHONY: a1-masks a1-masks-selftest
+
+a1-masks:
+	$(COMPARE_MASKS) $(A1_GRADE_DIR)/6_final.gds $(A1_DIR)/6_final.gds --report $(A1_MASKS_REPORT)
+
+# The copies add a 1 um square on M3 with a label on M3's pin layer, then a square on Active at the
+# same place, to the grade's GDS.
+A1_MASKS_CASES ?= $(A1_CHECKS_DIR)/masks
+A1_MASKS_BOX = 40 200 41 201
+
+define masks_case
+	status=0; $(COMPARE_MASKS) $(A1_GRADE_DIR)/6_final.gds $(2) --report $(A1_MASKS_CASES)/$(1).rpt \
+	    > $(A1_MASKS_CASES)/$(1).log 2>&1 || status=$$?; \
+	changed=$$(awk '$$4 == "changed" { print $$3 }' $(A1_MASKS_CASES)/$(1).rpt 2> /dev/null | xargs); \
+	if [ $$status -eq $(3) ] && [ "$$changed" = "$(4)" ] && grep -q '^$(5) gds_layers' $(A1_MASKS_CASES)/$(1).log; then \
+	    echo "PASS a1-masks on $(6): exit $$status, changed: $${changed:-none}"; \
+	else \
+	    echo "FAIL a1-masks on $(6): exit $$status, changed: $${changed:-none}, see $(A1_MASKS_CASES)/$(1).log"; exit 1; \
+	fi
+endef
+
+a1-masks-selftest:
+	@mkdir -p $(A1_MASKS_CASES)
+	$(PYTHON_EXE) scripts/add_gds_box.py $(A1_GRADE_DIR)/6_final.gds $(A1_MASKS_CASES)/m3.gds --layer 30/0 --box $(A1_MASKS_BOX) \
+	    --label 30/251 probe
+	$(PYTHON_EXE) scripts/add_gds_box.py $(A1_MASKS_CASES)/m3.gds $(A1_MASKS_CASES)/active.gds --layer 11/0 --box $(A1_MASKS_BOX)
+	@$(call masks_case,same,$(A1_GRADE_DIR)/6_final.gds,0,,PASS,the grade against itself)
+	@$(call masks_case,m3,$(A1_MASKS_CASES)/m3.gds,0,M3_drawing M3_pin,PASS,a square and a label added on M3)
+	@$(call masks_case,active,$(A1_MASKS_CASES)/active.gds,1,Active_drawing M3_drawing M3_pin,FAIL,squares added on M3 and Active)
+	@$(call masks_case,missing,$(A1_MASKS_CASES)/missing.gds,2,,FAIL,a missing file)
+	rm -f $(A1_MASKS_CASES)/m3.gds $(A1_MASKS_CASES)/active.gds
+
 # Hand-off views of A1 by the rules of A0's and B0's, one corner a session, from its routed folder
 # and the grade's constraints. A1_VIEW_DIR may name another routed folder for a trial.
 A1_VIEW_DIR ?= $(A1_DIR)
