@@ -220,12 +220,21 @@ in um2, without the 11,236 um2 of the SRAMs.
      - 0
      - 0
      - 10,161
-   * - `grade_spares`_, grade with 49 spare groups, whole sign-off run (not recorded)
-     - 7e940be
-     - GDS; sign-off FAIL on frozen alone (its start was being built), frozen PASS alone after
+   * - `grade_spares`_, grade with 49 spare groups
+     - 7e940be, rebuilt at c3c7e7f
+     - GDS; recorded sign-off PASS (27f2d63), own checks PASS
      - +27.9 (sign-off +34.4)
      - 0
      - +7.9 (sign-off +8.3, 10 ps uncertainty)
+     - 0
+     - 0
+     - 10,270
+   * - `a1_eco`_, A1 on the grade's spares, metal and vias only
+     - 6307b45
+     - GDS; recorded sign-off PASS (f8b3ce7), own checks PASS
+     - +27.2 (sign-off +34.6)
+     - 0
+     - +4.0 (sign-off +5.3, 10 ps uncertainty)
      - 0
      - 0
      - 10,270
@@ -272,9 +281,10 @@ checkout of commit cb027c4, 79 minutes, ending without error:
    PASS equiv-b0: B0's final netlist equal to A0's
    PASS equiv-b0-rtl: B0's final netlist equal to the RTL
 
-The disturbance check runs the sign-off's frozen, placement and goals checks
-alone and reads its own goal, so that run's last line is a FAIL on the bench
-goal, which it has no bench figure for.
+In 1.0 the disturbance check ran the sign-off's frozen, placement and goals
+checks alone and read its own goal, so that run's last line was a FAIL on
+the bench goal, which it had no bench figure for. Since 1.2 it reads the goal
+from B0's whole sign-off run of the same ``make signoff``.
 
 The testbench and model runs at five classes are recorded in
 `bench_five_classes`_, and the bench of A1 on its patched RTL in `a1_bench`_.
@@ -292,3 +302,4 @@ The testbench and model runs at five classes are recorded in
 .. _learn_window_path: learn_window_path.rst
 .. _mutant_proofs: mutant_proofs.rst
 .. _a1_bench: a1_bench.rst
+.. _a1_eco: a1_eco.rst

@@ -51,11 +51,12 @@ Flow figures
      - setup +27.9 ps, hold +7.9 ps at FF
        (``u_resolver.g_entry[0].lower_wins_q[0]`` scan input)
 
-.. image:: ../doc/layout_1200_spares.png
+.. image:: ../doc/layout_1200.png
    :width: 120
-   :alt: routed layout of the grade with spares, drawn by flow/picture.tcl from the routed DEF
+   :alt: routed layout of the grade with spares, the 49 spare groups marked in white and the 25 um reach around the used register in yellow
 
-The picture does not mark the spare groups.
+The picture marks the spare groups (``flow/picture_spares.py`` over the
+routed picture, commit 2dc4ff5).
 
 The sign-off run's last line and the frozen run's:
 
@@ -73,35 +74,32 @@ Hold on scan inputs
 
 The worst hold paths at FF after routing are scan inputs (SI) in the
 resolver, learn window, hash and router, each from the previous flop of its
-chain, at +7.9 to +9.7 ps. They are short flop-to-flop hops, so their slack
-follows the chain order, which the stitch takes from the first placement,
-and the placement of the hold delay cells: with the spare flops in the
-chains, the order changed and the worst router SI path of release 1.1 moved
-to +9.6 ps. This was read from the final hold report only; no path was
-traced stage by stage.
+chain, at +7.9 to +9.7 ps. They are short flop-to-flop hops. Their cause is traced in the
+last section below: the clock skew between two clock gates under one leaf
+buffer.
 
 Sign-off of this layout
 -----------------------
 
-``signoff run signoff/cid_matcher_1200.toml -j 12`` (not ``--record``) on
-this build ran for 16 minutes and ended ``SIGNOFF FAIL``: 29 checks passed,
-among them slack, electrical, corners, drc, lvs, equiv and the comparison
-with the record (23 of 23), and ``frozen`` could not run because A0's routed
-DEF, its start, was still being built beside it. ``signoff run --only
-frozen`` once that DEF was there passed (4 of 4, ``SIGNOFF PARTIAL``).
-Figures of the whole run: setup +34.4 ps and hold +8.3 ps, 10,270 um2 of
-cells, 734,510 um of wire, 90.7 mW. No whole run has yet passed in one
-piece, so the grade with spares is not signed off.
+The first ``signoff run signoff/cid_matcher_1200.toml -j 12`` (not
+``--record``) on this build ran for 16 minutes and ended ``SIGNOFF FAIL``
+only because ``frozen`` could not read A0's routed DEF, its start, which was
+still being built beside it; ``--only frozen`` afterwards passed (4 of 4).
 
-Not done
---------
-
-The floorplan check does not report the spares or the starting utilization
-with them; the layout picture does not mark the groups (the picture script's
-highlight needs the viewer, which the picture run does not start); the
-project's own checks of the grade were not run on this build; the routed DEF
-MD5 is not yet a recorded release figure; and A1 (its level, patch stage,
-bench patch, specification and model) is not built.
+The layout was then rebuilt from a fresh build folder at c3c7e7f, with A0
+built first, and gave the same routed DEF (MD5
+fde3bed5e605e58791a5e7ff22d40299). ``signoff run
+signoff/cid_matcher_1200.toml --record -j 8`` on it gave ``SIGNOFF PASS``
+(29 passed; commit 27f2d63 records its figures): setup +34.4 ps at SS, hold
++8.3 ps at FF, worst transition 69.2 ps, 10,270 um2 of cells, 734,515 um of
+wire, 90.7 mW, static drop 0.97%. On the same build the clock check, the
+list of flops off the chains, the SLVT share, the floorplan check with its
+spare self-test and the slot self-test passed; the slot check of the
+abstract waits for the views, which ``make signoff`` builds. The floorplan
+check reports 49 groups, 1,082 spare cells, 129.3 um2, 10 spare ``clk``
+flops within 25 um of the ``used`` register's centre (19 by the nearest
+``used`` flop), and a starting utilization of 50.6% with the spares, against
+52% (commit 0eeb5cd).
 
 Hold at the fast corner on scan inputs
 --------------------------------------
