@@ -87,10 +87,13 @@ SLOT_LEF ?= build/$(DESIGN_NAME)/views/$(DESIGN_NAME).lef
 check-slot-lef:
 	python3 scripts/compare_lef.py $(RESULTS_DIR)/views/$(DESIGN_NAME).lef $(SLOT_LEF)
 
-# the copy moves the first pin rectangle of the abstract
+# The copy moves the first rectangle of the abstract's first signal pin. The supply pins, which
+# the check leaves to the grid, can come first.
 check-slot-lef-selftest:
 	@mkdir -p $(CHECKS_DIR)/cases
-	sed '0,/RECT [0-9.]* /s//RECT 1.000 /' $(RESULTS_DIR)/views/$(DESIGN_NAME).lef > $(CHECKS_DIR)/cases/moved_pin.lef
+	awk '/^  PIN / { signal = ($$2 != "VDD" && $$2 != "VSS") } \
+	     signal && !moved && /RECT [0-9.]* / { sub(/RECT [0-9.]* /, "RECT 1.000 "); moved = 1 } { print }' \
+	    $(RESULTS_DIR)/views/$(DESIGN_NAME).lef > $(CHECKS_DIR)/cases/moved_pin.lef
 	@! cmp -s $(RESULTS_DIR)/views/$(DESIGN_NAME).lef $(CHECKS_DIR)/cases/moved_pin.lef || { echo "FAIL no pin moved in the copy"; exit 1; }
 	@status=0; python3 scripts/compare_lef.py $(CHECKS_DIR)/cases/moved_pin.lef $(SLOT_LEF) > $(CHECKS_DIR)/cases/moved_pin_lef.log || status=$$?; \
 	if [ $$status -eq 1 ] && grep -q '^FAIL lef_pins: .* 1 changed' $(CHECKS_DIR)/cases/moved_pin_lef.log; then \
