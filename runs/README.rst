@@ -263,11 +263,18 @@ Releases
      - ``make signoff SIGNOFF_FLAGS="--release -j 10"`` on a clean checkout
        of cb027c4: A0 and B0 SIGNOFF PASS, and the project's own checks
    * - 1.1
-     - The commit that adds this row (tag ``v1.1``), built from e002dae
+     - ab4f2f0 (tag ``v1.1``), built from e002dae
      - A0 and B0 as released, and the 1.2 GHz grade
      - The release runs of the grade, A0 and B0 on a clean checkout of
        e002dae, SIGNOFF PASS each, and the project's own checks (see
        `grade_1200`_)
+   * - 1.2
+     - The commit that adds this row (tag ``v1.2``), built from 833d8dc
+     - A0 and B0 as released, the grade with spare cells, and A1
+     - ``make signoff SIGNOFF_FLAGS="--release -j 14"`` on a clean checkout
+       of 833d8dc, 68 minutes without error: the grade, A1, A0 and B0
+       SIGNOFF PASS, and the project's own checks (see `grade_spares`_ and
+       `a1_eco`_)
 
 Release 1.0 was ``make signoff SIGNOFF_FLAGS="--release -j 10"`` on a clean
 checkout of commit cb027c4, 79 minutes, ending without error:
