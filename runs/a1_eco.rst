@@ -1,5 +1,5 @@
 A1: the overflow store's high-water mark in metal alone
-======================================================
+=======================================================
 
 A1 adds ``STORE_PEAK`` at 0x058 and the ``ID`` revision 2 to the grade with
 spare cells, on its routed database and in metal and via layers only
