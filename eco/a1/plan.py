@@ -237,10 +237,8 @@ def main():
     # a delta port is an existing net (input), a new net onto a taken-over pin (output), or a spare flop's pins
     port_net = {}
     clones = {}
-    next_state_nets = set()
     sites = {}
     anchors = {}
-    edits = []
     takeovers = []
     for kind, port, target, *options in bindings:
         if kind == 'site':
@@ -300,7 +298,6 @@ def main():
         elif kind == 'base_d':
             inst, pin = pin_of(target)
             net = net_of[(inst, pin)]
-            next_state_nets.add(net)
             port_net[port] = net
             anchors[net] = [place_of(*drivers[net])]
         elif kind == 'drive':

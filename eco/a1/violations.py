@@ -7,7 +7,6 @@ import re
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('summary', help='final summary report with the max slew violators')
-    parser.add_argument('plan', help='the reconnection list of the run')
     parser.add_argument('netlist', help='the routed netlist of the run')
     args = parser.parse_args()
 
