@@ -106,7 +106,7 @@ $(B0_DIR)/views_inputs.stamp: $(B0_DIR)/6_final.spef
 # time, each followed by the project's own checks of its routed design (the grade's slot against
 # A0's routed DEF).
 # SIGNOFF_FLAGS passes --record or --release to every run, GRADE_SIGNOFF_FLAGS to the grade's alone.
-# A release compares with the record.
+# A release compares with the record. The timing views of all four are checked last.
 SIGNOFF_FLAGS ?=
 GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 GRADE_CHECKS = check-clocks list-unscanned check-vt-routed check-floorplan check-floorplan-spares-selftest \
@@ -123,6 +123,7 @@ signoff: $(RESULTS_DIR)/6_final.gds b0 $(B0_DIR)/6_final.gds views grade-gds gra
 	$(MAKE) --no-print-directory check-clocks list-unscanned || status=1; \
 	$(B0_SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory b0 check-disturbance check-hold-buffers equiv-b0 || status=1; \
+	$(MAKE) --no-print-directory check-views check-views-selftest || status=1; \
 	exit $$status
 
 $(RESULTS_DIR)/picture.stamp: $(RESULTS_DIR)/3_place.odb FORCE

@@ -102,6 +102,36 @@ check-slot-lef-selftest:
 	    echo "FAIL check-slot-lef gave exit $$status on an abstract with a pin moved"; exit 1; \
 	fi
 
+# The timing views of every stepping that has them: each delay arc falls from SS to TT to FF, which
+# fails where a view was written with several corners loaded and the fast model took slow delays.
+VIEW_DIRS ?= build/$(DESIGN_NAME) $(B0_DIR) build/$(GRADE) $(A1_DIR)
+.PHONY: check-views check-views-selftest
+check-views:
+	@status=0; for dir in $(VIEW_DIRS); do \
+	    echo "views of $$dir"; python3 scripts/check_view_corners.py $$dir/views || status=1; \
+	done; exit $$status
+
+# Two bad fast views of A0: the slow model in the fast one's place, and the fast model with the first
+# clock-to-output delay raised to 9,999 ps.
+VIEWS_SELFTEST_DIR ?= build/$(DESIGN_NAME)/views
+check-views-selftest:
+	@mkdir -p $(CHECKS_DIR)/cases
+	awk '/timing_type : rising_edge;/ { edge = 1 } \
+	     edge && !done && /values\("/ { sub(/values\("[-0-9.]*/, "values(\"9999"); done = 1 } { print }' \
+	    $(VIEWS_SELFTEST_DIR)/$(DESIGN_NAME)_ff.lib > $(CHECKS_DIR)/cases/slow_arc_ff.lib
+	@! cmp -s $(VIEWS_SELFTEST_DIR)/$(DESIGN_NAME)_ff.lib $(CHECKS_DIR)/cases/slow_arc_ff.lib || { echo "FAIL no arc changed in the copy"; exit 1; }
+	@for case in slow_view slow_arc; do \
+	    if [ $$case = slow_view ]; then fast=$(VIEWS_SELFTEST_DIR)/$(DESIGN_NAME)_ss.lib; else fast=$(CHECKS_DIR)/cases/slow_arc_ff.lib; fi; \
+	    status=0; python3 scripts/check_view_corners.py --files $(VIEWS_SELFTEST_DIR)/$(DESIGN_NAME)_ss.lib \
+	        $(VIEWS_SELFTEST_DIR)/$(DESIGN_NAME)_tt.lib $$fast > $(CHECKS_DIR)/cases/$$case.log || status=$$?; \
+	    if [ $$status -eq 1 ] && grep -q '^FAIL view corners: .* [1-9][0-9]* out of order' $(CHECKS_DIR)/cases/$$case.log; then \
+	        echo "PASS check-views fails on $$case: `tail -1 $(CHECKS_DIR)/cases/$$case.log`"; \
+	    else \
+	        echo "FAIL check-views gave exit $$status on $$case"; exit 1; \
+	    fi; \
+	done
+	rm -f $(CHECKS_DIR)/cases/slow_arc_ff.lib
+
 # the copy moves the first result pin one track along the east edge
 check-slot-selftest:
 	@test -n "$(SLOT_DEF)" || { echo "FAIL no released slot for $(LEVEL)"; exit 1; }

@@ -649,6 +649,11 @@ only when its routed database, netlist, parasitics, GDS, constraints or the
 view script change, and the target fails when a view is missing or empty.
 Each Liberty corner is written in a session of its own, from constraints
 without the input driving cell, which would otherwise count into every arc.
+With several corners loaded, the fast model would take the slow corner's
+clock-to-output delays and hide hold misses at the chip, so every build of
+the views, and ``make check-views`` for all four steppings, checks that each
+delay arc falls from SS to TT to FF. On the views of release 1.2 each model
+has 528 delay arcs, and the FF delay is 0.49 to 0.65 of the SS one.
 
 .. list-table::
    :header-rows: 1

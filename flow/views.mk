@@ -3,7 +3,8 @@ B0_CONSTRAINTS ?= constraints eco
 VIEW_CORNERS = SS TT FF
 
 # views of one stepping, from its results folder and its constraint folders, the mode files in the last
-# The inputs' sums decide whether the views are written again. The stamp then lists the sums of the views.
+# The inputs' sums decide whether the views are written again. The stamp then lists the sums of the views,
+# once the timing models are seen to keep their own corners' delays.
 define views_rules
 $(1)/views_inputs.stamp: $(1)/6_final.gds FORCE
 	$$(call stamp,,$(1)/6_final.odb $(1)/6_final.v $(1)/6_final.spef $(1)/6_final.gds flow/views.tcl $$(wildcard $(addsuffix /*.sdc,$(2))))
@@ -13,6 +14,7 @@ $(1)/views.stamp: $(1)/views_inputs.stamp $(1)/6_final.gds
 	for corner in $(VIEW_CORNERS); do \
 	    VIEW_RESULTS=$(1) VIEW_CONSTRAINTS="$(2)" VIEW_CORNER=$$$$corner $$(LAYOUT) flow/views.tcl 2>&1 | tee $(1)/views_$$$$corner.log; \
 	done
+	python3 scripts/check_view_corners.py $(1)/views
 	cd $(1)/views && md5sum * > ../views.stamp.new
 	mv $(1)/views.stamp.new $$@
 endef
