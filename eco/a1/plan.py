@@ -206,6 +206,22 @@ def main():
             return pins[pin]
         return cells[inst][1:]
 
+    def copies_of(net, through_inverters=False):
+        """The net and its copies through the base's buffers (and inverters if asked), nearest first,
+        each with whether it is inverted."""
+        copies = [(net, False)]
+        index = 0
+        while index < len(copies):
+            for sink, sink_pin in nets[copies[index][0]]:
+                if sink == 'PIN' or sink_pin != 'A':
+                    continue
+                if cells[sink][0].startswith(('BUF', 'HB')):
+                    copies.append((net_of[(sink, 'Y')], copies[index][1]))
+                elif through_inverters and cells[sink][0].startswith('INV'):
+                    copies.append((net_of[(sink, 'Y')], not copies[index][1]))
+            index += 1
+        return copies
+
     # spares, free ones by kind
     spares = {}
     for name, (master, x, y) in cells.items():
@@ -247,27 +263,14 @@ def main():
         if kind == 'net':
             # the strongest copy of the net through the base's buffers
             inst, pin = target.rsplit('/', 1)
-            copies = [net_of[(inst, pin)]]
-            index = 0
-            while index < len(copies):
-                for sink, sink_pin in nets[copies[index]]:
-                    if sink != 'PIN' and sink_pin == 'A' and cells[sink][0].startswith(('BUF', 'HB')):
-                        copies.append(net_of[(sink, 'Y')])
-                index += 1
+            copies = [n for n, _ in copies_of(net_of[(inst, pin)])]
             net = max(copies, key=lambda n: (strength(n), -copies.index(n)))
             port_net[port] = net
             anchors[net] = [place_of(*drivers[net])]
         elif kind == 'port':
             # The sign-off wants a buffer between a port and logic, so the change reads the port's
             # input buffer, the strongest where there are several.
-            copies = [net_of[('PIN', target)]]
-            index = 0
-            while index < len(copies):
-                for sink, sink_pin in nets[copies[index]]:
-                    if sink != 'PIN' and sink_pin == 'A' and cells[sink][0].startswith(('BUF', 'HB')):
-                        copies.append(net_of[(sink, 'Y')])
-                index += 1
-            copies = copies[1:]
+            copies = [n for n, _ in copies_of(net_of[('PIN', target)])][1:]
             if not copies:
                 sys.exit(f'plan: port {target} has no input buffer')
             site = sites[options[0]] if options else None
@@ -278,17 +281,7 @@ def main():
         elif kind == 'tree':
             # the copy of a buffered net whose driver lies nearest the change's flops, inverted if asked
             inst, pin = target.rsplit('/', 1)
-            copies = [(net_of[(inst, pin)], False)]
-            index = 0
-            while index < len(copies):
-                for sink, sink_pin in nets[copies[index][0]]:
-                    if sink == 'PIN' or sink_pin != 'A':
-                        continue
-                    if cells[sink][0].startswith(('BUF', 'HB')):
-                        copies.append((net_of[(sink, 'Y')], copies[index][1]))
-                    elif cells[sink][0].startswith('INV'):
-                        copies.append((net_of[(sink, 'Y')], not copies[index][1]))
-                index += 1
+            copies = copies_of(net_of[(inst, pin)], through_inverters=True)
             wanted = 'inverted' in options
             target_place = spares[register_flops[next(iter(register_flops))]][1]
             net = min((n for n, inverted in copies if inverted == wanted),
