@@ -88,7 +88,7 @@ $(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_route.stamp $(RESULTS_DIR)/4_cts.od
 	$(LAYOUT) flow/route.tcl 2>&1 | tee $(RESULTS_DIR)/5_route.log
 
 $(RESULTS_DIR)/6_final.stamp: $(RESULTS_DIR)/5_route.odb FORCE
-	$(call stamp,,$(RESULTS_DIR)/5_route.odb flow/final.tcl flow/corners.tcl $(SETTINGS) $(CONSTRAINTS))
+	$(call stamp,,$(RESULTS_DIR)/5_route.odb flow/final.tcl flow/final_reports.tcl flow/corners.tcl $(SETTINGS) $(CONSTRAINTS))
 
 $(RESULTS_DIR)/6_final.def: $(RESULTS_DIR)/6_final.stamp $(RESULTS_DIR)/5_route.odb
 	$(LAYOUT) flow/final.tcl 2>&1 | tee $(RESULTS_DIR)/6_final.log

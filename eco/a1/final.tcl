@@ -1,6 +1,7 @@
 set results $::env(A1_DIR)
 set def_input $results/6_final.def
 source eco/a1/load_def.tcl
+source flow/final_reports.tcl
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_DIR)/func.sdc
 set_propagated_clock [all_clocks]
@@ -10,21 +11,8 @@ file mkdir $reports
 write_db $results/6_final.odb
 write_verilog -remove_cells {FILLER* TAPCELL*} $results/6_final.v
 
-# routed checks
-check_placement
-check_wiring > $reports/6_final_wiring.rpt
-drt::check_drc -output_file $reports/6_final_drc.rpt
-
-# timing on extracted parasitics, as for the grade
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/6_final.spef
-read_spef $results/6_final.spef
-foreach corner {slow fast} {
-    report_checks -corner $corner -path_delay max -group_path_count 20 -sort_by_slack -format end > $reports/6_final_${corner}_setup.rpt
-    report_checks -corner $corner -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $reports/6_final_${corner}_setup.rpt
-    report_checks -corner $corner -path_delay min -group_path_count 20 -sort_by_slack -format end > $reports/6_final_${corner}_hold.rpt
-    report_checks -corner $corner -path_delay min -group_path_count 5 -digits 1 >> $reports/6_final_${corner}_hold.rpt
-}
+routed_checks $reports
+extracted_timing $results $reports
 
 # the change's own nets and pins
 set file [open $results/8_2_rerouted_nets.txt]
@@ -73,8 +61,4 @@ close $change_report
 report_checks -path_delay max -through [get_nets -quiet $change_nets] -group_path_count 5 -digits 1 >> $reports/6_final_change.rpt
 report_checks -path_delay min -corner fast -through [get_nets -quiet $change_nets] -group_path_count 5 -digits 1 >> $reports/6_final_change.rpt
 
-report_worst_slack -max -digits 1 > $reports/6_final_summary.rpt
-report_worst_slack -min -digits 1 >> $reports/6_final_summary.rpt
-report_tns -digits 1 >> $reports/6_final_summary.rpt
-report_design_area >> $reports/6_final_summary.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/6_final_summary.rpt
+summary_report $reports
