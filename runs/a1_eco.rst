@@ -100,6 +100,58 @@ the 64 flop inputs on its nets +104.4 ps at ``spare_g27_flop0/D`` (SS), worst
 hold slack +36.4 ps at the same pin (FF), and worst transition on its nets
 95.2 ps by the flow's extraction, which the sign-off reads as 89.8 ps.
 
+Transition by the flow and by the sign-off
+------------------------------------------
+
+The two figures differ by 5.4 ps because of the capacitance that each
+extraction gives the net ``a1_peak_020``. Its driver ``spare_g25_oai1``
+(``OAI21x1_ASAP7_75t_R``, timed by both on the SS library
+``asap7sc7p5t_OA_RVT_SS_nldm_211120``) has its slowest rise after a fall at
+A2, and its loads are the A2 pins of ``spare_g24_oai1`` and
+``spare_g25_oai0`` (1.52 fF). In one timing session with the sign-off's
+libraries, layout and constraints, the flow's SPEF gives 95.18 ps at
+``spare_g24_oai1/A2`` and the sign-off's 89.77 ps, so library, constraints
+and timer play no part. The flow's parasitics of this net alone, put into the
+sign-off's SPEF, give 94.71 ps, and 89.90 ps once that net's capacitance is
+scaled to the sign-off's total (94.45 ps with only its resistance scaled).
+The extra 0.36 fF thus accounts for about 4.8 ps, the resistance for 0.3 ps
+and the driver's slower input, whose net the flow also reads heavier, for
+the last 0.5 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``a1_peak_020``, SS
+     - Flow (``6_final.spef``)
+     - Sign-off (``parasitics/SS.spef``)
+   * - Extraction, on the kit's rules
+     - The layout tool's own, couplings grounded, via resistance estimated
+       from the cut sizes (the technology LEF gives none)
+     - OpenROAD's, couplings of 0.1 fF and more kept, cuts set to
+       17.2 ohm (V1 to V3) and 11.8 ohm (V4, V5)
+   * - Wire capacitance
+     - 3.714 fF, all to ground
+     - 3.355 fF (1.481 to ground, 1.873 coupling)
+   * - Resistance, driver to ``spare_g24_oai1/A2`` (whole net)
+     - 948 ohm (1,051)
+     - 751 ohm (826)
+   * - Driver's input slew, A2 falling
+     - 62.8 ps
+     - 59.4 ps
+   * - Slew at the driver's Y and at ``spare_g24_oai1/A2``
+     - 95.02 and 95.18 ps
+     - 89.66 and 89.77 ps
+
+The flow's extraction reads heavier across the design: over the 76,586
+nets in both files it gives 7.4% more capacitance in total, and the median
+net has 11% more capacitance and 35% more resistance. Grounding the couplings
+is not the cause, since the layout tool's extraction with couplings kept gives
+the net the same 3.714 fF. These figures come from OpenROAD timing sessions
+on the release 1.2 build and a repeat of the flow's extraction, run by hand
+outside make. Why the layout tool reads more capacitance from the same rules
+was not traced further.
+
 Spares used
 -----------
 
