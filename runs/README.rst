@@ -250,48 +250,9 @@ equivalence proofs of mutants 29, 98 and 109).
 Releases
 --------
 
-.. list-table::
-   :header-rows: 1
-
-   * - Version
-     - Commit
-     - Contents
-     - Signed off by
-   * - 1.0
-     - 1f5c5a1 (tag ``v1.0``), built from cb027c4
-     - A0 and B0 at five length classes
-     - ``make signoff SIGNOFF_FLAGS="--release -j 10"`` on a clean checkout
-       of cb027c4: A0 and B0 SIGNOFF PASS, and the project's own checks
-   * - 1.1
-     - ab4f2f0 (tag ``v1.1``), built from e002dae
-     - A0 and B0 as released, and the 1.2 GHz grade
-     - The release runs of the grade, A0 and B0 on a clean checkout of
-       e002dae, SIGNOFF PASS each, and the project's own checks (see
-       `grade_1200`_)
-   * - 1.2
-     - The commit that adds this row (tag ``v1.2``), built from 833d8dc
-     - A0 and B0 as released, the grade with spare cells, and A1
-     - ``make signoff SIGNOFF_FLAGS="--release -j 14"`` on a clean checkout
-       of 833d8dc, 68 minutes without error: the grade, A1, A0 and B0
-       SIGNOFF PASS, and the project's own checks (see `grade_spares`_ and
-       `a1_eco`_)
-
-Release 1.0 was ``make signoff SIGNOFF_FLAGS="--release -j 10"`` on a clean
-checkout of commit cb027c4, 79 minutes, ending without error:
-
-.. code-block:: text
-
-   SIGNOFF PASS cid_matcher: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-   SIGNOFF PASS cid_matcher_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
-   PASS goals:b0_disturbed_pct is pass (expected pass): 0.017574 (at most 5)
-   PASS hold_buffers build/cid_matcher_b0/6_final.def: 1044 hold buffers, 61.10 um2, 0.64% of 9558.15 um2 of standard cells (under 8%)
-   PASS equiv-b0: B0's final netlist equal to A0's
-   PASS equiv-b0-rtl: B0's final netlist equal to the RTL
-
-In 1.0 the disturbance check ran the sign-off's frozen, placement and goals
-checks alone and read its own goal, so that run's last line was a FAIL on
-the bench goal, which it had no bench figure for. Since 1.2 it reads the goal
-from B0's whole sign-off run of the same ``make signoff``.
+Each release, the sign-off runs that made it, the figures of every stepping
+against its targets and the runs of continuous integration are recorded in
+`releases`_.
 
 The testbench and model runs at five classes are recorded in
 `bench_five_classes`_, and the bench of A1 on its patched RTL in `a1_bench`_.
@@ -310,3 +271,4 @@ The testbench and model runs at five classes are recorded in
 .. _mutant_proofs: mutant_proofs.rst
 .. _a1_bench: a1_bench.rst
 .. _a1_eco: a1_eco.rst
+.. _releases: releases.rst
