@@ -3,7 +3,7 @@ GRADE_B0_PATCHES = eco/a1/rtl.patch grade_b0/rtl.patch eco/a1/tb.patch
 # the grade's core period, then A0's
 GRADE_B0_BENCH_PERIODS = 0.833 0.889
 
-.PHONY: grade-b0-bench
+.PHONY: grade-b0-bench grade-b0-bench-selftest
 
 # Every run of design.json and the A1 runs, on copies of rtl/ and tb/ with A1's patches and the
 # SRAM clock gates, at each period. The patches must apply without fuzz, A1's first.
@@ -24,3 +24,6 @@ grade-b0-bench:
 	done; \
 	if [ $$status -eq 0 ]; then echo "PASS grade-b0-bench"; else echo "FAIL grade-b0-bench"; fi; \
 	exit $$status
+
+grade-b0-bench-selftest:
+	BUILD_DIR=build/grade_b0_selftest PERIOD_NS=$(firstword $(GRADE_B0_BENCH_PERIODS)) grade_b0/bench_selftest.sh
