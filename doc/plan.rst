@@ -778,6 +778,130 @@ of the released standard-cell area, 52% at the start, so that the slot stays
 routable. The floorplan check reports the starting utilization and compares
 the outline, the SRAM places and every pin with A0's routed DEF.
 
+B0 of the 1.2 GHz grade
+-----------------------
+
+B0 of the 1.2 GHz grade is the grade's next base-layer tape-out, the level
+``cid_matcher_1200_b0``. It recovers power and area at the grade's targets
+and in the same slot, and is laid out anew from synthesis with the grade's
+constraints and spare cell plan. Its RTL is the released RTL with two patches
+applied to a copy, first A1's (``eco/a1/rtl.patch``) and then the SRAM clock
+gates (``grade_b0/rtl.patch``). Its registers are therefore A1's, with
+``STORE_PEAK`` at 0x058 and ``ID`` 0x4349_4402 as specified in
+"Connection-ID matcher interface", section Registers. Every limit of the
+grade holds. The stepping's own goals are at most 75.0 mW and at most
+9,750 um2 of standard cells, with the power taken over the whole
+``workload`` run as the grade's is.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+In the grade every SRAM takes every edge of ``clk``, and its timing view
+charges the same energy for an edge whether ``ce_in`` is high or not. In B0
+of the grade each bank controller passes its SRAM's clock through the
+project's clock gate wrapper (``u_bank[b].u_controller.u_sram_gate``), with
+the bank's ``access_valid`` register as the enable and ``scan_en`` as the
+test enable. ``access_valid`` also drives ``ce_in``. The wrapper latches its
+enable while ``clk`` is low, so an edge reaches the SRAM exactly when
+``ce_in`` is high at that edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - ``access_valid``
+     - SRAM clock
+   * - Probe, learn read or learn write
+     - High in the cycle after the bank registers the request
+     - One edge, at which the SRAM reads or writes
+   * - No access
+     - Low
+     - Stopped
+   * - Core reset asserted
+     - Held low by the reset
+     - Stopped from the second edge of the reset. An access registered in
+       the cycle before the reset is still made on its first edge, as in the
+       grade.
+   * - Clear after a core reset
+     - High for 256 cycles, because the reset sets ``clear_write``
+     - 256 edges that write rows 0 to 255, the first on the second rising
+       edge of ``clk`` at which the core reset is no longer asserted
+   * - Clear after ``CTRL.TABLE_CLEAR``
+     - High for 256 cycles once the block has drained
+     - 256 edges that write rows 0 to 255
+   * - Scan shift, ``scan_en`` high
+     - Shifted with its chain
+     - Every edge, as in the grade. ``ce_in`` and ``we_in`` follow the
+       shifted access register, so the SRAM can be read or written.
+   * - Capture, ``scan_en`` low
+     - The value loaded by the last shift
+     - One edge when that value is 1, none otherwise
+
+While its clock is stopped the SRAM keeps the read data of its last access.
+Two registers take that data: the two-entry compare, whose result register is
+valid only after ``compare_valid``, and ``learn_read_data``, which loads only
+with ``compare_learn_read``. Both flags are high only in the cycle that
+follows an SRAM edge, when the read data is new, so the held data is never
+used.
+
+The project's SRAM model makes its read data unknown after an edge with
+``ce_in`` low, so in simulation ``read_data`` of the grade goes unknown
+between accesses while that of B0 of the grade holds, with the same results at
+the ports.
+
+The core reset, both clears and the first access after each reset are covered
+by the testbench runs below. A monitor bound into every bank for those runs at
+833 ps, on the RTL of commit 43c3db0, found an SRAM edge at exactly the cycles
+in which ``access_valid`` or ``scan_en`` was high, 256 clear writes for every
+clear, no edge within a reset after its first edge, no change of the read data
+between edges, and ``compare_valid`` and ``compare_learn_read`` high only
+after an SRAM edge. Scan shift and capture were seen in a short simulation of
+one bank controller. Neither the monitor nor that simulation is kept in the
+project.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+In the grade the SRAM clock pins sit on the balanced tree and the registers
+that launch into them (each bank's access register and the shared learn
+write data) are clocked behind two SLVT clock buffers of their own, so that
+the SRAM clock arrives at least 15 ps early at FF and at most 75 ps early at
+SS (see Clocking). The gate lies in the SRAM branch alone, so its delay would
+come out of that advance and leave the SRAM input hold short at FF. The gate
+is therefore a cell sized in the layout to drive its one SRAM pin within the
+transition limit, because the tree builder leaves a net with a single sink
+unbuffered, and the launch registers' branch gets a matching delay, a third
+buffer behind its two SLVT buffers. The advance then stays within 15 ps at FF
+and 75 ps at SS, the range that the SRAM's hold and the budget of cycle 5
+assume. The stepping's clock check holds it to that range and reports the
+slack of the gates' enables.
+
+The enable is launched from the bank's access register on the later branch.
+Its setup to the gate's latch has most of a cycle, and its hold is met
+because the launch clock arrives after the gate's clock.
+
+Verification of B0 of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is checked by the locked testbench with A1's bench patch, on copies
+of the RTL and the testbench. ``make grade-b0-bench`` runs every testbench
+run and A1's two ``store_peak`` runs at 833 ps and 889 ps, and at commit
+43c3db0 all 14 passed at each period. ``make grade-b0-bench-selftest``
+requires the ``lookup`` run to pass on the gated RTL at 833 ps and to fail
+on two faults of the gate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - First error of the ``lookup`` run
+   * - Enable of bank 3's gate tied low
+     - A header returns a shorter hit than the model, because its longer
+       class's entry was never written into bank 3
+   * - Enable taken from a register of ``access_valid``, a cycle late
+     - A learn response places an insert in the other bucket, because the
+       learn read took stale read data
+
 Verification
 ------------
 
