@@ -9,7 +9,8 @@ lies in a band across the middle and in the spine between the SRAM columns.
 The block has five length classes (``CLASSES`` = 5) and comes in two
 steppings, A0 and B0, with the same function, pins and outline, and in a
 1.2 GHz grade for the same slot. The grade's metal revision A1 adds one
-register (see `Revisions`_). The behavior
+register (see `Revisions`_), and the grade's B0 keeps A1's registers and
+gates the SRAM clocks (see `B0 of the 1.2 GHz grade`_). The behavior
 at the ports and registers is specified in "Connection-ID matcher
 interface".
 
@@ -323,13 +324,13 @@ answers at once even while the core is down, and takes the revision from bits
      - Base: A0, B0 and the 1.2 GHz grade
      - Not present, the address answers ERROR
    * - 2
-     - A1, the metal revision of the 1.2 GHz grade
+     - A1, the metal revision of the 1.2 GHz grade, and B0 of the grade
      - Present
 
 On the base, software can only sample ``STORE_USED`` and misses any peak
-between two reads. On A1 it reads ``STORE_PEAK`` for the highest occupancy of
-the overflow store since the last ``COUNT_CLEAR``, which shows how close the
-table has come to failing inserts. A new interval is started by writing
+between two reads. On A1 and B0 of the grade it reads ``STORE_PEAK`` for the
+highest occupancy of the overflow store since the last ``COUNT_CLEAR``, which
+shows how close the table has come to failing inserts. A new interval is started by writing
 ``CTRL.COUNT_CLEAR``, which also zeroes the five counters.
 
 Power
@@ -636,6 +637,64 @@ grade-check-clocks`` on the same build.
    * - Rate at five classes
      - 545.6 Mpps
      - 582.0 Mpps (0.485 headers per cycle)
+
+B0 of the 1.2 GHz grade
+-----------------------
+
+B0 of the 1.2 GHz grade, ``cid_matcher_1200_b0``, is the grade's next
+base-layer tape-out. It has A1's function and registers and stops each
+SRAM's clock in the cycles in which the SRAM is not accessed. It is laid out
+anew from synthesis in the grade's slot with the grade's constraints, so the
+outline, the SRAM places and every pin's place, layer and order are those of
+A0 and the grade, and a floorplan made with A0's LEF serves it. Its timing
+views, netlist, parasitics and GDS are its own, built in
+``build/cid_matcher_1200_b0/``, and a chip that uses it must be timed with
+them. No figure of its layout is given in these notes, because it has no
+recorded sign-off run yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - A1 of the grade
+     - B0 of the grade
+   * - Masks
+     - The grade's base layers, with metal and via layers changed
+     - New base layers
+   * - ``ID``, registers, function
+     - 0x4349_4402, ``STORE_PEAK`` at 0x058
+     - The same
+   * - Ports, pins, outline, clocks, port budgets
+     - The grade's
+     - The grade's
+   * - SRAM clock
+     - Every ``clk`` edge
+     - The edges at which the bank reads or writes its SRAM, and every edge
+       in scan shift
+   * - Database
+     - The grade's routed database with spare cells connected
+     - Built by the flow from the released RTL with A1's change and the SRAM
+       clock gates
+
+``ID`` and the registers of B0 of the grade are A1's, as specified for A1 in
+"Connection-ID matcher interface", sections Revisions and Registers, so one
+driver serves both and software cannot tell them apart through the block. They are told apart at chip level. A chip carries B0 of the grade only
+on base layers of its own, so the chip's own identification gives the
+stepping, and in the chip's database the block is the level
+``cid_matcher_1200_b0`` with its own views.
+
+The clock gates lie inside the block and change nothing at its ports. Each
+SRAM's clock is enabled by the bank's own access register, which also drives
+the SRAM's ``ce_in``, and the read data held between accesses is never used.
+The design keeps the SRAM clock ahead of the registers that launch into the
+SRAM within the same bounds as the grade (see "Connection-ID matcher plan",
+section B0 of the 1.2 GHz grade).
+
+The test modes and the tester sequence are those of the other steppings (see
+`Test`_). The gates take ``scan_en`` as their test enable, so every SRAM is
+clocked on every shift edge, as on the other steppings, and its contents are
+lost in a test in the same way. In capture a bank's SRAM is clocked only when
+the shift has loaded its access register with 1.
 
 Hand-off views
 --------------
