@@ -9,7 +9,7 @@ AHB-Lite slave on the fabric clock. This document gives everything that is
 seen at the ports and registers, and is the reference for the testbench and
 the reference model. It describes the base design, which A0, B0 and the
 1.2 GHz grade share, and the grade's metal revision A1, which adds one
-register (see `Revisions`_).
+register and whose registers B0 of the grade keeps (see `Revisions`_).
 
 Parameters
 ----------
@@ -34,7 +34,9 @@ Revisions
 ---------
 
 A1 differs from the base only in the registers. Everything that this
-document does not give for A1 alone holds for both.
+document does not give for A1 alone holds for both. B0 of the grade reads
+and behaves at its ports and registers exactly as A1, so what is given for A1
+holds for it too. Its SRAM clock gates are not seen at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -48,6 +50,9 @@ document does not give for A1 alone holds for both.
    * - A1, the metal revision of the 1.2 GHz grade
      - 0x4349_4402
      - ``STORE_PEAK`` at 0x058
+   * - B0 of the 1.2 GHz grade
+     - 0x4349_4402
+     - ``STORE_PEAK`` at 0x058, as A1
 
 Ports
 -----
