@@ -11,7 +11,7 @@ proc routed_checks {reports} {
 # Timing on extracted parasitics at both corners. One SPEF serves both: the kit's extraction rules
 # have one RC corner, and the sign-off's own extractions at SS, TT and FF are the same file.
 proc extracted_timing {results reports} {
-    extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
+    source tools/extract.tcl
     write_spef $results/6_final.spef
     read_spef $results/6_final.spef
     foreach corner {slow fast} {
