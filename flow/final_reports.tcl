@@ -4,7 +4,7 @@
 # legality, wiring and the router's design rules
 proc routed_checks {reports} {
     check_placement
-    check_wiring > $reports/6_final_wiring.rpt
+    source tools/check_wiring.tcl
     drt::check_drc -output_file $reports/6_final_drc.rpt
 }
 

@@ -49,7 +49,7 @@ $(A1_DIR)/6_final.def: $(A1_DIR)/8_2_route.def eco/a1/splice.py
 	python3 eco/a1/splice.py $(A1_DIR)/8_1_connect.def $< $(A1_DIR)/8_2_rerouted_nets.txt $@ \
 	    | tee $(A1_DIR)/8_3_splice.log
 
-$(A1_DIR)/reports/6_final_summary.rpt: $(A1_DIR)/6_final.def eco/a1/final.tcl flow/final_reports.tcl tools/extract.tcl flow/corners.tcl $(CONSTRAINTS)
+$(A1_DIR)/reports/6_final_summary.rpt: $(A1_DIR)/6_final.def eco/a1/final.tcl flow/final_reports.tcl tools/extract.tcl tools/check_wiring.tcl flow/corners.tcl $(CONSTRAINTS)
 	$(LAYOUT) eco/a1/final.tcl 2>&1 | tee $(A1_DIR)/6_final.log
 
 $(A1_DIR)/6_final.gds: $(A1_DIR)/6_final.def flow/gds.py
