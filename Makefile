@@ -171,6 +171,7 @@ include eco/a1/a1.mk
 include eco/a1/layout.mk
 include eco/a1/bench.mk
 include grade_b0/bench.mk
+include grade_b0/breakdown.mk
 include tests/mutants/mutants.mk
 include tests/mutants/mutant_27.mk
 include tests/formal/formal.mk
