@@ -70,7 +70,7 @@ $(RESULTS_DIR)/2_2_scan.odb: $(RESULTS_DIR)/2_2_scan.stamp $(RESULTS_DIR)/2_1_pd
 	$(LAYOUT) flow/scan_swap.tcl 2>&1 | tee $(RESULTS_DIR)/2_2_scan.log
 
 $(RESULTS_DIR)/3_place.stamp: $(RESULTS_DIR)/2_2_scan.odb FORCE
-	$(call stamp,,$(RESULTS_DIR)/2_2_scan.odb flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(SETTINGS) $(CONSTRAINTS))
+	$(call stamp,,$(RESULTS_DIR)/2_2_scan.odb flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(PLACE_SCRIPTS) $(SETTINGS) $(CONSTRAINTS))
 
 $(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/3_place.stamp $(RESULTS_DIR)/2_2_scan.odb
 	$(LAYOUT) flow/place.tcl 2>&1 | tee $(RESULTS_DIR)/3_place.log
@@ -88,7 +88,7 @@ $(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_route.stamp $(RESULTS_DIR)/4_cts.od
 	$(LAYOUT) flow/route.tcl 2>&1 | tee $(RESULTS_DIR)/5_route.log
 
 $(RESULTS_DIR)/6_final.stamp: $(RESULTS_DIR)/5_route.odb FORCE
-	$(call stamp,,$(RESULTS_DIR)/5_route.odb flow/final.tcl flow/final_reports.tcl flow/corners.tcl $(SETTINGS) $(CONSTRAINTS))
+	$(call stamp,,$(RESULTS_DIR)/5_route.odb flow/final.tcl flow/final_reports.tcl tools/extract.tcl tools/check_wiring.tcl flow/corners.tcl $(SETTINGS) $(CONSTRAINTS))
 
 $(RESULTS_DIR)/6_final.def: $(RESULTS_DIR)/6_final.stamp $(RESULTS_DIR)/5_route.odb
 	$(LAYOUT) flow/final.tcl 2>&1 | tee $(RESULTS_DIR)/6_final.log
@@ -102,16 +102,17 @@ include flow/views.mk
 # B0's views read the parasitics that its ECO extracts
 $(B0_DIR)/views_inputs.stamp: $(B0_DIR)/6_final.spef
 
-# The 1.2 GHz grade, its metal revision A1, A0 and B0 each through the sign-off command, one at a
-# time, each followed by the project's own checks of its routed design (the grade's slot against
-# A0's routed DEF).
+# The 1.2 GHz grade, its metal revision A1, the grade's B0, A0 and B0 each through the sign-off
+# command, one at a time, each followed by the project's own checks of its routed design (a grade's
+# slot against A0's routed DEF).
 # SIGNOFF_FLAGS passes --record or --release to every run, GRADE_SIGNOFF_FLAGS to the grade's alone.
 # A release compares with the record. The timing views of all four are checked last.
 SIGNOFF_FLAGS ?=
 GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 GRADE_CHECKS = check-clocks list-unscanned check-vt-routed check-floorplan check-floorplan-spares-selftest \
                check-slot-selftest check-slot-lef check-slot-lef-selftest
-signoff: $(RESULTS_DIR)/6_final.gds b0 $(B0_DIR)/6_final.gds views grade-gds grade-views a1-synth a1-tb a1-gds a1-views
+signoff: $(RESULTS_DIR)/6_final.gds b0 $(B0_DIR)/6_final.gds views grade-gds grade-views a1-synth a1-tb a1-gds a1-views \
+         grade-b0-tb grade-b0-gds grade-b0-views
 	status=0; \
 	signoff run signoff/$(GRADE).toml $(GRADE_SIGNOFF_FLAGS) || status=1; \
 	for check in $(GRADE_CHECKS); do \
@@ -119,6 +120,8 @@ signoff: $(RESULTS_DIR)/6_final.gds b0 $(B0_DIR)/6_final.gds views grade-gds gra
 	done; \
 	signoff run signoff/$(A1).toml $(A1_SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory a1-checks || status=1; \
+	signoff run signoff/$(GRADE_B0).toml $(GRADE_B0_SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory grade-b0-checks || status=1; \
 	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-clocks list-unscanned || status=1; \
 	$(B0_SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
@@ -172,6 +175,7 @@ include eco/a1/layout.mk
 include eco/a1/bench.mk
 include grade_b0/bench.mk
 include grade_b0/breakdown.mk
+include grade_b0/grade_b0.mk
 include tests/mutants/mutants.mk
 include tests/mutants/mutant_27.mk
 include tests/formal/formal.mk

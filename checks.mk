@@ -104,7 +104,7 @@ check-slot-lef-selftest:
 
 # The timing views of every stepping that has them: each delay arc falls from SS to TT to FF, which
 # fails where a view was written with several corners loaded and the fast model took slow delays.
-VIEW_DIRS ?= build/$(DESIGN_NAME) $(B0_DIR) build/$(GRADE) $(A1_DIR)
+VIEW_DIRS ?= build/$(DESIGN_NAME) $(B0_DIR) build/$(GRADE) $(A1_DIR) $(GRADE_B0_DIR)
 .PHONY: check-views check-views-selftest
 check-views:
 	@status=0; for dir in $(VIEW_DIRS); do \
@@ -356,8 +356,10 @@ CLOCK_MAX_INSERTION ?= 400
 CLOCK_MAX_SKEW ?= 150
 SRAM_HOLD_ADVANCE ?= 15
 SRAM_SETUP_ADVANCE ?= 75
+SRAM_GATES ?= 0
 CLOCKS_JUDGE = python3 scripts/check_clocks.py --srams $(SRAM_COUNT) --max-insertion $(CLOCK_MAX_INSERTION) \
-               --max-skew $(CLOCK_MAX_SKEW) --min-hold-advance $(SRAM_HOLD_ADVANCE) --max-setup-advance $(SRAM_SETUP_ADVANCE)
+               --max-skew $(CLOCK_MAX_SKEW) --min-hold-advance $(SRAM_HOLD_ADVANCE) --max-setup-advance $(SRAM_SETUP_ADVANCE) \
+               --sram-gates $(SRAM_GATES)
 
 .PHONY: check-clocks check-clocks-selftest
 
@@ -395,6 +397,13 @@ check-clocks-selftest:
 	    echo "PASS check-clocks fails on a report cut before its SRAMs"; \
 	else \
 	    echo "FAIL check-clocks gave exit $$status on a report cut before its SRAMs"; exit 1; \
+	fi
+	@status=0; $(CLOCKS_JUDGE) --slow $(CLOCKS_DIR)/selftest/slow.rpt --fast $(CLOCKS_DIR)/selftest/fast.rpt \
+	    --sram-gates $$(( $(SRAM_GATES) + 1 )) > $(CLOCKS_DIR)/selftest/gates.log || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL sram gates slow' $(CLOCKS_DIR)/selftest/gates.log; then \
+	    echo "PASS check-clocks fails when one SRAM clock gate more is expected than the report holds"; \
+	else \
+	    echo "FAIL check-clocks gave exit $$status when one SRAM clock gate more was expected"; exit 1; \
 	fi
 
 # worst setup and hold slack by pipeline group, on the routed design or, before routing, at placement

@@ -57,6 +57,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+if {[info exists ::env(RECOVER_POWER)] && $::env(RECOVER_POWER) ne ""} {
+    repair_timing -recover_power $::env(RECOVER_POWER) -setup_margin $::env(RECOVER_POWER_MARGIN)
+}
 # Where a short input path and long setup paths meet in one gate before a register, the hold repair
 # would put its delay cells on the shared D net. Those nets are held, so that the cells go on the
 # short path's own branch.

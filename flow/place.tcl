@@ -9,6 +9,23 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
+# SRAM clock gates
+# Each gate drives one SRAM clock pin, a net that the tree builder leaves alone, so a level may give
+# the gates a stronger cell here.
+if {[info exists ::env(SRAM_GATE_CELL)]} {
+    set gate_master [[ord::get_db] findMaster $::env(SRAM_GATE_CELL)]
+    set gates 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+        foreach pin [[[$inst findITerm clk] getNet] getITerms] {
+            if {[$pin getIoType] ne "OUTPUT"} continue
+            [$pin getInst] swapMaster $gate_master
+            incr gates
+        }
+    }
+    puts "$gates SRAM clock gates as $::env(SRAM_GATE_CELL)"
+}
+
 # first placement for the scan order
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 set with_spares [info exists ::env(SPARE_PITCH)]
@@ -21,6 +38,12 @@ source flow/scan_stitch.tcl
 buffer_ports -buffer_cell $::env(PORT_BUFFER)
 
 global_placement -skip_io -timing_driven -density $::env(PLACE_DENSITY)
+if {[info exists ::env(SCAN_ENABLE_TREE)] && $::env(SCAN_ENABLE_TREE) ne ""} {
+    source flow/scan_enable_tree.tcl
+}
+if {[info exists ::env(SIZE_DRIVERS_TARGET)] && $::env(SIZE_DRIVERS_TARGET) ne ""} {
+    source flow/size_drivers.tcl
+}
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 

@@ -11,6 +11,7 @@ PATTERNS = {
     "memories": re.compile(r"memories ([0-9]+)$"),
     "sram": re.compile(rf"sram (\S+) clock {NUMBER} launch registers ([0-9]+) min {NUMBER} mean {NUMBER} "
                        rf"max {NUMBER} difference {NUMBER}$"),
+    "gate": re.compile(rf"gate (\S+) enable (\S+) slack {NUMBER}$"),
     "unclocked": re.compile(r"unclocked (\S+)$"),
     "unmeasured": re.compile(r"unmeasured sram (\S+) clock_pins ([0-9]+) launch_registers ([0-9]+)$"),
     "end": re.compile(r"end$"),
@@ -40,7 +41,7 @@ def read_report(path, corner, verdicts):
         verdicts.judge(False, f"report {corner}", str(error))
         return None
 
-    figures = {"insertion": {}, "sram": {}, "memories": None}
+    figures = {"insertion": {}, "sram": {}, "gate": {}, "memories": None}
     problems = []
     for number, line in enumerate(lines, 1):
         kind = line.split(" ", 1)[0]
@@ -61,6 +62,8 @@ def read_report(path, corner, verdicts):
             problems.append(f"no clock arrival at {match.group(1)}")
         elif kind == "unmeasured":
             problems.append(f"sram {match.group(1)} has {match.group(2)} clock pins and {match.group(3)} launch registers")
+        elif kind == "gate":
+            figures["gate"][match.group(1)] = float(match.group(3))
         elif kind == "memories":
             figures["memories"] = int(match.group(1))
         elif kind == "sram":
@@ -93,6 +96,7 @@ def main():
                         help="least time from an SRAM clock pin to its launch registers at FF, ps")
     parser.add_argument("--max-setup-advance", type=float, required=True,
                         help="most time from an SRAM clock pin to its launch registers at SS, ps")
+    parser.add_argument("--sram-gates", type=int, default=0, help="clock gates in front of SRAMs that the design holds")
     arguments = parser.parse_args()
 
     verdicts = Verdicts()
@@ -105,6 +109,12 @@ def main():
         found = len(figures["sram"])
         verdicts.judge(found == arguments.srams and figures["memories"] == arguments.srams,
                        f"srams {corner}", f"{found} measured of {figures['memories']} found, {arguments.srams} expected")
+        gates = figures["gate"]
+        verdicts.judge(len(gates) == arguments.sram_gates, f"sram gates {corner}",
+                       f"{len(gates)} found, {arguments.sram_gates} expected")
+        check = "setup" if corner == "slow" else "hold"
+        for name, slack in sorted(gates.items()):
+            verdicts.judge(slack >= 0, f"gate enable {check} {corner} {name}", f"slack {slack:.1f} ps")
 
     if slow is not None:
         clock = slow["insertion"]["clk", "all"]

@@ -112,6 +112,14 @@ foreach memory $memories {
         set cell_name [get_full_name $cell]
         if {[dict exists $register_clock $cell_name]} { lappend launch [dict get $register_clock $cell_name] }
     }
+    # a clock gate in front of the SRAM: its enable's slack, setup at the slow corner, hold at the fast one
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"] {
+        set gate [get_cells -of_objects $driver]
+        if {![string match ICG* [get_property $gate ref_name]]} continue
+        set enable [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
+        set slack [get_property $enable [dict get {slow slack_max fast slack_min} $::corner]]
+        puts $report [format "gate %s enable %s slack %.1f" [get_full_name $gate] [get_full_name $enable] $slack]
+    }
     set sram_arrival [arrivals $clock_pin]
     set launch_arrivals [arrivals $launch]
     if {[llength $sram_arrival] != 1 || [llength $launch_arrivals] == 0} {
