@@ -347,8 +347,8 @@ sorts the final database's cells by the step that made them, by name as in
 the record of the cells added by the layout of A0. A synthesized cell is
 resized when its function or drive changed, and kept at its drive when only
 its threshold changed (or, for a flop, the scan swap). The SRAMs are left
-out. Taps, which the sign-off's figures leave out too, are listed apart,
-and fill is excluded.
+out. Taps, which the sign-off's cell count and area leave out, are listed
+apart, and fill is excluded.
 
 .. list-table:: Routed cells by kind, release 1.2 build
    :header-rows: 1
@@ -449,17 +449,14 @@ than it was synthesized. The placed database holds 72,421 cells and the
 clock tree database 74,198, and routing adds the last 1,569 hold buffers and
 58 transition repair buffers.
 
-Placement's first transition repair reported::
+Placement's first transition repair reported these lines in ``3_place.log``::
 
-   [INFO RSZ-0034] Found 6976 slew violations.
-   [INFO RSZ-0039] Resized 3326 instances.
-   [INFO RSZ-0038] Inserted 12491 buffers in 6677 nets.
+   Found 6976 slew violations.
+   Resized 3326 instances.
+   Inserted 12491 buffers in 6677 nets.
 
-and the setup repair after it::
-
-   [INFO RSZ-0059] Removed 4683 buffers.
-   [INFO RSZ-0040] Inserted 10972 buffers.
-   [INFO RSZ-0051] Resized 66093 instances: 27676 up, 0 up match, 10782 down, 27635 VT
+The setup repair after it removed 4,683 buffers, inserted 10,972 and resized
+66,093 cells (27,676 up, 10,782 down and 27,635 threshold swaps).
 
 Each added buffer and inverter is charged to the synthesized net whose tree
 it hangs from, and the nets are sorted by the first class that fits, in the
@@ -572,10 +569,10 @@ Commands
    make breakdown-selftest BREAKDOWN_BUILD=... BREAKDOWN_SIGNOFF=...   # the same two folders
 
 ``make breakdown`` writes ``cells.txt``, ``busy.txt``, ``spans.txt`` and
-``power.txt`` under ``build/breakdown/cid_matcher_1200`` in 7 minutes 14
-seconds at four threads, most of it in the two netlist runs with the SRAM
-model in two states (about 3 minutes each, against 15 seconds in four
-states). A level with its own RTL, bench, constraints or limits names them
+``power.txt`` under ``build/breakdown/cid_matcher_1200`` in 6 to 7 minutes
+at four threads, most of it in the two netlist runs with the SRAM model in
+two states (about 3 minutes each, against 15 seconds in four states). A
+second run at commit 3ca6053 into another folder gave the same four files. A level with its own RTL, bench, constraints or limits names them
 too (``BREAKDOWN_RTL``, ``BREAKDOWN_BENCH``, ``BREAKDOWN_SDC``,
 ``BREAKDOWN_LIMITS``). For B0 of the grade, with its patched copies of the
 RTL and bench and the grade's limits, which its configuration includes:
