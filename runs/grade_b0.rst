@@ -611,5 +611,6 @@ steps (``scripts/place_steps.tcl``) was not run on the grade, so the
 transition repair's buffers are not split by the nets as they were before
 the repair, and buffers that a later step removed are not seen. A Verilator
 build of the routed netlist with the kit's cell models failed the workload
-(8 errors, the first at cycle 6,258), so it was not used. No sign-off check
-was run. The recorded figures are read from the release run's folder.
+(8 errors, the first at cycle 6,258), so it was not used. The simulator marks its
+two-state mode, which the SRAM model runs in here, as a trial. No sign-off
+check was run. The recorded figures are read from the release run's folder.
