@@ -18,11 +18,13 @@ FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 CI_STEPS = function place check-floorplan check-placed equiv early check-xprop check-scan check-capture check-vt \
            check-floorplan-selftest check-placed-selftest equiv-selftest check-xprop-selftest \
            check-scan-selftest check-capture-selftest check-vt-selftest test-mutants test-mutant-27
-CI_GRADE_STEPS = grade-place grade-check-floorplan grade-early grade-check-slot-selftest grade-check-floorplan-spares-selftest
+CI_GRADE_STEPS = grade-place grade-check-floorplan grade-early grade-check-slot-selftest grade-check-floorplan-spares-selftest \
+                 grade-b0-tb grade-b0-place grade-b0-check-floorplan grade-b0-early grade-b0-equiv
 CI_GRADE_LOG = build/ci/grade.log
 
-# Every step runs, and the last line counts them. The grade's steps need A0's floorplan, so they
-# start in the background once A0 is placed, and their results are counted at the end.
+# Every step runs, and the last line counts them. The steps of the grade and of its B0 need A0's
+# floorplan, so they start in the background once A0 is placed, and their results are counted at
+# the end.
 ci:
 	@mkdir -p $(dir $(CI_GRADE_LOG)); \
 	: > $(CI_GRADE_LOG); \
