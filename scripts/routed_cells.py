@@ -10,6 +10,7 @@ LONG_SPAN = 100.0
 ADDED = [
     ("port buffers", r"(input|output)\d+"),
     ("transition repair", r"load_slew\d+"),
+    ("scan_en tree", r"scan_enable_buf[12]\d*"),
     ("setup repair buffers and inverters", r"rebuffer\d+"),
     ("setup repair rebuilt logic", r"remap\d+"),
     ("clock tree buffers", r"(clkbuf_\w+|sram_launch_clkbuf\d+)"),
