@@ -56,9 +56,10 @@ inserts 10,989 and resizes most cells, 27,283 of them to another threshold.
 The clock tree step adds 804 hold buffers and the repair after global
 routing 1,244.
 
-.. image:: ../doc/layout_1200.png
-   :width: 120
-   :alt: routed layout of the grade, made by make doc/layout_1200.png
+The committed picture ``doc/layout_1200.png`` has since been drawn again
+from the grade with spares of release 1.2 (see the run record of the grade
+with spare cells). The layout of this run is drawn by
+``make doc/layout_1200.png`` on a build of its commit.
 
 Worst paths by group
 --------------------
