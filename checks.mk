@@ -437,3 +437,11 @@ hold-scan-inputs:
 	        || { tail -n 5 $(HOLD_DIR)/$$stage.log; echo "FAIL hold report of $$stage not finished"; exit 1; }; \
 	done
 	python3 scripts/compare_hold.py $(HOLD_DIR)/4_cts.rpt $(HOLD_DIR)/6_final.rpt | tee $(HOLD_DIR)/compare.txt
+
+# standard cells of a routed design, with its flops, buffers, inverters, hold buffers and clock gates
+COUNT_STAGE ?= 6_final
+.PHONY: cell-count
+cell-count:
+	COUNT_DB=$(RESULTS_DIR)/$(COUNT_STAGE).odb THREADS=$(CHECK_THREADS) $(LAYOUT) scripts/cell_count.tcl \
+	    > $(RESULTS_DIR)/$(COUNT_STAGE)_cells.log 2>&1 || { tail -n 3 $(RESULTS_DIR)/$(COUNT_STAGE)_cells.log; exit 1; }
+	grep -E '^(standard cells|[A-Z0-9]+ +[0-9]+ cells)' $(RESULTS_DIR)/$(COUNT_STAGE)_cells.log
