@@ -444,4 +444,4 @@ COUNT_STAGE ?= 6_final
 cell-count:
 	COUNT_DB=$(RESULTS_DIR)/$(COUNT_STAGE).odb THREADS=$(CHECK_THREADS) $(LAYOUT) scripts/cell_count.tcl \
 	    > $(RESULTS_DIR)/$(COUNT_STAGE)_cells.log 2>&1 || { tail -n 3 $(RESULTS_DIR)/$(COUNT_STAGE)_cells.log; exit 1; }
-	grep -E '^(standard cells|[A-Z0-9]+ +[0-9]+ cells)' $(RESULTS_DIR)/$(COUNT_STAGE)_cells.log
+	grep -E '^(standard cells|hold buffers|[A-Z0-9]+ +[0-9]+ cells)' $(RESULTS_DIR)/$(COUNT_STAGE)_cells.log

@@ -41,3 +41,39 @@ foreach function {SDFH BUF INV HB1 HB2 HB3 HB4 ICG} {
         puts [format "%-5s %6d cells %8.1f um2" $function [dict get $count $function] [dict get $area $function]]
     }
 }
+
+# hold buffers whose chain of buffers ends at an SRAM input pin
+proc first_loads {inst} {
+    set loads {}
+    foreach pin [$inst getITerms] {
+        if {[$pin getIoType] ne "OUTPUT" || [$pin getNet] eq "NULL"} continue
+        foreach load [[$pin getNet] getITerms] {
+            if {[$load getIoType] eq "INPUT"} { lappend loads $load }
+        }
+    }
+    return $loads
+}
+set hold 0
+set sram_hold 0
+foreach inst [$block getInsts] {
+    if {![regexp {^hold[0-9]+$} [$inst getName]]} continue
+    incr hold
+    set todo [list $inst]
+    set seen {}
+    set reaches_sram 0
+    while {[llength $todo] > 0 && !$reaches_sram} {
+        set todo [lassign $todo current]
+        foreach load [first_loads $current] {
+            set next [$load getInst]
+            set master [[$next getMaster] getName]
+            if {$master eq "fakeram_256x128"} {
+                set reaches_sram 1
+            } elseif {[regexp {^(BUF|HB)} $master] && ![dict exists $seen $next]} {
+                dict set seen $next 1
+                lappend todo $next
+            }
+        }
+    }
+    incr sram_hold $reaches_sram
+}
+puts "hold buffers $hold, $sram_hold of them on SRAM input paths"
