@@ -82,7 +82,7 @@ $(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/4_cts.stamp $(RESULTS_DIR)/3_place.odb
 	$(LAYOUT) flow/cts.tcl 2>&1 | tee $(RESULTS_DIR)/4_cts.log
 
 $(RESULTS_DIR)/5_route.stamp: $(RESULTS_DIR)/4_cts.odb FORCE
-	$(call stamp,,$(RESULTS_DIR)/4_cts.odb flow/route.tcl flow/corners.tcl $(SETTINGS) $(CONSTRAINTS))
+	$(call stamp,,$(RESULTS_DIR)/4_cts.odb flow/route.tcl $(ROUTE_SCRIPTS) flow/corners.tcl $(SETTINGS) $(CONSTRAINTS))
 
 $(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_route.stamp $(RESULTS_DIR)/4_cts.odb
 	$(LAYOUT) flow/route.tcl 2>&1 | tee $(RESULTS_DIR)/5_route.log

@@ -11,14 +11,17 @@ PLACE_SCRIPTS = flow/scan_enable_tree.tcl
 
 # clock tree
 # The SRAM clock gates drive one SRAM pin each, which the tree builder leaves alone, so they are
-# sized here. The launch registers' branch gets a third buffer for the gate's delay. The gate is LVT
-# against the chain's SLVT buffers, so that it slows more from FF to SS and the advance stays well
-# inside its 75 ps bound at SS.
+# sized here, as x4 LVT cells. Each gate is clocked from the tree one level above its leaf buffer,
+# which takes about the gate's own delay out of the SRAM branch, so that the launch registers keep
+# the grade's two buffers and stay within the port registers' skew bound.
 export SRAM_GATE_CELL = ICGx4_ASAP7_75t_L
-export SRAM_LAUNCH_BUFFERS = BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL
+export SRAM_GATE_TAP_UP = 1
 SRAM_GATES = 8
 
 # repair after the tree and after global routing
 export SLEW_MARGIN = 10
-export RECOVER_POWER = 100
-export RECOVER_POWER_MARGIN = 10
+# The setup repair at placement took out the buffers of five AHB address ports, which meet one gate
+# in this netlist. Every port must meet a buffer, so those that lost theirs get one again after
+# the last setup repair.
+export RESTORE_PORT_BUFFERS = 1
+ROUTE_SCRIPTS = flow/port_buffers.tcl

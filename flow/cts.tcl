@@ -15,6 +15,29 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -max_skew $::env(CTS_MAX_SKEW)
 
+# SRAM clock gates
+# A gate in front of an SRAM would add its delay to the SRAM pin alone and eat the advance that the
+# launch registers' chain gives. A level may clock each gate from the tree so many levels above its
+# leaf buffer, which takes about one buffer's delay per level out of the SRAM branch.
+set block [ord::get_db_block]
+if {[info exists ::env(SRAM_GATE_TAP_UP)]} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+        foreach pin [[[$inst findITerm clk] getNet] getITerms] {
+            if {[$pin getIoType] ne "OUTPUT"} continue
+            set gate_clock [[$pin getInst] findITerm CLK]
+            for {set level 0} {$level < $::env(SRAM_GATE_TAP_UP)} {incr level} {
+                set leaf [[$gate_clock getNet] getFirstOutput]
+                if {$leaf eq "NULL" || [[$leaf getInst] findITerm A] eq "NULL"} break
+                set upper [[[$leaf getInst] findITerm A] getNet]
+                $gate_clock disconnect
+                $gate_clock connect $upper
+            }
+            puts "[[$pin getInst] getName] clocked from [$upper getName]"
+        }
+    }
+}
+
 # SRAM launch registers
 # The tree clocks each SRAM together with its bank registers. The registers that drive the SRAM inputs
 # then get a short chain of clock buffers of their own, so that the SRAM is clocked ahead of them. That
@@ -23,7 +46,6 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
 # The chain is made of SLVT cells because their delay grows least from FF to SS, and the advance
 # must meet SRAM hold at FF while staying within the cycle-5 budget at SS.
 set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
 set launch {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
@@ -57,9 +79,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-if {[info exists ::env(RECOVER_POWER)] && $::env(RECOVER_POWER) ne ""} {
-    repair_timing -recover_power $::env(RECOVER_POWER) -setup_margin $::env(RECOVER_POWER_MARGIN)
-}
 # Where a short input path and long setup paths meet in one gate before a register, the hold repair
 # would put its delay cells on the shared D net. Those nets are held, so that the cells go on the
 # short path's own branch.

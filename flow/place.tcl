@@ -41,9 +41,6 @@ global_placement -skip_io -timing_driven -density $::env(PLACE_DENSITY)
 if {[info exists ::env(SCAN_ENABLE_TREE)] && $::env(SCAN_ENABLE_TREE) ne ""} {
     source flow/scan_enable_tree.tcl
 }
-if {[info exists ::env(SIZE_DRIVERS_TARGET)] && $::env(SIZE_DRIVERS_TARGET) ne ""} {
-    source flow/size_drivers.tcl
-}
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 

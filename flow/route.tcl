@@ -20,9 +20,8 @@ global_route -congestion_report_file $reports/5_1_congestion.rpt
 estimate_parasitics -global_routing
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-# a level may give the slack that is left on paths back as smaller and slower cells
-if {[info exists ::env(RECOVER_POWER)] && $::env(RECOVER_POWER) ne ""} {
-    repair_timing -recover_power $::env(RECOVER_POWER) -setup_margin $::env(RECOVER_POWER_MARGIN)
+if {[info exists ::env(RESTORE_PORT_BUFFERS)]} {
+    source flow/port_buffers.tcl
 }
 # Where a short input path and long setup paths meet in one gate before a register, the hold repair
 # would put its delay cells on the shared D net. Those nets are held, so that the cells go on the
