@@ -868,13 +868,17 @@ write data) are clocked behind two SLVT clock buffers of their own, so that
 the SRAM clock arrives at least 15 ps early at FF and at most 75 ps early at
 SS (see Clocking). The gate lies in the SRAM branch alone, so its delay would
 come out of that advance and leave the SRAM input hold short at FF. The gate
-is therefore a cell sized in the layout to drive its one SRAM pin within the
-transition limit, because the tree builder leaves a net with a single sink
-unbuffered, and the launch registers' branch gets a matching delay, a third
-buffer behind its two SLVT buffers. The advance then stays within 15 ps at FF
-and 75 ps at SS, the range that the SRAM's hold and the budget of cycle 5
-assume. The stepping's clock check holds it to that range and reports the
-slack of the gates' enables.
+is therefore an x4 cell, chosen in the layout to drive its one SRAM pin
+within the transition limit, because the tree builder leaves a net with a
+single sink unbuffered. It is clocked from the tree one level above its leaf
+buffer, which takes about one buffer's delay out of the SRAM branch and so
+makes up for the gate's own. A third buffer in the launch registers' branch
+would do the same, but the learn write data registers also take the learn
+port's data, and one more buffer puts them beyond the port registers' skew
+bound of 5% of the period. The gate is LVT while the launch buffers are
+SLVT, so its delay grows more from FF to SS and the advance at SS stays well
+inside its bound. The stepping's clock check holds the advance to that range
+and reports the slack of the gates' enables.
 
 The enable is launched from the bank's access register on the later branch.
 Its setup to the gate's latch has most of a cycle, and its hold is met
