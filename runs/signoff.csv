@@ -61,6 +61,27 @@ cid_matcher_1200_a1,setup_slack_ns,0.034565
 cid_matcher_1200_a1,synth_cells,51693
 cid_matcher_1200_a1,timed_endpoints,39538
 cid_matcher_1200_a1,wire_length_um,737323
+cid_matcher_1200_b0,bench_burst_learn_mpps,506.2
+cid_matcher_1200_b0,bench_burst_mpps,562.5
+cid_matcher_1200_b0,bench_busy_learn_cycles,18
+cid_matcher_1200_b0,bench_fill_first_fail,2307
+cid_matcher_1200_b0,bench_latency_cycles,11
+cid_matcher_1200_b0,bench_learn_share_pct,1.93
+cid_matcher_1200_b0,bench_mpps,545.6
+cid_matcher_1200_b0,cell_area_um2,10288.9
+cid_matcher_1200_b0,core_area_um2,37324.8
+cid_matcher_1200_b0,die_area_um2,37324.8
+cid_matcher_1200_b0,excepted_endpoints,192
+cid_matcher_1200_b0,exceptions,10
+cid_matcher_1200_b0,hold_slack_ns,0.008953
+cid_matcher_1200_b0,max_delays_ns,0.833
+cid_matcher_1200_b0,mpps_at_1200,581.973
+cid_matcher_1200_b0,period_ns,0.833
+cid_matcher_1200_b0,power_mw,71.5354
+cid_matcher_1200_b0,setup_slack_ns,0.030358
+cid_matcher_1200_b0,synth_cells,51829
+cid_matcher_1200_b0,timed_endpoints,39562
+cid_matcher_1200_b0,wire_length_um,734229
 cid_matcher_b0,b0_disturbed_pct,0.0175737
 cid_matcher_b0,bench_burst_learn_mpps,506.2
 cid_matcher_b0,bench_burst_mpps,562.5
