@@ -8,7 +8,8 @@ that covers it. Cases R1 to R8 come from the first review and S1 to S3 from
 the second. Case F1 comes from the change to five length classes after trial
 synthesis, and cases G1 to G4 from the review of the 1.2 GHz grade against
 the released design's measured figures. The review of the grade's spare cells
-and its metal revision A1 has cases S1 to S4 of its own, in the last table.
+and its metal revision A1 has cases S1 to S4 of its own, and the review of
+B0 of the grade cases P1 to P3, in the last two tables.
 
 .. list-table::
    :header-rows: 1
@@ -272,4 +273,57 @@ Review of the spare cells and the metal revision A1
      - Met. 10 spare ``clk`` flops within 25 um of the ``used`` register's
        centre, 19 by the nearest ``used`` flop (commit 0eeb5cd). A1 takes
        six of them
+
+Review of B0 of the 1.2 GHz grade
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 30 20 12
+
+   * - Case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - P1. A clock gate in the SRAM branch alone delays the SRAM pin by
+       about 16 ps at FF (82 ps and 385 ps of transition at SS for the
+       wrapper's x1 cell), and the tree builder leaves its one-sink net
+       alone, so the advance falls below its 15 ps floor and hold at the
+       SRAM inputs fails on up to 1,104 pins.
+     - High
+     - Each gate is an x4 LVT cell, sized in the placement step, and is
+       clocked from the tree one level above its leaf buffer, which makes
+       up for its delay. A third launch buffer, the first fix tried, put the
+       learn write data registers over the port registers' skew bound.
+     - * ``make grade-b0-check-clocks``, with the gates' enable slack
+       * The recorded run of B0 of the grade, checks ``slack``,
+         ``electrical`` and ``clocks``
+       * ``make cell-count``, hold buffers on SRAM input paths
+     - Met. Advance 22.0 to 32.7 ps at FF and 51.4 to 64.0 ps at SS, enable
+       slack at least 187.9 ps (setup) and 97.2 ps (hold), no hold buffer
+       on an SRAM input path, port skew 41.0 ps of 41.65 (commit f771d44)
+   * - P2. The saving of 9.7 mW was taken from the banks' 62% busy share
+       within the sustained traffic, while the grade's 90.7 mW averages the
+       whole workload run, whose banks are busy 28 to 29% of the time.
+     - Medium
+     - The goal is 75.0 mW on the whole run, as the grade's figure, and the
+       power of both over the sustained traffic alone is reported beside it.
+     - * The recorded run of B0 of the grade, goal ``power_mw``
+       * ``make breakdown`` on both builds (run record of B0 of the grade)
+     - Met. 71.5 mW on the whole run (the grade 90.7), 87.5 mW over the
+       sustained traffic (the grade 99.9), commit f771d44
+   * - P3. An SDFHx2 on the median buffered short net reaches 80.7 ps at
+       SS, so mapping drivers at drive 2 does not remove the buffers that
+       it was meant to, and the area goal did not follow from it.
+     - Medium
+     - Driver sizing is kept only where it costs less area than a buffer
+       and the measure's trial shows a gain. Synthesis mapped for 81 ps gave
+       the same netlist, and a sizing step before the transition repair
+       added area, so neither is kept.
+     - * The breakdown of the grade's added cells and the table of measures
+         in the run record of B0 of the grade
+       * The recorded run, goal ``cell_area_um2``
+     - Open. 10,289 um2 against 9,750 after three attempts, in
+       ``signoff/pending`` (commit 1a1338c)
 

@@ -229,6 +229,15 @@ in um2, without the 11,236 um2 of the SRAMs.
      - 0
      - 0
      - 10,270
+   * - `grade_b0`_, B0 of the grade, SRAM clock gates, A1's function
+     - f771d44
+     - GDS; recorded sign-off OPEN, area goal (1a1338c), own checks PASS
+     - +26.2 (sign-off +30.4)
+     - 0
+     - +8.9 (sign-off +9.0, 10 ps uncertainty)
+     - 0
+     - 0
+     - 10,289
    * - `a1_eco`_, A1 on the grade's spares, metal and vias only
      - 6307b45
      - GDS; recorded sign-off PASS (f8b3ce7), own checks PASS
@@ -271,4 +280,5 @@ The testbench and model runs at five classes are recorded in
 .. _mutant_proofs: mutant_proofs.rst
 .. _a1_bench: a1_bench.rst
 .. _a1_eco: a1_eco.rst
+.. _grade_b0: grade_b0.rst
 .. _releases: releases.rst

@@ -564,10 +564,11 @@ Commands
 
 .. code-block:: sh
 
-   make breakdown BREAKDOWN_BUILD=/var/cache/cidm/release_build/cid_matcher_1200 \
-       BREAKDOWN_SIGNOFF=/var/cache/cidm/release_build/signoff/cid_matcher_1200
+   make breakdown BREAKDOWN_BUILD=RELEASE_BUILD/cid_matcher_1200 \
+       BREAKDOWN_SIGNOFF=RELEASE_BUILD/signoff/cid_matcher_1200
    make breakdown-selftest BREAKDOWN_BUILD=... BREAKDOWN_SIGNOFF=...   # the same two folders
 
+``RELEASE_BUILD`` is the build folder of the release 1.2 build.
 ``make breakdown`` writes ``cells.txt``, ``busy.txt``, ``spans.txt`` and
 ``power.txt`` under ``build/breakdown/cid_matcher_1200`` in 6 to 7 minutes
 at four threads, most of it in the two netlist runs with the SRAM model in
@@ -614,3 +615,296 @@ build of the routed netlist with the kit's cell models failed the workload
 (8 errors, the first at cycle 6,258), so it was not used. The simulator marks its
 two-state mode, which the SRAM model runs in here, as a trial. No sign-off
 check was run. The recorded figures are read from the release run's folder.
+
+The layout of B0 of the grade
+-----------------------------
+
+B0 of the grade is built by ``make grade-b0-gds`` from the patched copies
+of the RTL in ``build/cid_matcher_1200_b0``, with the grade's constraints,
+slot and spare plan and the settings of ``flow/cid_matcher_1200_b0.mk``. The
+figures below are of commit f771d44 unless a row names another. Its recorded
+sign-off run, at commit f771d44 with the pending row of commit 1a1338c, ends
+``SIGNOFF OPEN``: 28 checks pass and the goal ``cell_area_um2`` is open.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  power        4 of 4 items passed
+   OPEN  goals        3 of 4 items passed
+           fail cell_area_um2: 10289 (at most 9750) [open: ...]
+   figures: ... cell_area_um2=10289 wire_length_um=7.3423e+05 power_mw=71.535 period_ns=0.833
+            setup_slack_ns=0.030358 hold_slack_ns=0.008953 ...
+   SIGNOFF OPEN cid_matcher_1200_b0 (not signed off): 28 passed; open: goals
+
+The routed DEF's MD5 is 4bfab1bc459700323baa4520502f8589.
+
+.. image:: ../doc/layout_1200_b0.png
+   :width: 120
+   :alt: routed layout of B0 of the grade, the grade's 49 spare groups marked in white and the 25 um reach around the used register in yellow
+
+The picture is made by ``make doc/layout_1200_b0.png`` from the routed DEF.
+
+A first whole run, on the build of commit 2f1ce86 (a third launch buffer,
+power recovery), failed two checks::
+
+   FAIL  clocks       14 of 16 items passed
+           fail port_skew/func/SS/clk: 0.057976 ns (at most 0.04165), ...
+   FAIL  electrical   12 of 13 items passed
+           fail port_buffers: 5 ports meet logic with no buffer or pad between:
+                ahb_haddr[10], ahb_haddr[11], ahb_haddr[7], ahb_haddr[8], ahb_haddr[9]
+
+The port skew is explained below. The five AHB address bits meet one OR5
+gate in this netlist, and the setup repair at placement took their buffers
+out, power recovery or not. Commit f771d44 puts a buffer back on every read
+input port that has lost its own after the last setup repair
+(``flow/port_buffers.tcl``), here those five.
+
+Measures
+~~~~~~~~
+
+Each measure was tried on a whole layout, from synthesis to the final
+database, with its settings given on the make command line
+(``make LEVEL=cid_matcher_1200_b0 RESULTS_DIR=build/TRIAL ... final`` with
+the patched RTL files, four threads). Setup and hold are the flow's own
+figures on its extraction, and cells and area come from ``make cell-count``
+(standard cells without taps or fill, as the sign-off counts them). Power is
+the sign-off's ``power_mw`` from a run with ``--only power`` of a copy of
+the stepping's configuration that names the trial's files. The series starts from the gates and A1's logic with the grade's
+repair settings, and adds one measure a row.
+
+.. list-table:: Measures, each row on the one above (commit f771d44)
+   :header-rows: 1
+
+   * - Layout
+     - Cells
+     - Area (um2)
+     - Setup (ps)
+     - Hold (ps)
+     - Power (mW)
+   * - SRAM clock gates, A1's logic, the grade's repair settings (25% slew
+       margin, no ``scan_en`` tree)
+     - 76,732
+     - 10,378.9
+     - +20.4
+     - +7.3
+     - 71.488
+   * - Slew margin of the repairs after the tree and global routing 10%
+     - 76,429
+     - 10,334.7
+     - +29.6
+     - +7.4
+     - 71.404
+   * - Planned ``scan_en`` tree, BUFx4 for each 40 scan flops, then 40
+       buffers each (the stepping as built)
+     - 75,560
+     - 10,288.9
+     - +26.2
+     - +8.9
+     - 71.535 (recorded run)
+
+The first two rows were made with the settings of commit f771d44 but
+before its step that restores port buffers (five cells). The slew margin
+gained 44 um2 here and 39 and 70 um2 in two earlier series
+with other gate settings (commit 2f1ce86), so it is kept. The ``scan_en``
+tree gained 46 um2 here and 12 and 16 um2 in the earlier series. Its own
+nets do not show the gain: each of the tree's 255 buffers drives 40
+scan-enable pins, about 41 fF, and the transition repair still adds 774
+buffers on ``scan_en`` and the setup repair 449, 1,479 cells against the
+grade's 1,360. A tree of 12 or 20 flops a buffer gave 1,562 and
+1,561 cells on ``scan_en``. The gain therefore lies within the spread that
+any change of the placement brings, which is about 50 um2 between trials.
+
+Tried and not kept, each against its own starting point at commit 2f1ce86:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Result
+   * - Synthesis mapped for the repairs' 81 ps (``set_max_transition`` on
+       the design in the synthesis script)
+     - The netlist was identical to one without it. Synthesis estimates
+       lighter loads than placement finds, and left the flops at drive 1.
+   * - Drivers sized up before the transition repair where the next drive
+       costs less area than a BUFx2 (a step of the placement,
+       ``flow/size_drivers.tcl`` at 2f1ce86, ``SIZE_DRIVERS_TARGET=81``)
+     - In the first layout with it, 7,368 drivers were sized up and
+       placement added 3,465 fewer transition buffers, but the flops grew
+       by 152 um2. The area rose by 14 um2 (10,368.2 against 10,353.9),
+       and in an earlier series by 19 um2 and 0.54 mW.
+   * - Power recovery (``repair_timing -recover_power 100``) after the
+       last setup repair of the clock tree and global routing steps
+     - −43 um2 in one series and +52 um2 in the other, −0.19 mW. The
+       repair took most of its own work back (``The repair is taken back
+       ... it saved no area, or it cost slack``).
+   * - The learn write data in two copies, one for the north banks and one
+       for the south, as copies of the ``write_data`` registers in
+       synthesis with the slot's floorplan read (a trial synthesis script
+       outside the project)
+     - +149 um2 (10,450.3), setup −4.0 ps. The layout held 122 more flops,
+       and its write data nets, each into four SRAMs, still took 3,145
+       added cells against 3,116 into eight.
+   * - Placement density 0.70 and 0.80 (the grade's 0.60)
+     - +9 and −56 um2, 71.726 and 71.471 mW. At 0.80 the global route
+       report lists 2,783 congested places against 1,547.
+   * - LVT in place of RVT in synthesis
+     - +195 um2
+   * - The layout tool's own pricing of area against period, and its
+       spending of slack on area (a trial hook outside the project)
+     - +13 and +110 um2
+   * - ``scan_en`` and ``test_mode`` held at 0 during the setup repairs, as
+       in both modes of the sign-off (a trial change outside the project)
+     - −40 um2 against the stepping without a tree, 1,293 cells on
+       ``scan_en``; within the spread, and the setup repair still added
+       391 cells there
+
+The area goal
+~~~~~~~~~~~~~
+
+The goal of 9,750 um2 is missed by 539 um2 and stays in
+``signoff/pending``. Three attempts aimed at the three largest parts of the
+layout's 2,267 um2: the repairs' margins and the planned trees, the drive of
+the cells that the transition repair buffers, and the learn write data into
+all eight SRAMs. The best gave about 90 um2 against the grade's settings on
+the same netlist. The transition repair adds 10,285 buffers (952 um2) and
+the setup repair 11,468 cells (871 um2), as in the grade, because the nets
+that they repair are short nets of x1 flops and gates with four or more
+loads, nets of 16 loads or more and the crossbar, which no setting above
+changes. A smaller layout would take changes to the netlist, such as flops
+of a stronger drive in synthesis or fewer loads on the flops' outputs.
+
+SRAM clock gates and the advance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each gate is an ``ICGx4_ASAP7_75t_L``, sized in the placement step, and is
+clocked from the tree one level above its leaf buffer. The first layouts
+had the gate on its leaf and a third SLVT buffer in the launch registers'
+branch. With an SLVT gate the advance reached 69.9 ps at SS against its
+75 ps bound. With the LVT gate it stayed within 51 to 57 ps, but the sign-off
+failed ``port_skew``: the learn write data registers are port registers, and
+the third buffer put them 58 ps after the port registers' mean at SS
+(bound 41.65 ps)::
+
+   fail port_skew/func/SS/clk: 0.057976 ns (at most 0.04165),
+        u_router.write_data[11]$_DFF_P_/CLK at 0.3071, mean 0.2491
+
+Clocked a level higher, the gate makes up for its own delay and the launch
+branch keeps the grade's two buffers. The recorded run gives a port skew of
+41.0 ps (the grade 40.7 ps). The clock check on the routed design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - B0 of the grade
+     - Grade
+   * - SRAM clock advance at FF
+     - 22.0 to 32.7 ps (at least 15)
+     - 20.7 to 26.1 ps
+   * - SRAM clock advance at SS
+     - 51.4 to 64.0 ps (at most 75)
+     - 52.9 to 60.7 ps
+   * - Gate enable setup slack at SS
+     - 187.9 to 485.9 ps
+     -
+   * - Gate enable hold slack at FF
+     - 97.2 to 219.2 ps
+     -
+   * - Hold buffers, on SRAM input paths
+     - 2,166, none
+     - 2,629, one
+
+The worst transition of the recorded run is the clock pin of bank 0's gate,
+78.8 ps at SS, on the longer net from the level above the leaf.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Both columns are recorded sign-off runs and ``make breakdown`` on their
+builds (the grade: release 1.2 build of 833d8dc; B0 of the grade: commit
+f771d44 and its recorded run). Power and IR drop rest on the SRAM's
+typical-only view and the 5.4 mW a SRAM that the limits add, so they are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Grade
+     - B0 of the grade
+   * - ``power_mw``, whole workload
+     - 90.721
+     - 71.535
+   * - Internal, switching, leakage (mW)
+     - 39.046, 7.313, 1.162
+     - 21.032, 6.129, 1.175
+   * - Clock tree, sequential, combinational (mW)
+     - 4.556, 10.308, 4.633
+     - 5.478, 10.217, 4.104
+   * - SRAMs with the 43.2 mW added (mW), of it their clock pins
+     - 71.225, 25.80
+     - 51.736, 7.29
+   * - Power over the sustained traffic alone (own run, mW)
+     - 99.880
+     - 87.514
+   * - SRAM busy, whole run and sustained span (RTL)
+     - 28.4%, 62.7%
+     - 28.3%, 62.7%
+   * - Standard cells, area (um2)
+     - 75,825, 10,269.9
+     - 75,560, 10,288.9
+   * - Transition repair, setup repair buffers and rebuilt logic (cells)
+     - 10,137, 9,575, 1,555
+     - 10,285, 9,357, 2,111
+   * - ``scan_en`` tree, port buffers, clock tree buffers (cells)
+     - 0, 249, 581
+     - 255, 292, 633
+   * - Hold buffers (cells, um2)
+     - 2,629, 154.9
+     - 2,166, 128.2
+   * - SLVT share of the routed netlist
+     - 10.7%
+     - 11.7%
+   * - Setup slack at SS, hold slack (FF)
+     - +34.4 ps, +8.3 ps
+     - +30.4 ps, +9.0 ps
+   * - Worst transition
+     - 69.2 ps
+     - 78.8 ps (a gate's clock pin)
+   * - Signal wire, vias
+     - 734,515 um, 850,872
+     - 734,229 um, 842,129
+   * - Static IR drop
+     - 0.97%
+     - 0.70%
+
+The gates stop the SRAM clocks on 71.7% of the run's edges and take
+18.5 mW off the SRAMs' clock pins, as planned. The clock tree draws 0.9 mW
+more, for the eight gates and the longer nets to them, and the flops and
+gates 0.6 mW less. Over the sustained traffic the banks are busy 62.7% of
+the time, and B0 of the grade draws 12.4 mW less than the grade there.
+
+Commands
+~~~~~~~~
+
+.. code-block:: sh
+
+   make grade-b0-gds grade-b0-views                 # 8 threads
+   signoff run signoff/cid_matcher_1200_b0.toml --record --out build/signoff_gb0 -j 10
+   make grade-b0-checks                             # own checks, all passed
+   make breakdown BREAKDOWN_BUILD=build/cid_matcher_1200_b0 BREAKDOWN_SIGNOFF=build/signoff_gb0 \
+       BREAKDOWN_RTL="..." BREAKDOWN_BENCH=build/cid_matcher_1200_b0/tb/cid_matcher_tb.sv
+   make cell-count RESULTS_DIR=build/TRIAL
+
+Not checked
+~~~~~~~~~~~
+
+The trials of the table of measures not kept were run once each, so the
+spread between layouts (about 50 um2) was seen only across these runs, not
+measured by repeated draws. The write data copies, the layout tool's own
+settings and the holding of ``scan_en`` in the setup repairs were run with
+scripts that are not in the project. Power of the trials was run only for
+the rows that give it. The scan chains were not ordered after the clock tree,
+which could take hold buffers off the scan inputs.

@@ -8,7 +8,7 @@ MACRO = "fakeram_256x128"
 HIGH_FANOUT = 16
 LONG_SPAN = 100.0
 ADDED = [
-    ("port buffers", r"(input|output)\d+"),
+    ("port buffers", r"(input|output|port_input)\d+"),
     ("transition repair", r"load_slew\d+"),
     ("scan_en tree", r"scan_enable_buf[12]\d*"),
     ("setup repair buffers and inverters", r"rebuffer\d+"),
