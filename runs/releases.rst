@@ -465,6 +465,14 @@ failed), on a clean clone of commit c920250, which adds the check of the
 views, in 10 minutes 26 seconds, and on a clean clone of commit 65f3b60, with
 the folded helpers, in 10 minutes 2 seconds (24 passed, 0 failed each).
 
+With B0 of the grade's steps added to the chain that runs beside A0's (its
+bench copy, synthesis and placement, floorplan check, early sign-off run and
+the proof of its placed netlist against its patched RTL), ``.ci/run`` passed
+on a clean clone of commit 6ffe47e in 13 minutes 28 seconds at four threads
+(29 passed, 0 failed). The function checks took 361 s and A0's early run
+184 s; of the chain beside them the grade's early run took 182 s and B0 of
+the grade's 159 s.
+
 .. _grade_1200: grade_1200.rst
 .. _grade_spares: grade_spares.rst
 .. _a1_eco: a1_eco.rst
