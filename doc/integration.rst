@@ -649,8 +649,27 @@ outline, the SRAM places and every pin's place, layer and order are those of
 A0 and the grade, and a floorplan made with A0's LEF serves it. Its timing
 views, netlist, parasitics and GDS are its own, built in
 ``build/cid_matcher_1200_b0/``, and a chip that uses it must be timed with
-them. No figure of its layout is given in these notes, because it has no
-recorded sign-off run yet.
+them. Its recorded sign-off run (commit 1a1338c, layout of commit f771d44)
+meets every limit of the grade but leaves its own area goal open, so it is
+not signed off (see the README). The power that the chip's budget needs
+is that over the sustained traffic, which the project's own run gives as an
+estimate, since the SRAM has a typical view only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power at TT, estimate
+     - Grade with spares
+     - B0 of the grade
+   * - Whole workload run, as the sign-off measures it
+     - 90.7 mW
+     - 71.5 mW
+   * - Sustained traffic alone, 0.49 headers a cycle at 1.2 GHz
+     - 99.9 mW
+     - 87.5 mW
+   * - Static IR drop
+     - 0.97%
+     - 0.70%
 
 .. list-table::
    :header-rows: 1
@@ -678,8 +697,9 @@ recorded sign-off run yet.
 
 ``ID`` and the registers of B0 of the grade are A1's, as specified for A1 in
 "Connection-ID matcher interface", sections Revisions and Registers, so one
-driver serves both and software cannot tell them apart through the block. They are told apart at chip level. A chip carries B0 of the grade only
-on base layers of its own, so the chip's own identification gives the
+driver serves both and software cannot tell them apart through the block.
+They are told apart at chip level. A chip carries B0 of the grade only on
+base layers of its own, so the chip's own identification gives the
 stepping, and in the chip's database the block is the level
 ``cid_matcher_1200_b0`` with its own views.
 
