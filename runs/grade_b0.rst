@@ -906,5 +906,8 @@ spread between layouts (about 50 um2) was seen only across these runs, not
 measured by repeated draws. The write data copies, the layout tool's own
 settings and the holding of ``scan_en`` in the setup repairs were run with
 scripts that are not in the project. Power of the trials was run only for
-the rows that give it. The scan chains were not ordered after the clock tree,
+the rows that give it. The bench of B0 of the grade at both periods and its
+self-test ran at commits 43c3db0 and 3af516e; the patches and the bench have
+not changed since, and the sign-off's own bench check passed in the recorded
+run. The scan chains were not ordered after the clock tree,
 which could take hold buffers off the scan inputs.
