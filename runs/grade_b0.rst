@@ -671,8 +671,9 @@ the patched RTL files, four threads). Setup and hold are the flow's own
 figures on its extraction, and cells and area come from ``make cell-count``
 (standard cells without taps or fill, as the sign-off counts them). Power is
 the sign-off's ``power_mw`` from a run with ``--only power`` of a copy of
-the stepping's configuration that names the trial's files. The series starts from the gates and A1's logic with the grade's
-repair settings, and adds one measure a row.
+the stepping's configuration that names the trial's files. The series
+starts from the gates and A1's logic with the grade's repair settings, and
+adds one measure a row.
 
 .. list-table:: Measures, each row on the one above (commit f771d44)
    :header-rows: 1
@@ -706,8 +707,9 @@ repair settings, and adds one measure a row.
 
 The first two rows were made with the settings of commit f771d44 but
 before its step that restores port buffers (five cells). The slew margin
-gained 44 um2 here and 39 and 70 um2 in two earlier series
-with other gate settings (commit 2f1ce86), so it is kept. The ``scan_en``
+gained 44 um2 here, and 39 and 70 um2 in two earlier series with the gate on
+its leaf and a third launch buffer (the scripts of commit 2f1ce86), so it is
+kept. The ``scan_en``
 tree gained 46 um2 here and 12 and 16 um2 in the earlier series. Its own
 nets do not show the gain: each of the tree's 255 buffers drives 40
 scan-enable pins, about 41 fF, and the transition repair still adds 774
@@ -716,7 +718,8 @@ grade's 1,360. A tree of 12 or 20 flops a buffer gave 1,562 and
 1,561 cells on ``scan_en``. The gain therefore lies within the spread that
 any change of the placement brings, which is about 50 um2 between trials.
 
-Tried and not kept, each against its own starting point at commit 2f1ce86:
+Tried and not kept, each against its own starting point with the scripts of
+commit 2f1ce86 or a trial change named in the row:
 
 .. list-table::
    :header-rows: 1
@@ -724,9 +727,9 @@ Tried and not kept, each against its own starting point at commit 2f1ce86:
    * - Measure
      - Result
    * - Synthesis mapped for the repairs' 81 ps (``set_max_transition`` on
-       the design in the synthesis script)
-     - The netlist was identical to one without it. Synthesis estimates
-       lighter loads than placement finds, and left the flops at drive 1.
+       the design in a trial change of the synthesis script)
+     - The netlist was identical to one without it, and the flops stayed
+       at drive 1.
    * - Drivers sized up before the transition repair where the next drive
        costs less area than a BUFx2 (a step of the placement,
        ``flow/size_drivers.tcl`` at 2f1ce86, ``SIZE_DRIVERS_TARGET=81``)
