@@ -30,6 +30,39 @@ from the commit named beside it. Its runs compare their figures with
        of 833d8dc, 68 minutes without error: the grade, A1, A0 and B0
        SIGNOFF PASS, and the project's own checks (see `grade_spares`_ and
        `a1_eco`_)
+   * - 1.3
+     - The commit that adds this row (tag ``v1.3``), built from 6ffe47e
+     - A0, B0, the grade with spares and A1 as released, and B0 of the grade,
+       not signed off: its area goal is open
+     - ``make signoff SIGNOFF_FLAGS="--release -j 14"`` on a clean checkout
+       of 6ffe47e, 93 minutes without error: the grade, A1, A0 and B0
+       SIGNOFF PASS, B0 of the grade SIGNOFF OPEN on ``cell_area_um2``, and
+       the project's own checks (see `grade_b0`_)
+
+Release 1.3
+-----------
+
+Release 1.3 was made from a clean checkout of commit 6ffe47e beside the
+lock, on a machine that ran nothing else: ``make signoff
+SIGNOFF_FLAGS="--release -j 14"`` rebuilt A0, B0, the grade with spares, A1
+and B0 of the grade, wrote their views and ended without error in 93
+minutes (5,573 s). The grade ``SIGNOFF PASS`` (30 passed), A1 (30), A0 (29)
+and B0 (30) ran as release runs. B0 of the grade ran without ``--release``,
+since its goal ``cell_area_um2`` is listed in ``signoff/pending``, compared
+its figures with ``runs/signoff.csv`` and ended ``SIGNOFF OPEN`` (29
+passed; 10,289 um2 against at most 9,750). Every own check of the five
+passed on the same build, B0 of the grade's among them: the clock check with
+the gates' enable slack, off-chain flops, SLVT share, floorplan check with
+its spares and starting utilization, slot checks against A0's routed DEF and
+abstract with their self-tests, scan shift through every chain of the routed
+netlist and the four-state reset simulations of its patched RTL, synthesis
+and routed netlist. The check of the views passed on all five steppings
+(528 arcs each). The routed DEFs have the recorded MD5s: A0
+68821b8c4f169491494aef930e172927, B0 a2388cab5401c8eead7681e8b731b69e, the
+grade fde3bed5e605e58791a5e7ff22d40299, A1
+35459ad9044ef2c6ebc3be521bb65317 and B0 of the grade
+4bfab1bc459700323baa4520502f8589. The commits after 6ffe47e change only
+documents, run records and the reason text of the pending row.
 
 Release 1.2
 -----------
@@ -476,3 +509,4 @@ the grade's 159 s.
 .. _grade_1200: grade_1200.rst
 .. _grade_spares: grade_spares.rst
 .. _a1_eco: a1_eco.rst
+.. _grade_b0: grade_b0.rst
