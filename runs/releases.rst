@@ -504,7 +504,9 @@ the proof of its placed netlist against its patched RTL), ``.ci/run`` passed
 on a clean clone of commit 6ffe47e in 13 minutes 28 seconds at four threads
 (29 passed, 0 failed). The function checks took 361 s and A0's early run
 184 s; of the chain beside them the grade's early run took 182 s and B0 of
-the grade's 159 s.
+the grade's 159 s. On a clean clone of commit 5b992b1, which records release
+1.3, it passed again in 15 minutes 0 seconds (29 passed, 0 failed), while
+nothing else ran.
 
 .. _grade_1200: grade_1200.rst
 .. _grade_spares: grade_spares.rst
