@@ -26,6 +26,7 @@ if {[info exists ::env(SRAM_GATE_TAP_UP)]} {
         foreach pin [[[$inst findITerm clk] getNet] getITerms] {
             if {[$pin getIoType] ne "OUTPUT"} continue
             set gate_clock [[$pin getInst] findITerm CLK]
+            set upper [$gate_clock getNet]
             for {set level 0} {$level < $::env(SRAM_GATE_TAP_UP)} {incr level} {
                 set leaf [[$gate_clock getNet] getFirstOutput]
                 if {$leaf eq "NULL" || [[$leaf getInst] findITerm A] eq "NULL"} break

@@ -75,7 +75,4 @@ GRADE_B0_SIGNOFF_FLAGS ?= $(filter-out --release,$(SIGNOFF_FLAGS))
 
 # the routed layout for its run record, committed, with the grade's spare groups marked
 doc/layout_1200_b0.png: $(GRADE_B0_DIR)/6_final.def flow/picture.tcl flow/picture_spares.py flow/$(GRADE_B0).mk
-	PICTURE_DEF=$< PICTURE_FILE=$(GRADE_B0_DIR)/layout_plain.png PICTURE_RESOLUTION=0.45 QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(GRADE_B0_DIR)/doc_picture.log
-	$(PYTHON_EXE) flow/picture_spares.py $< $(GRADE_B0_DIR)/layout_plain.png $@ --resolution 0.45 \
-	    --settings flow/$(GRADE).mk $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+	$(call spares_picture,$(GRADE_B0_DIR))
