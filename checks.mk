@@ -71,7 +71,7 @@ early:
 
 # floorplan and scan targets
 FLOORPLAN_LEFS = $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-                 --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+                 --lef $(PLATFORM_DIR)/lef/$(SRAM_MACRO).lef
 # The chain list is required once the stitch writes it.
 FLOORPLAN_CHAINS = $(if $(shell grep -l scan_chains.txt flow/scan_stitch.tcl),--chains $(CHAIN_LIST))
 
@@ -151,7 +151,7 @@ check-slot-selftest:
 
 check-floorplan-selftest:
 	@mkdir -p $(CHECKS_DIR)/cases
-	sed -E '0,/fakeram_256x128 \+ FIXED \( (-?[0-9]+) (-?[0-9]+) \) FN ;/s//fakeram_256x128 + FIXED ( \1 \2 ) N ;/' \
+	sed -E '0,/$(SRAM_MACRO) \+ FIXED \( (-?[0-9]+) (-?[0-9]+) \) FN ;/s//$(SRAM_MACRO) + FIXED ( \1 \2 ) N ;/' \
 	    $(PLACED_DEF) > $(CHECKS_DIR)/cases/turned_sram.def
 	@! cmp -s $(PLACED_DEF) $(CHECKS_DIR)/cases/turned_sram.def || { echo "FAIL no SRAM turned in the copy"; exit 1; }
 	@status=0; python3 scripts/check_floorplan.py $(CHECKS_DIR)/cases/turned_sram.def $(FLOORPLAN_LEFS) \
@@ -221,7 +221,7 @@ placed-netlist:
 # equivalence of the placed netlist with the RTL
 EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
                  $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz))) \
-             $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+             $(PLATFORM_DIR)/lib/NLDM/$(SRAM_MACRO).lib
 EQUIV_LIB_LIST = $(subst $() ,$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))
 comma = ,
 
@@ -280,7 +280,7 @@ cell-models:
 
 # control outputs from an all-unknown start
 XPROP_BENCH = $(abspath tests/xprop/cid_matcher_xprop_tb.sv)
-XPROP_MODELS = $(abspath sim/fakeram_256x128.v $(CELLS_DIR)/SEQ_R.v $(CELLS_DIR)/INVBUF_R.v)
+XPROP_MODELS = $(abspath sim/$(SRAM_MACRO).v $(CELLS_DIR)/SEQ_R.v $(CELLS_DIR)/INVBUF_R.v)
 
 define xprop_run
 	@mkdir -p $(CHECKS_DIR)/$(1)
@@ -291,7 +291,7 @@ endef
 check-xprop: cell-models
 	$(call xprop_run,xprop_rtl,$(SIMULATE),$(XPROP_MODELS) $(abspath $(RTL_FILES)))
 	@test -f $(SYNTH_NETLIST) || { echo "FAIL $(SYNTH_NETLIST) missing"; exit 1; }
-	$(call xprop_run,xprop_synth,$(SIMULATE_GATES),$(abspath sim/fakeram_256x128.v $(LOGIC_MODELS) $(FLOP_MODELS) $(SYNTH_NETLIST)))
+	$(call xprop_run,xprop_synth,$(SIMULATE_GATES),$(abspath sim/$(SRAM_MACRO).v $(LOGIC_MODELS) $(FLOP_MODELS) $(SYNTH_NETLIST)))
 	@test "$$(cat $(CHECKS_DIR)/xprop_rtl/status)" = 0 && test "$$(cat $(CHECKS_DIR)/xprop_synth/status)" = 0
 
 # The copy loses the reset of the learn response valid flop.
@@ -311,7 +311,7 @@ check-xprop-selftest: cell-models
 
 # scan shift through every chain
 SCAN_BENCH = $(abspath tests/scan/cid_matcher_scan_tb.sv tests/scan/scan_cells.sv)
-SCAN_MODELS = $(abspath sim/fakeram_256x128.v $(LOGIC_MODELS))
+SCAN_MODELS = $(abspath sim/$(SRAM_MACRO).v $(LOGIC_MODELS))
 
 define scan_run
 	@mkdir -p $(CHECKS_DIR)/$(1)

@@ -2,6 +2,7 @@ export DESIGN_NAME = cid_matcher
 export PLATFORM = asap7
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 export CLASSES ?= 5
+export SRAM_MACRO = fakeram_256x128
 
 # floorplan
 export CORE_UTILIZATION = 50

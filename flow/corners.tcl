@@ -12,5 +12,5 @@ foreach {corner tag} {slow SS fast FF} {
         }
     }
     # the SRAM has a typical view only, derated in the constraints
-    read_liberty -corner $corner $lib_dir/fakeram_256x128.lib
+    read_liberty -corner $corner $lib_dir/$::env(SRAM_MACRO).lib
 }

@@ -22,7 +22,7 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
 set block [ord::get_db_block]
 if {[info exists ::env(SRAM_GATE_TAP_UP)]} {
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+        if {[[$inst getMaster] getName] ne $::env(SRAM_MACRO)} continue
         foreach pin [[[$inst findITerm clk] getNet] getITerms] {
             if {[$pin getIoType] ne "OUTPUT"} continue
             set gate_clock [[$pin getInst] findITerm CLK]
@@ -49,7 +49,7 @@ if {[info exists ::env(SRAM_GATE_TAP_UP)]} {
 set_propagated_clock [all_clocks]
 set launch {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+    if {[[$inst getMaster] getName] ne $::env(SRAM_MACRO)} continue
     foreach register [get_fanin -flat -startpoints_only -only_cells -to [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]] {
         if {[get_full_name $register] eq ""} continue
         set register_inst [sta::sta_to_db_inst $register]

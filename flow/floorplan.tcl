@@ -5,7 +5,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach tag {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/$::env(SRAM_MACRO).lef
 
 read_verilog $results/synth.v
 link_design $::env(DESIGN_NAME)
@@ -21,7 +21,7 @@ set banks {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    if {[$master getName] eq "fakeram_256x128"} {
+    if {[$master getName] eq $::env(SRAM_MACRO)} {
         regexp {(\d+)} [$inst getName] -> index
         dict set banks $index $inst
     }
@@ -43,7 +43,11 @@ if {[info exists ::env(SLOT_DEF)]} {
     set width [expr {double($width) / $slot_units}]
     set height [expr {double($height) / $slot_units}]
 } else {
-    set core_area [expr {$cell_area * 100.0 / $::env(CORE_UTILIZATION)}]
+    set start_area $cell_area
+    if {[info exists ::env(SPARE_AREA)]} {
+        set start_area [expr {$start_area + $::env(SPARE_AREA)}]
+    }
+    set core_area [expr {$start_area * 100.0 / $::env(CORE_UTILIZATION)}]
     set width [expr {$site_width * round(sqrt($core_area / $::env(CORE_ASPECT_RATIO)) / $site_width)}]
     set height [expr {$row_height * round($width * $::env(CORE_ASPECT_RATIO) / $row_height)}]
 }

@@ -15,7 +15,7 @@ options = technology.load_layout_options
 options.lefdef_config.lef_files = (
     [f"{platform}/lef/asap7_tech_1x_201209.lef"]
     + [f"{platform}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in vts]
-    + [f"{platform}/lef/fakeram_256x128.lef"]
+    + [f"{platform}/lef/{os.environ['SRAM_MACRO']}.lef"]
 )
 options.lefdef_config.read_lef_with_def = False
 

@@ -32,7 +32,7 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM supply pins on M4, reached by M5 straps over each macro
-define_pdn_grid -name sram -macro -cells fakeram_256x128 -halo {0 0 0 0}
+define_pdn_grid -name sram -macro -cells $::env(SRAM_MACRO) -halo {0 0 0 0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

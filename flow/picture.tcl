@@ -3,7 +3,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach tag {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/$::env(SRAM_MACRO).lef
 read_def $::env(PICTURE_DEF)
 
 # cells, SRAMs and pins, without the supply grid

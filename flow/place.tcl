@@ -16,7 +16,7 @@ if {[info exists ::env(SRAM_GATE_CELL)]} {
     set gate_master [[ord::get_db] findMaster $::env(SRAM_GATE_CELL)]
     set gates 0
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+        if {[[$inst getMaster] getName] ne $::env(SRAM_MACRO)} continue
         foreach pin [[[$inst findITerm clk] getNet] getITerms] {
             if {[$pin getIoType] ne "OUTPUT"} continue
             [$pin getInst] swapMaster $gate_master

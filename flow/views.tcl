@@ -20,7 +20,7 @@ foreach vt {LVT RVT SLVT} {
         read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_220122.lib.gz]
     }
 }
-read_liberty $lib_dir/fakeram_256x128.lib
+read_liberty $lib_dir/$::env(SRAM_MACRO).lib
 read_db $results/6_final.odb
 
 # The model is written without the input driving cell, which would count the slow library's buffer into

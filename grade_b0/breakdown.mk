@@ -11,9 +11,9 @@ BREAKDOWN_THREADS ?= 4
 BREAKDOWN_DIR ?= build/breakdown/$(notdir $(abspath $(BREAKDOWN_BUILD)))
 
 BREAKDOWN_CELLS = $(abspath $(BREAKDOWN_DIR)/checks/cells)
-BREAKDOWN_MODELS = $(abspath sim/fakeram_256x128.v) \
+BREAKDOWN_MODELS = $(abspath sim/$(SRAM_MACRO).v) \
                    $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,R L SL,$(BREAKDOWN_CELLS)/$(group)_$(vt).v))
-BREAKDOWN_LEF = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+BREAKDOWN_LEF = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/$(SRAM_MACRO).lef
 BREAKDOWN_WORKLOAD = +test=workload +period_ns=$(BREAKDOWN_PERIOD)
 BREAKDOWN_SCOPE = cid_matcher_tb/dut
 BREAKDOWN_POWER = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(BREAKDOWN_THREADS) POWER_DB=$(BREAKDOWN_BUILD)/6_final.odb \
@@ -59,7 +59,7 @@ breakdown-busy: breakdown-inputs
 # count no transitions; that run is kept beside the others for comparison.
 BREAKDOWN_NETLIST = $(SIMULATE_GATES) --top cid_matcher_tb $(abspath $(BREAKDOWN_BENCH)) $(BREAKDOWN_MODELS) \
                     $(abspath $(BREAKDOWN_BUILD)/6_final.v tests/power/workload_window.sv) $(BREAKDOWN_WORKLOAD)
-BREAKDOWN_TWO_STATE = $(call SIMULATE_TWO_STATE,fakeram_256x128)
+BREAKDOWN_TWO_STATE = $(call SIMULATE_TWO_STATE,$(SRAM_MACRO))
 
 breakdown-power: breakdown-busy
 	@mkdir -p $(BREAKDOWN_DIR)/netlist
@@ -77,7 +77,7 @@ breakdown-power: breakdown-busy
 	done
 	$(BREAKDOWN_POWER) POWER_SPEF=$(BREAKDOWN_BUILD)/6_final.spef POWER_NETS=$(BREAKDOWN_DIR)/netlist/run.nets \
 	    $(LAYOUT) scripts/power_window.tcl > $(BREAKDOWN_DIR)/netlist/run_flow_spef.power.log 2>&1
-	$(PYTHON_EXE) scripts/power_groups.py $(BREAKDOWN_SIGNOFF) --lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib --limits $(BREAKDOWN_LIMITS) \
+	$(PYTHON_EXE) scripts/power_groups.py $(BREAKDOWN_SIGNOFF) --lib $(PLATFORM_DIR)/lib/NLDM/$(SRAM_MACRO).lib --limits $(BREAKDOWN_LIMITS) \
 	    $(foreach run,run span run_flow_spef four_state,--run $(run) $(BREAKDOWN_DIR)/netlist/$(run).power.log) > $(BREAKDOWN_DIR)/power.txt
 	cat $(BREAKDOWN_DIR)/power.txt
 
@@ -119,7 +119,7 @@ breakdown-selftest: breakdown-inputs
 	cp $(BREAKDOWN_SIGNOFF)/report.json $(BREAKDOWN_SELFTEST)/signoff/
 	cp $(BREAKDOWN_SIGNOFF)/power/instances.tsv $(BREAKDOWN_SELFTEST)/signoff/power/
 	$(call breakdown_must_fail,power_groups,$(PYTHON_EXE) scripts/power_groups.py $(BREAKDOWN_SELFTEST)/signoff \
-	    --lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib --limits $(BREAKDOWN_LIMITS),activity.tcl missing)
+	    --lib $(PLATFORM_DIR)/lib/NLDM/$(SRAM_MACRO).lib --limits $(BREAKDOWN_LIMITS),activity.tcl missing)
 
 	cd $(BREAKDOWN_SELFTEST) && $(SIMULATE) --top cid_matcher_tb $(abspath $(BREAKDOWN_BENCH)) $(BREAKDOWN_MODELS) \
 	    $(abspath $(BREAKDOWN_RTL) tests/power/workload_window.sv tests/power/bank_busy.sv) +test=lookup \

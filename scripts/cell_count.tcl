@@ -66,7 +66,7 @@ foreach inst [$block getInsts] {
         foreach load [first_loads $current] {
             set next [$load getInst]
             set master [[$next getMaster] getName]
-            if {$master eq "fakeram_256x128"} {
+            if {$master eq $::env(SRAM_MACRO)} {
                 set reaches_sram 1
             } elseif {[regexp {^(BUF|HB)} $master] && ![dict exists $seen $next]} {
                 dict set seen $next 1

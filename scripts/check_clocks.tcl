@@ -10,7 +10,7 @@ foreach vt {LVT RVT SLVT} {
         read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_211120.lib.gz $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_220122.lib.gz]
     }
 }
-read_liberty $lib_dir/fakeram_256x128.lib
+read_liberty $lib_dir/$::env(SRAM_MACRO).lib
 
 # routed design with the built tree
 read_db $::env(CHECK_DB)

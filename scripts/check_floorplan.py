@@ -12,7 +12,6 @@ UTILIZATION_TARGET_PCT = 50.0
 LOGIC_REGION_MAX_PCT = 70.0
 BAND_HEIGHT_UM = 91.0
 SPINE_EXTENSION_UM = 25.0
-MACRO_MASTER = "fakeram_256x128"
 MACRO_COUNT = 8
 SIGNAL_TOP_LAYER = "M7"
 SUPPLY_LAYERS = ("M8", "M9")
@@ -59,6 +58,29 @@ def read_lef_sizes(paths):
     if not sizes:
         raise InputError("no cell sizes read from the LEF files")
     return sizes
+
+
+def read_lef_pin_span(paths, macro):
+    """Lowest and highest x of the signal pin shapes of one macro, in its own frame."""
+    span = None
+    for path in paths:
+        with open_text(path) as handle:
+            inside = False
+            pin = None
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    inside = words[1] == macro
+                elif inside and len(words) >= 2 and words[0] == "PIN":
+                    pin = words[1]
+                elif inside and pin and len(words) >= 5 and words[0] == "RECT" and pin not in ("VDD", "VSS"):
+                    x0, x1 = float(words[1]), float(words[3])
+                    span = (x0, x1) if span is None else (min(span[0], x0), max(span[1], x1))
+                elif inside and len(words) >= 2 and words[0] == "END" and words[1] == macro:
+                    inside = False
+    if span is None:
+        raise InputError(f"no signal pin shapes of {macro} in the LEF files")
+    return span
 
 
 def read_def(path):
@@ -223,6 +245,11 @@ def main():
         settings = read_settings(arguments.settings)
         slot = read_def(arguments.slot) if arguments.slot else None
         start = read_def(arguments.start) if arguments.start else None
+        if "SRAM_MACRO" not in settings:
+            raise InputError("SRAM_MACRO not found in the flow settings")
+        macro_master = settings["SRAM_MACRO"]
+        band_planned = float(settings.get("PLANNED_BAND_HEIGHT", BAND_HEIGHT_UM))
+        pin_span = read_lef_pin_span(arguments.lef, macro_master)
     except (InputError, OSError, ValueError) as error:
         print(f"ERROR {error}")
         return 2
@@ -276,7 +303,7 @@ def main():
         # a routed design has its free rows filled
         if master.startswith("FILLER"):
             continue
-        if master == MACRO_MASTER:
+        if master == macro_master:
             macro_area += width * height
         else:
             cell_area += width * height
@@ -316,8 +343,8 @@ def main():
     if slot:
         report.item("slot_outline", slot["die"] == design["die"],
                     f"die {design['die']}, released {slot['die']}")
-        released = {name: location for name, master, location in slot["components"] if master == MACRO_MASTER}
-        placed = {name: location for name, master, location in design["components"] if master == MACRO_MASTER}
+        released = {name: location for name, master, location in slot["components"] if master == macro_master}
+        placed = {name: location for name, master, location in design["components"] if master == macro_master}
         moved = sorted(name for name in released if placed.get(name) != released[name])
         report.item("slot_macros", len(released) == MACRO_COUNT and not moved and set(placed) == set(released),
                     f"{len(released)} SRAMs in the released slot, {len(moved)} placed otherwise" + (f" ({moved[0]}: {placed.get(moved[0])} against {released[moved[0]]})" if moved else ""))
@@ -346,23 +373,23 @@ def main():
                     else "pin order differs from the released slot on some edge")
 
     # macros
-    macros = [component for component in design["components"] if component[1] == MACRO_MASTER]
-    report.item("macro_count", len(macros) == MACRO_COUNT, f"{len(macros)} instances of {MACRO_MASTER}")
-    macro_width, macro_height = sizes[MACRO_MASTER]
+    macros = [component for component in design["components"] if component[1] == macro_master]
+    report.item("macro_count", len(macros) == MACRO_COUNT, f"{len(macros)} instances of {macro_master}")
+    macro_width, macro_height = sizes[macro_master]
     middle_y = (core_y0 + core_y1) / 2.0
     placed_macros = [location for _, _, location in macros if location is not None]
     below = [y + macro_height for _, y, _, _ in placed_macros if y + macro_height <= middle_y]
     above = [y for _, y, _, _ in placed_macros if y >= middle_y]
     if not below or not above:
         report.item("band", False, "no macros on both sides of the middle of the core")
-        band_y0 = middle_y - BAND_HEIGHT_UM / 2.0
-        band_y1 = middle_y + BAND_HEIGHT_UM / 2.0
+        band_y0 = middle_y - band_planned / 2.0
+        band_y1 = middle_y + band_planned / 2.0
     else:
         band_y0 = max(below)
         band_y1 = min(above)
         band_height = band_y1 - band_y0
-        report.item("band", abs(band_height - BAND_HEIGHT_UM) <= 0.1 * BAND_HEIGHT_UM,
-                    f"middle band {band_y0:.2f} to {band_y1:.2f} um, {band_height:.1f} um high (planned about {BAND_HEIGHT_UM:g})")
+        report.item("band", abs(band_height - band_planned) <= 0.1 * band_planned,
+                    f"middle band {band_y0:.2f} to {band_y1:.2f} um, {band_height:.1f} um high (planned about {band_planned:g})")
     north = {"W": 0, "E": 0}
     south = {"W": 0, "E": 0}
     for name, master, location in macros:
@@ -384,6 +411,15 @@ def main():
             south[column] += 1
         report.item(f"macro {name}", orientation == wanted and at_edge and outside_band and status == "FIXED",
                     f"bank {bank} {orientation} {status} at ({x:.2f}, {y:.2f}), wanted {wanted} in the {column} column, outside the band")
+
+        # signal pins on the edge that faces the spine
+        if orientation in ("FN", "S"):
+            pins_x0, pins_x1 = x + macro_width - pin_span[1], x + macro_width - pin_span[0]
+        else:
+            pins_x0, pins_x1 = x + pin_span[0], x + pin_span[1]
+        inner_x = x + macro_width if column == "W" else x
+        report.item(f"macro_pins {name}", abs(pins_x0 - inner_x) < 0.5 and abs(pins_x1 - inner_x) < 0.5,
+                    f"signal pins from x {pins_x0:.3f} to {pins_x1:.3f} um, inner edge at {inner_x:.3f} um")
     report.item("macro_columns", north == {"W": 2, "E": 2} and south == {"W": 2, "E": 2},
                 f"north {north}, south {south}")
 
@@ -398,7 +434,7 @@ def main():
     region_area = sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1 in region_boxes)
     region_cells = 0.0
     for name, master, location in design["components"]:
-        if master == MACRO_MASTER or master.startswith("FILLER") or location is None:
+        if master == macro_master or master.startswith("FILLER") or location is None:
             continue
         width, height = sizes[master]
         center_x = location[0] + width / 2.0

@@ -8,7 +8,7 @@ if {[info exists ::env(DUMP_DB)]} {
     foreach tag {L R SL} {
         read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
     }
-    read_lef $platform/lef/fakeram_256x128.lef
+    read_lef $platform/lef/$::env(SRAM_MACRO).lef
     read_verilog $::env(DUMP_NETLIST)
     link_design $::env(DESIGN_NAME)
 }

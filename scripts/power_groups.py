@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import os
 import re
 import sys
 from pathlib import Path
 
-MACRO = "fakeram_256x128"
+MACRO = os.environ["SRAM_MACRO"]
 FIGURES = ["power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw", "clock_power_mw",
            "sequential_power_mw", "combinational_power_mw", "macro_power_mw"]
 GROUPS = {"Sequential": "sequential_power_mw", "Combinational": "combinational_power_mw",

@@ -8,7 +8,7 @@ foreach vt {RVT LVT SLVT} {
         read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_TT_nldm_*.lib.gz]
     }
 }
-read_liberty $lib_dir/fakeram_256x128.lib
+read_liberty $lib_dir/$::env(SRAM_MACRO).lib
 
 read_db $::env(POWER_DB)
 read_spef $::env(POWER_SPEF)
@@ -62,7 +62,7 @@ if {$given > 0 && abs($read / $given - 1.0) > 0.01} {
 puts "ACTIVITY probe [get_full_name $probe] $read per second"
 
 report_power -digits 6
-report_power -digits 6 -instances [get_cells -filter "ref_name == fakeram_256x128" *]
-foreach pin [get_pins -filter "lib_pin_name == clk" -of_objects [get_cells -filter "ref_name == fakeram_256x128" *]] {
+report_power -digits 6 -instances [get_cells -filter "ref_name == $::env(SRAM_MACRO)" *]
+foreach pin [get_pins -filter "lib_pin_name == clk" -of_objects [get_cells -filter "ref_name == $::env(SRAM_MACRO)" *]] {
     puts "SRAM_CLOCK [get_full_name $pin] [get_property $pin activity]"
 }

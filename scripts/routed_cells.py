@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import os
 import re
 import sys
 
-MACRO = "fakeram_256x128"
+MACRO = os.environ["SRAM_MACRO"]
 HIGH_FANOUT = 16
 LONG_SPAN = 100.0
 ADDED = [
