@@ -48,7 +48,7 @@ def placements(rng, class_lengths, count):
     return bucket_a, bucket_b, fingerprint, lengths, keys
 
 
-def fill_until_full(seed, class_lengths):
+def fill_until_full(seed, class_lengths, ways=WAYS):
     rng = np.random.default_rng(seed)
     used = np.zeros(BANKS * ROWS, dtype=np.int64)
     store = 0
@@ -72,7 +72,7 @@ def fill_until_full(seed, class_lengths):
 
             a = bucket_a[index]
             b = bucket_b[index]
-            if min(used[a], used[b]) < WAYS:
+            if min(used[a], used[b]) < ways:
                 used[a if used[a] <= used[b] else b] += 1
             elif store < STORE_ENTRIES:
                 store += 1
@@ -80,11 +80,11 @@ def fill_until_full(seed, class_lengths):
                 return int(used.sum()) + store
 
 
-def reference_fill(seed, class_lengths):
+def reference_fill(seed, class_lengths, ways=WAYS):
     """The same fill through the reference model, for one seed."""
     from cidm_model import FULL, OP_INSERT, Matcher
 
-    matcher = Matcher(max(3, len(class_lengths)))
+    matcher = Matcher(max(3, len(class_lengths)), ways=ways)
     for cls, length in enumerate(class_lengths):
         matcher.set_class(cls, length)
     rng = np.random.default_rng(seed)
@@ -99,16 +99,19 @@ def reference_fill(seed, class_lengths):
                 return banks + matcher.store_used()
 
 
-def capacity_study(class_lengths, seeds=300):
-    stored = np.array([fill_until_full(seed, class_lengths) for seed in range(seeds)])
+def capacity_study(class_lengths, seeds=300, ways=WAYS):
+    stored = np.array([fill_until_full(seed, class_lengths, ways) for seed in range(seeds)])
     return {
         "median": float(np.median(stored)),
         "p5": float(np.percentile(stored, 5)),
         "minimum": int(stored.min()),
         "seeds": seeds,
+        "entries": BANKS * ROWS * ways + STORE_ENTRIES,
     }
 
 
 if __name__ == "__main__":
-    for lengths in ((8,), (4, 8, 14, 20)):
-        print(lengths, capacity_study(lengths, 50), fill_until_full(0, lengths), reference_fill(0, lengths))
+    for ways in (WAYS, 4):
+        for lengths in ((8,), (4, 8, 14, 20)):
+            print(ways, lengths, capacity_study(lengths, 50, ways), fill_until_full(0, lengths, ways),
+                  reference_fill(0, lengths, ways))

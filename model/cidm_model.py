@@ -26,9 +26,12 @@ PLACE_STORE = 2
 PLACE_NONE = 3
 
 # A0, B0 and the 1.2 GHz grade are the base, revision 1. The grade's metal revision A1 is 2.
+# The 8k-entry derivative is 3, with A1's registers and four-entry buckets.
 BASE = 1
 A1 = 2
-ID_VALUES = {BASE: 0x43494401, A1: 0x43494402}
+EIGHT_K = 3
+ID_VALUES = {BASE: 0x43494401, A1: 0x43494402, EIGHT_K: 0x43494403}
+REVISION_WAYS = {BASE: 2, A1: 2, EIGHT_K: 4}
 HANDLE_MASK = (1 << 18) - 1
 
 
@@ -151,16 +154,23 @@ def unpack_entry(entry):
 
 
 class Matcher:
-    def __init__(self, classes=5, revision=BASE):
+    def __init__(self, classes=5, revision=None, ways=None):
         if not 3 <= classes <= MAX_CLASSES:
             raise ValueError("CLASSES must be 3 to 5")
+        if revision is None:
+            revision = EIGHT_K if ways == 4 else BASE
         if revision not in ID_VALUES:
-            raise ValueError("revision must be 1 (base) or 2 (A1)")
+            raise ValueError("revision must be 1 (base), 2 (A1) or 3 (8k entries)")
+        if ways is None:
+            ways = REVISION_WAYS[revision]
+        if ways != REVISION_WAYS[revision]:
+            raise ValueError(f"revision {revision} has {REVISION_WAYS[revision]} entries per bucket")
         self.classes = classes
         self.revision = revision
+        self.ways = ways
         self.class_length = [0] * classes
         self.class_enable = [False] * classes
-        self.banks = [[[0] * WAYS for _ in range(ROWS)] for _ in range(BANKS)]
+        self.banks = [[[0] * ways for _ in range(ROWS)] for _ in range(BANKS)]
         self.store = [0] * STORE_ENTRIES
         self.hit_count = 0
         self.miss_count = 0
@@ -169,7 +179,7 @@ class Matcher:
         self.store_peak = 0
 
     def core_reset(self):
-        self.__init__(self.classes, self.revision)
+        self.__init__(self.classes, self.revision, self.ways)
 
     # configuration and registers
 
@@ -192,8 +202,7 @@ class Matcher:
     def table_clear(self):
         for bank in self.banks:
             for row in bank:
-                row[0] = 0
-                row[1] = 0
+                row[:] = [0] * self.ways
         self.store = [0] * STORE_ENTRIES
 
     def store_used(self):
@@ -252,7 +261,7 @@ class Matcher:
     def search(self, digest, length, where_a, where_b):
         target = (True, length, digest.fingerprint)
         for place, (bank, row) in ((PLACE_A, where_a), (PLACE_B, where_b)):
-            for slot in range(WAYS):
+            for slot in range(self.ways):
                 if unpack_entry(self.banks[bank][row][slot])[:3] == target:
                     return place, slot
         for slot in range(STORE_ENTRIES):
@@ -292,9 +301,9 @@ class Matcher:
         row_b = self.banks[where_b[0]][where_b[1]]
         used_a = sum(e >> 63 for e in row_a)
         used_b = sum(e >> 63 for e in row_b)
-        if min(used_a, used_b) < WAYS:
+        if min(used_a, used_b) < self.ways:
             place, row = (PLACE_A, row_a) if used_a <= used_b else (PLACE_B, row_b)
-            slot = next(s for s in range(WAYS) if not row[s] >> 63)
+            slot = next(s for s in range(self.ways) if not row[s] >> 63)
             row[slot] = entry
             return INSERTED, place, slot, handle
 
@@ -323,6 +332,19 @@ class Matcher:
 
     def learn_word(self, data):
         return pack_response(*self.learn(*unpack_learn(data)))
+
+    # SRAM rows, slot 0 in the low 64 bits
+
+    def row_word(self, bank, row):
+        return sum(entry << (64 * slot) for slot, entry in enumerate(self.banks[bank][row]))
+
+    def buckets(self, window, length):
+        """Bank, row and SRAM word of both buckets of a key, as the learn port places it."""
+        matching = [cls for cls in self.used_classes() if self.class_length[cls] == length]
+        if not matching:
+            raise ValueError(f"no enabled class of {length} bytes")
+        _, where_a, where_b = self.locate(window, matching[0])
+        return [(bank, row, self.row_word(bank, row)) for bank, row in (where_a, where_b)]
 
     # header port
 
@@ -375,26 +397,27 @@ def self_check(verbose=True):
         if crc32(key, TABLE_B) != crc32_bitwise(key, POLY_B):
             failures.append(f"CRC B table and bitwise differ on {key.hex()}")
 
-    # port behaviour on a small table
-    matcher = Matcher(4)
-    for cls, length in enumerate((4, 8, 12, 20)):
-        matcher.set_class(cls, length)
-    window = bytes(range(0x40, 0x54))
-    expected = [
-        (matcher.learn(window, OP_INSERT, 8, 0x123)[0], INSERTED),
-        (matcher.learn(window, OP_INSERT, 4, 0x004)[0], INSERTED),
-        (matcher.lookup(window, 0xF, 7), (True, 8, 0x123, 7)),
-        (matcher.learn(window, OP_INSERT, 8, 0x456)[0], UPDATED),
-        (matcher.lookup(window, 0xD, 7), (True, 4, 0x004, 7)),
-        (matcher.learn(window, OP_DELETE, 8, 0)[::3], (DELETED, 0x456)),
-        (matcher.learn(window, OP_DELETE, 8, 0), (NOT_FOUND, PLACE_NONE, 0, 0)),
-        (matcher.learn(window, OP_INSERT, 9, 1), (BAD_REQUEST, PLACE_NONE, 0, 0)),
-        (matcher.learn(window, 3, 8, 1), (BAD_REQUEST, PLACE_NONE, 0, 0)),
-        (matcher.lookup(window, 0xF, 9), (True, 4, 0x004, 9)),
-    ]
-    for index, (got, want) in enumerate(expected):
-        if got != want:
-            failures.append(f"port case {index}: got {got}, expected {want}")
+    # port behaviour on a small table, at both bucket sizes
+    for ways in (2, 4):
+        matcher = Matcher(4, ways=ways)
+        for cls, length in enumerate((4, 8, 12, 20)):
+            matcher.set_class(cls, length)
+        window = bytes(range(0x40, 0x54))
+        expected = [
+            (matcher.learn(window, OP_INSERT, 8, 0x123)[0], INSERTED),
+            (matcher.learn(window, OP_INSERT, 4, 0x004)[0], INSERTED),
+            (matcher.lookup(window, 0xF, 7), (True, 8, 0x123, 7)),
+            (matcher.learn(window, OP_INSERT, 8, 0x456)[0], UPDATED),
+            (matcher.lookup(window, 0xD, 7), (True, 4, 0x004, 7)),
+            (matcher.learn(window, OP_DELETE, 8, 0)[::3], (DELETED, 0x456)),
+            (matcher.learn(window, OP_DELETE, 8, 0), (NOT_FOUND, PLACE_NONE, 0, 0)),
+            (matcher.learn(window, OP_INSERT, 9, 1), (BAD_REQUEST, PLACE_NONE, 0, 0)),
+            (matcher.learn(window, 3, 8, 1), (BAD_REQUEST, PLACE_NONE, 0, 0)),
+            (matcher.lookup(window, 0xF, 9), (True, 4, 0x004, 9)),
+        ]
+        for index, (got, want) in enumerate(expected):
+            if got != want:
+                failures.append(f"port case {index} at {ways} entries: got {got}, expected {want}")
 
     # probes of one header reach different banks on each side up to four
     # classes, and at five classes 0 and 4 share one
@@ -407,38 +430,32 @@ def self_check(verbose=True):
             failures.append("classes 0 and 4 do not share a bank")
 
     # five classes, with the class 4 entry found beside class 0 in its bank
-    matcher = Matcher(5)
-    for cls, length in enumerate((4, 8, 12, 16, 20)):
-        matcher.set_class(cls, length)
-    window = bytes(range(0x60, 0x74))
-    expected = [
-        (matcher.learn(window, OP_INSERT, 20, 0x520)[0], INSERTED),
-        (matcher.learn(window, OP_INSERT, 4, 0x504)[0], INSERTED),
-        (matcher.locate(window, 4)[1][0], matcher.locate(window, 0)[1][0]),
-        (matcher.lookup(window, 0x1F, 3), (True, 20, 0x520, 3)),
-        (matcher.lookup(window, 0x11, 3), (True, 20, 0x520, 3)),
-        (matcher.lookup(window, 0x01, 3), (True, 4, 0x504, 3)),
-        (matcher.lookup(window, 0x0E, 3), (False, 0, 0, 3)),
-        (matcher.lookup(window, 0x20, 3), (False, 0, 0, 3)),
-        (matcher.read_register(0x020), 20 | 0x100),
-    ]
-    for index, (got, want) in enumerate(expected):
-        if got != want:
-            failures.append(f"five-class case {index}: got {got}, expected {want}")
-
-    # STORE_PEAK of A1, beside the base
-    base = Matcher(5)
-    revised = Matcher(5, A1)
-    for matcher in (base, revised):
-        for cls, length in enumerate((8, 12, 16, 20, 18)):
+    for ways in (2, 4):
+        matcher = Matcher(5, ways=ways)
+        for cls, length in enumerate((4, 8, 12, 16, 20)):
             matcher.set_class(cls, length)
-    windows = [bytes((0x80 + n, n)) + bytes(range(0x20, 0x32)) for n in range(12)]
+        window = bytes(range(0x60, 0x74))
+        expected = [
+            (matcher.learn(window, OP_INSERT, 20, 0x520)[0], INSERTED),
+            (matcher.learn(window, OP_INSERT, 4, 0x504)[0], INSERTED),
+            (matcher.locate(window, 4)[1][0], matcher.locate(window, 0)[1][0]),
+            (matcher.lookup(window, 0x1F, 3), (True, 20, 0x520, 3)),
+            (matcher.lookup(window, 0x11, 3), (True, 20, 0x520, 3)),
+            (matcher.lookup(window, 0x01, 3), (True, 4, 0x504, 3)),
+            (matcher.lookup(window, 0x0E, 3), (False, 0, 0, 3)),
+            (matcher.lookup(window, 0x20, 3), (False, 0, 0, 3)),
+            (matcher.read_register(0x020), 20 | 0x100),
+        ]
+        for index, (got, want) in enumerate(expected):
+            if got != want:
+                failures.append(f"five-class case {index} at {ways} entries: got {got}, expected {want}")
 
+    # STORE_PEAK of A1 and the 8k derivative, beside the base
     def spill(matcher, window):
         # dummy entries fill both of the key's buckets, so that the insert goes to the store
         _, where_a, where_b = matcher.locate(window, 0)
         for bank, row in (where_a, where_b):
-            for slot in range(WAYS):
+            for slot in range(matcher.ways):
                 if not matcher.banks[bank][row][slot] >> 63:
                     matcher.banks[bank][row][slot] = pack_entry(8, 0, 0)
         return matcher.learn(window, OP_INSERT, 8, 0x700)[:2]
@@ -446,39 +463,125 @@ def self_check(verbose=True):
     def registers(matcher):
         return matcher.read_register(0x054), matcher.read_register(0x058)
 
-    expected = [(revised.read_register(0x000), 0x43494402), (base.read_register(0x000), 0x43494401),
-                (registers(revised), (0, 0))]
-    for window in windows[:5]:
-        expected.append((spill(revised, window), (INSERTED, PLACE_STORE)))
-        spill(base, window)
-    for window in windows[:3]:
-        revised.learn(window, OP_DELETE, 8, 0)
-        base.learn(window, OP_DELETE, 8, 0)
-    expected.append((registers(revised), (2, 5)))
-    revised.write_register(0x008, 2)
-    expected.append((registers(revised), (2, 2)))
-    for window in windows[5:8]:
-        spill(revised, window)
-    revised.learn(windows[5], OP_DELETE, 8, 0)
-    expected.append((registers(revised), (4, 5)))
-    revised.write_register(0x008, 1)
-    expected.append((registers(revised), (0, 5)))
-    for window in windows[8:11]:
-        spill(revised, window)
-    revised.write_register(0x008, 3)
-    expected.append((registers(revised), (0, 3)))
-    spill(revised, windows[11])
-    revised.core_reset()
-    expected.append((registers(revised), (0, 0)))
-    expected.append((base.read_register(0x054), 2))
-    try:
-        base.read_register(0x058)
-        expected.append(("0x058 read on the base", "ERROR"))
-    except ErrorResponse:
-        pass
+    for revision, id_value in ((A1, 0x43494402), (EIGHT_K, 0x43494403)):
+        base = Matcher(5)
+        revised = Matcher(5, revision)
+        for matcher in (base, revised):
+            for cls, length in enumerate((8, 12, 16, 20, 18)):
+                matcher.set_class(cls, length)
+        windows = [bytes((0x80 + n, n)) + bytes(range(0x20, 0x32)) for n in range(12)]
+
+        expected = [(revised.read_register(0x000), id_value), (base.read_register(0x000), 0x43494401),
+                    (registers(revised), (0, 0))]
+        for window in windows[:5]:
+            expected.append((spill(revised, window), (INSERTED, PLACE_STORE)))
+            spill(base, window)
+        for window in windows[:3]:
+            revised.learn(window, OP_DELETE, 8, 0)
+            base.learn(window, OP_DELETE, 8, 0)
+        expected.append((registers(revised), (2, 5)))
+        revised.write_register(0x008, 2)
+        expected.append((registers(revised), (2, 2)))
+        for window in windows[5:8]:
+            spill(revised, window)
+        revised.learn(windows[5], OP_DELETE, 8, 0)
+        expected.append((registers(revised), (4, 5)))
+        revised.write_register(0x008, 1)
+        expected.append((registers(revised), (0, 5)))
+        for window in windows[8:11]:
+            spill(revised, window)
+        revised.write_register(0x008, 3)
+        expected.append((registers(revised), (0, 3)))
+        spill(revised, windows[11])
+        revised.core_reset()
+        expected.append((registers(revised), (0, 0)))
+        expected.append((base.read_register(0x054), 2))
+        try:
+            base.read_register(0x058)
+            expected.append(("0x058 read on the base", "ERROR"))
+        except ErrorResponse:
+            pass
+        for index, (got, want) in enumerate(expected):
+            if got != want:
+                failures.append(f"STORE_PEAK case {index} at revision {revision}: got {got}, expected {want}")
+
+    # four-entry buckets of the 8k derivative
+    matcher = Matcher(5, EIGHT_K)
+    for cls, length in enumerate((4, 8, 12, 16, 20)):
+        matcher.set_class(cls, length)
+    window = bytes(range(0xA0, 0xB4))
+    digest, where_a, where_b = matcher.locate(window, 1)
+    other = pack_entry(12, 0x5A5A5A5A5A, 0x2AAAA)
+    three = (other << 128) | (other << 64) | other
+
+    def key_entry(handle):
+        return pack_entry(8, digest.fingerprint, handle)
+
+    def load(slots_a=(), slots_b=(), store=0, entries=()):
+        matcher.table_clear()
+        for (bank, row), slots in ((where_a, slots_a), (where_b, slots_b)):
+            for slot in slots:
+                matcher.banks[bank][row][slot] = other
+        for slot in range(store):
+            matcher.store[slot] = other
+        for place, slot, entry in entries:
+            matcher.write_entry(place, slot, where_a, where_b, entry)
+
+    def insert(handle=0x123):
+        return matcher.learn(window, OP_INSERT, 8, handle)
+
+    expected = [(matcher.ways, 4), (Matcher(5).ways, 2), (Matcher(5, A1).ways, 2),
+                (Matcher(5, ways=4).read_register(0x000), 0x43494403)]
+    for revision, ways in ((BASE, 4), (A1, 4), (EIGHT_K, 2)):
+        try:
+            Matcher(5, revision, ways)
+            expected.append((f"revision {revision} with {ways} entries", "refused"))
+        except ValueError:
+            pass
+    placements = [
+        (((), ()), (PLACE_A, 0)),
+        (((0, 1), (0,)), (PLACE_B, 1)),
+        (((0, 2), (0, 1, 3)), (PLACE_A, 1)),
+        (((0, 1, 2), (0, 1, 2)), (PLACE_A, 3)),
+        (((1, 2, 3), (0, 1, 2, 3)), (PLACE_A, 0)),
+        (((0, 1, 2, 3), (0, 1, 3)), (PLACE_B, 2)),
+        (((0, 1, 2, 3), (0, 1, 2, 3)), (PLACE_STORE, 0)),
+    ]
+    for (slots_a, slots_b), (place, slot) in placements:
+        load(slots_a, slots_b)
+        expected.append((insert(), (INSERTED, place, slot, 0x123)))
+        expected.append((matcher.read_entry(place, slot, where_a, where_b), key_entry(0x123)))
+    load((0, 1, 2, 3), (0, 1, 2, 3), STORE_ENTRIES)
+    expected.append((insert(), (FULL, PLACE_NONE, 0, 0x123)))
+
+    # an update in the last slot, and the SRAM word of a row
+    load((0, 1, 2, 3), (0, 1, 2), entries=[(PLACE_B, 3, key_entry(0x111))])
+    expected.append((insert(0x222), (UPDATED, PLACE_B, 3, 0x222)))
+    expected.append((matcher.row_word(*where_b) >> 192, key_entry(0x222)))
+    expected.append((matcher.row_word(*where_b) & ((1 << 192) - 1), three))
+    load((0, 1, 2), (0, 1, 2))
+    expected.append((matcher.learn_word(pack_learn(window, OP_INSERT, 8, 0x345)), (3 << 22) | 0x345))
+    expected.append((matcher.buckets(window, 8), [where_a + ((key_entry(0x345) << 192) | three,), where_b + (three,)]))
+
+    # several matches: the lowest slot of bucket A answers a probe and goes first on delete
+    entries = [(PLACE_A, 3, key_entry(0x33)), (PLACE_A, 1, key_entry(0x31)), (PLACE_B, 0, key_entry(0x40))]
+    load(entries=entries)
+    expected.append((matcher.lookup(window, 0x02, 5), (True, 8, 0x31, 5)))
+    load(entries=[(PLACE_A, 2, key_entry(0x52)), (PLACE_B, 0, key_entry(0x60)), (PLACE_STORE, 0, key_entry(0x70))])
+    expected += [
+        (matcher.learn(window, OP_DELETE, 8, 0), (DELETED, PLACE_A, 2, 0x52)),
+        (matcher.lookup(window, 0x02, 6), (True, 8, 0x60, 6)),
+        (matcher.learn(window, OP_DELETE, 8, 0), (DELETED, PLACE_B, 0, 0x60)),
+        (matcher.learn(window, OP_DELETE, 8, 0), (DELETED, PLACE_STORE, 0, 0x70)),
+        (matcher.learn(window, OP_DELETE, 8, 0), (NOT_FOUND, PLACE_NONE, 0, 0)),
+        (matcher.lookup(window, 0x02, 7), (False, 0, 0, 7)),
+    ]
+    load((0, 1, 2, 3), (0, 1, 2, 3))
+    matcher.write_register(0x008, 1)
+    expected.append((matcher.row_word(*where_a) | matcher.row_word(*where_b), 0))
     for index, (got, want) in enumerate(expected):
         if got != want:
-            failures.append(f"A1 case {index}: got {got}, expected {want}")
+            failures.append(f"four-entry case {index}: got {got}, expected {want}")
 
     if verbose:
         print("CRC check values (key is the window masked to its length)")

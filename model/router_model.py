@@ -5,6 +5,7 @@ from collections import Counter
 BANKS = 8
 SIDE_BANKS = 4
 CLOCK_MHZ = 1125
+GRADE_CLOCK_MHZ = 1200
 
 
 def new_rule_banks(classes, offset_a, offset_b):
@@ -138,8 +139,8 @@ def run_router(classes, header_banks, learn, slots=3, cycles=40000, warmup=2000,
     return rate
 
 
-def mpps(rate):
-    return rate * CLOCK_MHZ
+def mpps(rate, clock_mhz=CLOCK_MHZ):
+    return rate * clock_mhz
 
 
 def random_flows(classes, rule, slots=3, learn_share=0.05, seed=1, cycles=40000):
@@ -209,15 +210,18 @@ class BuiltLearnEngine:
     Its state sequence reads bucket A four cycles after the accept and bucket
     B five. An operation that writes a bucket writes it about 13 cycles after
     the accept and takes the next request 19 cycles after its own, one that
-    writes none takes the next after 15, as the testbench measures.
+    writes none takes the next after 15, as the testbench measures. With
+    write_cycles=2 the bank reads the row again before it writes it, as the
+    8k derivative does, and holds the bank for the next cycle too.
     """
 
     def __init__(self, rng, write_share=0.8, read_offsets=(4, 5), write_offset=13,
-                 write_period=19, plain_period=15):
+                 write_period=19, plain_period=15, write_cycles=1):
         self.rng = rng
         self.write_share = write_share
         self.read_offsets = read_offsets
         self.write_offset = write_offset
+        self.write_cycles = write_cycles
         self.write_period = write_period
         self.plain_period = plain_period
         self.next_accept = 0
@@ -231,7 +235,9 @@ class BuiltLearnEngine:
             for offset, bank in zip(self.read_offsets, (bank_a, bank_b)):
                 self.accesses.setdefault(cycle + offset, set()).add(bank)
             if self.rng.random() < self.write_share:
-                self.accesses.setdefault(cycle + self.write_offset, set()).add(self.rng.choice((bank_a, bank_b)))
+                bank = self.rng.choice((bank_a, bank_b))
+                for offset in range(self.write_cycles):
+                    self.accesses.setdefault(cycle + self.write_offset + offset, set()).add(bank)
                 self.next_accept = cycle + self.write_period
             else:
                 self.next_accept = cycle + self.plain_period
@@ -314,20 +320,20 @@ def run_built(header_banks, learn, cycles=40000, warmup=2000, credits=ROUTER_CRE
     return completed / cycles, latencies
 
 
-def built_random_flows(classes, learn_kind, seed=1, cycles=40000):
+def built_random_flows(classes, learn_kind, seed=1, cycles=40000, **engine):
     rng = random.Random(seed)
-    learn = BuiltLearnEngine(random.Random(seed + 1000)) if learn_kind == "engine" else NoLearn()
+    learn = BuiltLearnEngine(random.Random(seed + 1000), **engine) if learn_kind == "engine" else NoLearn()
     rate, _ = run_built(lambda: random_new_rule(classes, rng), learn, cycles)
     share = learn.total / ((cycles + 2000) * BANKS)
     return rate, share
 
 
-def built_one_flow(classes, learn_kind, seed=1, cycles=8000):
+def built_one_flow(classes, learn_kind, seed=1, cycles=8000, **engine):
     """Worst rate over the 16 offset pairs when every header is identical."""
     rates = []
     for index, (offset_a, offset_b) in enumerate(itertools.product(range(SIDE_BANKS), repeat=2)):
         banks = new_rule_banks(classes, offset_a, offset_b)
-        learn = BuiltLearnEngine(random.Random(seed + index)) if learn_kind == "engine" else NoLearn()
+        learn = BuiltLearnEngine(random.Random(seed + index), **engine) if learn_kind == "engine" else NoLearn()
         rate, _ = run_built(lambda b=banks: b, learn, cycles)
         rates.append(rate)
     return min(rates)

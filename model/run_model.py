@@ -17,6 +17,10 @@ MIXED_LENGTHS = (4, 8, 14, 20)
 FIVE_LENGTHS = (4, 8, 12, 16, 20)
 SINGLE_LENGTH = (8,)
 LATENCY_LIMIT = 11
+GRADE_RATE = 562.5 / router_model.GRADE_CLOCK_MHZ
+LEARN_LIMIT = 0.05
+DERIVATIVE_WAYS = 4
+DERIVATIVE_SEEDS = 1000
 
 
 def table(header, rows):
@@ -29,8 +33,8 @@ def table(header, rows):
     return "\n".join(lines)
 
 
-def rate_cell(rate):
-    return f"{rate:.3f} ({router_model.mpps(rate):.0f})"
+def rate_cell(rate, clock_mhz=router_model.CLOCK_MHZ):
+    return f"{rate:.3f} ({router_model.mpps(rate, clock_mhz):.0f})"
 
 
 def main():
@@ -118,6 +122,40 @@ def main():
         capacity_rows.append([name, f"{figures['median']:.0f}", f"{figures['p5']:.0f}", figures["minimum"]])
         print("capacity", capacity_rows[-1], flush=True)
 
+    # 8k derivative: four bank cycles for an insert with a write, at five classes
+    engine_rows = []
+    for name, engine, checked in (("two-entry buckets, as released", {}, False),
+                                  ("four-entry buckets", {"write_cycles": 2}, True),
+                                  ("four-entry buckets, every operation writes",
+                                   {"write_cycles": 2, "write_share": 1.0}, False)):
+        loaded = [router_model.built_random_flows(5, "engine", seed, **engine) for seed in range(1, RANDOM_SEEDS + 1)]
+        mean = sum(rate for rate, _ in loaded) / len(loaded)
+        worst = min(rate for rate, _ in loaded)
+        share = max(share for _, share in loaded)
+        flow = router_model.built_one_flow(5, "engine", **engine)
+        engine_rows.append([name, f"{100 * share:.2f}%", rate_cell(mean, router_model.GRADE_CLOCK_MHZ),
+                            rate_cell(flow, router_model.GRADE_CLOCK_MHZ)])
+        if checked and worst < GRADE_RATE:
+            failures.append(f"8k derivative gives {worst:.4f} headers per cycle for random flows, "
+                            f"{router_model.mpps(worst, router_model.GRADE_CLOCK_MHZ):.1f} Mpps at 1,200 MHz")
+        if checked and share >= LEARN_LIMIT:
+            failures.append(f"8k derivative learn takes {100 * share:.2f}% of bank cycles")
+        print("8k learn", engine_rows[-1], flush=True)
+
+    derivative_rows = []
+    for name, lengths in (("one class, 8 bytes", SINGLE_LENGTH),
+                          ("four classes, 4, 8, 14 and 20 bytes", MIXED_LENGTHS),
+                          ("five classes, 4, 8, 12, 16 and 20 bytes", FIVE_LENGTHS)):
+        two = capacity.capacity_study(lengths, DERIVATIVE_SEEDS)
+        four = capacity.capacity_study(lengths, DERIVATIVE_SEEDS, DERIVATIVE_WAYS)
+        fast = capacity.fill_until_full(0, lengths, DERIVATIVE_WAYS)
+        reference = capacity.reference_fill(0, lengths, DERIVATIVE_WAYS)
+        if fast != reference:
+            failures.append(f"four-entry capacity fill disagrees with the reference model ({fast} against {reference})")
+        derivative_rows.append([name, f"{two['median']:.0f}", f"{four['median']:.0f}", f"{four['p5']:.0f}",
+                                four["minimum"], f"{100 * four['median'] / four['entries']:.1f}%"])
+        print("8k capacity", derivative_rows[-1], flush=True)
+
     for classes, (mean, worst) in new_rule_rates.items():
         if worst < REQUIRED_RATE[classes]:
             failures.append(f"{classes} classes give {worst:.3f} headers per cycle")
@@ -190,6 +228,37 @@ over {CAPACITY_SEEDS} seeds. The figures are entries stored at that point, out o
 With several classes every key takes one of the classes at random.
 
 {table(["keys", "median", "5th percentile", "minimum"], capacity_rows)}
+
+The 8k-entry derivative
+-----------------------
+
+The derivative stores four-entry buckets in 256-bit rows, 8,208 entries with
+the overflow store, and otherwise keeps the five-class design of the 1.2 GHz
+grade. Its insert rule is the one above, with the lowest free slot of the
+chosen bucket.
+
+Capacity is measured as above over {DERIVATIVE_SEEDS:,} seeds at both bucket sizes. The
+last four columns are for four-entry buckets, and the fill is the median over
+8,208 entries.
+
+{table(["keys", "two entries, median", "median", "5th percentile", "minimum", "fill"], derivative_rows)}
+
+An insert with a bank write takes four bank cycles, because the bank reads
+the row again and writes it in the next cycle, and the router grants nothing
+else to that bank in the second cycle. The learn engine runs back to back
+with the timings of the pipeline as built, and at five classes. Rates are
+the mean of {RANDOM_SEEDS} seeds of random flows and the worst of the 16 offset pairs
+of one flow, with the rate in Mpps at 1,200 MHz in parentheses. The
+requirement is 562.5 Mpps, {GRADE_RATE:.5f} headers per cycle, on the sustained
+workload, whose mix of operations is that of the second row. The last row
+has an insert with a write in every operation.
+
+{table(["learn", "learn share", "random, learn", "one flow, learn"], engine_rows)}
+
+The write's second cycle costs more than its share suggests. A probe that
+loses its bank to the write's read also loses the next cycle, and at five
+classes the bank that classes 0 and 4 share holds two probes of every header
+while the credits leave no slack at 0.5 headers per cycle.
 """
     if failures:
         text += "\nFailed checks\n-------------\n\n" + "\n".join(f"* {f}" for f in failures) + "\n"
