@@ -124,6 +124,7 @@ def main():
 
     # 8k derivative: four bank cycles for an insert with a write, at five classes
     engine_rows = []
+    derivative_rates = {}
     for name, engine, checked in (("two-entry buckets, as released", {}, False),
                                   ("four-entry buckets", {"write_cycles": 2}, True),
                                   ("four-entry buckets, every operation writes",
@@ -133,6 +134,9 @@ def main():
         worst = min(rate for rate, _ in loaded)
         share = max(share for _, share in loaded)
         flow = router_model.built_one_flow(5, "engine", **engine)
+        if checked:
+            derivative_rates = {"random": router_model.mpps(mean, router_model.GRADE_CLOCK_MHZ),
+                                "flow": router_model.mpps(flow, router_model.GRADE_CLOCK_MHZ)}
         engine_rows.append([name, f"{100 * share:.2f}%", rate_cell(mean, router_model.GRADE_CLOCK_MHZ),
                             rate_cell(flow, router_model.GRADE_CLOCK_MHZ)])
         if checked and worst < GRADE_RATE:
@@ -245,20 +249,23 @@ last four columns are for four-entry buckets, and the fill is the median over
 
 An insert with a bank write takes four bank cycles, because the bank reads
 the row again and writes it in the next cycle, and the router grants nothing
-else to that bank in the second cycle. The learn engine runs back to back
-with the timings of the pipeline as built, and at five classes. Rates are
-the mean of {RANDOM_SEEDS} seeds of random flows and the worst of the 16 offset pairs
-of one flow, with the rate in Mpps at 1,200 MHz in parentheses. The
-requirement is 562.5 Mpps, {GRADE_RATE:.5f} headers per cycle, on the sustained
-workload, whose mix of operations is that of the second row. The last row
-has an insert with a write in every operation.
+else to that bank in the second cycle. The learn engine runs back to back at
+five classes with the timings of the pipeline as built, so 80% of operations
+write a bucket and an operation with a write takes the next request after 19
+cycles. The last row has a write in every operation. Rates are the mean of
+{RANDOM_SEEDS} seeds of random flows and the worst of the 16 offset pairs of one flow,
+with the rate in Mpps at 1,200 MHz in parentheses. The requirement is 562.5
+Mpps ({GRADE_RATE:.5f} headers per cycle) on the sustained workload, which has the
+mix of the second row, and the random flows of that row are held to it.
 
 {table(["learn", "learn share", "random, learn", "one flow, learn"], engine_rows)}
 
-The write's second cycle costs more than its share suggests. A probe that
-loses its bank to the write's read also loses the next cycle, and at five
-classes the bank that classes 0 and 4 share holds two probes of every header
-while the credits leave no slack at 0.5 headers per cycle.
+With four-entry buckets random flows give {derivative_rates["random"]:.1f} Mpps and the
+worst single flow {derivative_rates["flow"]:.1f} Mpps, against 562.5. The write's second
+cycle costs more than its share suggests. A probe that loses its bank to the
+write's read also loses the next cycle, and at five classes the bank that
+classes 0 and 4 share holds two probes of every header while the credits
+leave no slack at 0.5 headers per cycle.
 """
     if failures:
         text += "\nFailed checks\n-------------\n\n" + "\n".join(f"* {f}" for f in failures) + "\n"
