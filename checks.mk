@@ -76,8 +76,9 @@ FLOORPLAN_LEFS = $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(
 FLOORPLAN_CHAINS = $(if $(shell grep -l scan_chains.txt flow/scan_stitch.tcl),--chains $(CHAIN_LIST))
 
 # A grade is held to the released slot, by default A0's floorplan and in the sign-off run its routed DEF.
+# An outline that holds a spare-area reserve is held to its starting utilization.
 SLOT_CHECK_DEF ?= $(SLOT_DEF)
-FLOORPLAN_SLOT = $(if $(SLOT_DEF),--slot $(SLOT_CHECK_DEF) --start $(RESULTS_DIR)/1_floorplan.def)
+FLOORPLAN_SLOT = $(if $(SLOT_DEF),--slot $(SLOT_CHECK_DEF) --start $(RESULTS_DIR)/1_floorplan.def,$(if $(SPARE_AREA),--start $(RESULTS_DIR)/1_floorplan.def))
 FLOORPLAN_SETTINGS = --settings flow/config.mk $(addprefix --settings ,$(LEVEL_SETTINGS))
 
 check-floorplan:

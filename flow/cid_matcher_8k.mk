@@ -8,7 +8,9 @@ CHECKS_DIR = build/$(LEVEL)/checks
 # The outline holds the synthesized cells, the SRAMs and the spare groups, which are placed later,
 # at the specification's 50% start.
 export SPARE_AREA = 130
-PLANNED_BAND_HEIGHT = 214
+
+# 544 um of core less four SRAM rows and their gaps
+PLANNED_BAND_HEIGHT = 203
 
 # placement
 export SCAN_ENABLE_TREE = BUFx4_ASAP7_75t_R
@@ -27,6 +29,7 @@ export SPARE_GROUP_WIDTH = 2.7
 # SRAM clock gates as x4 LVT cells, clocked one tree level above their leaf buffer
 export SRAM_GATE_CELL = ICGx4_ASAP7_75t_L
 export SRAM_GATE_TAP_UP = 1
+export SRAM_GATE_NETS_KEPT = 1
 SRAM_GATES = 8
 
 # clock tree and routing

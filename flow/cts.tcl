@@ -15,11 +15,34 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -max_skew $::env(CTS_MAX_SKEW)
 
+# In a longer strip the tree builder balances each SRAM clock gate's branch against the registers with
+# a buffer behind the gate, which takes away the SRAM's clock advance. A level may remove those buffers
+# and give the gates back their own cell.
+set block [ord::get_db_block]
+if {[info exists ::env(SRAM_GATE_NETS_KEPT)]} {
+    set gate_buffers {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::env(SRAM_MACRO)} continue
+        set driver [[[$inst findITerm clk] getNet] getFirstOutput]
+        while {$driver ne "NULL" && [[$driver getInst] findITerm A] ne "NULL"} {
+            lappend gate_buffers [[$driver getInst] getName]
+            set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+        }
+        if {$driver eq "NULL" || [[$driver getInst] findITerm CLK] eq "NULL"} {
+            error "no clock gate in front of [$inst getName]"
+        }
+        [$driver getInst] swapMaster [[ord::get_db] findMaster $::env(SRAM_GATE_CELL)]
+    }
+    if {$gate_buffers ne ""} {
+        remove_buffers {*}$gate_buffers
+    }
+    puts "[llength $gate_buffers] buffers removed behind the SRAM clock gates"
+}
+
 # SRAM clock gates
 # A gate in front of an SRAM would add its delay to the SRAM pin alone and eat the advance that the
 # launch registers' chain gives. A level may clock each gate from the tree so many levels above its
 # leaf buffer, which takes about one buffer's delay per level out of the SRAM branch.
-set block [ord::get_db_block]
 if {[info exists ::env(SRAM_GATE_TAP_UP)]} {
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $::env(SRAM_MACRO)} continue

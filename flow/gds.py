@@ -43,7 +43,7 @@ result = db.Layout()
 result.dbu = merged.dbu
 result.create_cell(design).copy_tree(top)
 
-empty = sorted(cell.name for cell in result.each_cell() if cell.is_empty() and not cell.name.startswith("fakeram_"))
+empty = sorted(cell.name for cell in result.each_cell() if cell.is_empty() and cell.name != os.environ["SRAM_MACRO"])
 if empty:
     sys.exit(f"cells without a layout: {' '.join(empty)}")
 result.write(gds_file)
