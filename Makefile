@@ -153,13 +153,13 @@ grade-%: FORCE
 
 # the grade's routed layout for its run record, committed, with its spare groups and the reach
 # around the used register marked
-# The picture's work folder is the second argument.
+# The picture's work folder is the first argument, and a level's own settings file may be the second.
 define spares_picture
 	@mkdir -p $(1)
 	PICTURE_DEF=$< PICTURE_FILE=$(1)/layout_plain.png PICTURE_RESOLUTION=0.45 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(1)/doc_picture.log
 	$(PYTHON_EXE) flow/picture_spares.py $< $(1)/layout_plain.png $@ --resolution 0.45 \
-	    --settings flow/$(GRADE).mk $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+	    --settings $(or $(2),flow/$(GRADE).mk) $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 endef
 
 GRADE_PICTURE_DIR ?= build/$(GRADE)

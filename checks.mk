@@ -156,7 +156,7 @@ check-floorplan-selftest:
 	    $(PLACED_DEF) > $(CHECKS_DIR)/cases/turned_sram.def
 	@! cmp -s $(PLACED_DEF) $(CHECKS_DIR)/cases/turned_sram.def || { echo "FAIL no SRAM turned in the copy"; exit 1; }
 	@status=0; python3 scripts/check_floorplan.py $(CHECKS_DIR)/cases/turned_sram.def $(FLOORPLAN_LEFS) \
-	    --settings flow/config.mk > $(CHECKS_DIR)/cases/turned_sram.log || status=$$?; \
+	    $(FLOORPLAN_SETTINGS) > $(CHECKS_DIR)/cases/turned_sram.log || status=$$?; \
 	if [ $$status -eq 1 ] && grep -q '^FAIL macro .* N FIXED' $(CHECKS_DIR)/cases/turned_sram.log; then \
 	    echo "PASS check-floorplan fails on a turned SRAM"; \
 	else \
