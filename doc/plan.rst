@@ -906,6 +906,392 @@ on two faults of the gate:
      - A learn response places an insert in the other bucket, because the
        learn read took stale read data
 
+The 8k-entry derivative
+-----------------------
+
+The released table stores 4,096 entries in two-entry buckets, and an insert
+without relocation fails once both of its buckets are full, so only about
+2,200 entries can be used. The 8k-entry derivative, the level
+``cid_matcher_8k``, replaces each bank's SRAM with the kit's
+``fakeram7_256x256`` and stores four-entry buckets, 8,192 entries in the banks
+and 16 in the overflow store. Everything else is taken from B0 of the grade:
+five classes, the pipeline and its latency, A1's registers, the SRAM clock
+gates, the spare cell plan and every limit of the 1.2 GHz grade. It is a new
+base-layer tape-out in an outline of its own, laid out from synthesis in
+``build/cid_matcher_8k``. ``make derivative-rtl`` applies three patches to a
+copy of the released RTL, A1's, the SRAM clock gates' and
+``derivative_8k/rtl.patch``, so the released steppings build as before. What
+is seen at its ports and registers is specified in "Connection-ID matcher
+interface", section The 8k-entry derivative.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - B0 of the grade
+     - 8k-entry derivative
+   * - SRAM
+     - ``fakeram_256x128``, 16.72 um by 84 um
+     - ``fakeram7_256x256``, 33.25 um by 84 um
+   * - Bucket
+     - Two entries in a 128-bit row
+     - Four entries in a 256-bit row, slot *s* in bits 64\ *s* + 63 to
+       64\ *s*
+   * - Entries, banks and overflow store
+     - 4,096 and 16
+     - 8,192 and 16
+   * - Compare beside each SRAM
+     - Two entries
+     - Four entries, the lowest matching slot reported
+   * - Learn read returned to the learn engine
+     - The row, 128 bits
+     - The row's valid bits and match flags and the first match's handle,
+       26 bits
+   * - Learn write bus
+     - The row, 128 bits
+     - The entry and a one-hot slot select, 68 bits (``WRITE_BITS``)
+   * - Learn write at the bank
+     - One access
+     - A read and a write back in consecutive cycles
+   * - ``ID``
+     - 0x4349_4402
+     - 0x4349_4403
+   * - Outline
+     - 86.4 um by 432.0 um
+     - 108.864 um by 544.320 um
+   * - Cells after synthesis (``make derivative-synth``)
+     - 51,829
+     - 50,859
+
+Bank and learn path
+~~~~~~~~~~~~~~~~~~~
+
+At 256 bits a whole-row learn read and write would double the largest bus of
+the block (the grade's 128-bit write data already took 3,475 added cells) and
+add 1,024 flops for the returned rows. The derivative therefore does the
+read-modify-write at the bank.
+
+A learn read is a probe with the learn key. The router carries the key's
+fingerprint and length to the bank with the row, and the bank registers,
+together with its compare result, the row's four valid bits, its four match
+flags and the handle of the lowest matching slot. The learn engine chooses
+the place from the two returns. A stored key is the first match in the order
+bucket A slots 0 to 3, bucket B slots 0 to 3, overflow store. A new key goes
+into the lowest free slot of the bucket with fewer valid entries, bucket A on
+a tie, and then into the overflow store. A delete writes the matching slot
+with the key's entry and its valid bit clear, and its response carries the
+handle that the bank returned.
+
+A learn write carries the 64-bit entry and a one-hot slot select on the write
+bus that all banks share. The bank executes it as two accesses. In its access
+cycle it reads the row, and in the next cycle (``access_merge``) it writes the
+row back with the selected slot taken from the bus and the other three slots
+from the SRAM's own read data, through a select beside its pins
+(``row_write``). The access register keeps its row through that cycle. The
+write bus is zero outside a write's second cycle and ``access_merge`` is low
+during a clear, so a clear still writes a zero row in one access. The SRAM
+clock gate's enable is ``access_valid``, which is high in both cycles of a
+write, and ``write_done`` follows the second cycle.
+
+A busy bit sent back by the bank would reach the arbiter two cycles after the
+grant that it has to block and would put the grant loop across the strip.
+The router instead keeps a busy flop for each bank (``write_busy``), set by
+its own grant of a learn write and cleared a cycle later, and grants no header
+to that bank while it is set. The write data reaches the banks a cycle later
+than in the released design, because the router's first data stage loads in
+the cycle after the grant. The learn engine holds the data until the write is
+done.
+
+.. list-table:: A learn write granted in router cycle *t*
+   :header-rows: 1
+
+   * - Cycle
+     - Router
+     - Bank
+   * - *t*
+     - Grant to the learn write, ``write_busy`` set at the end of the cycle
+     - Earlier accesses
+   * - *t* + 1
+     - No header granted to the bank, first data stage loads
+     - Request registered in the access register
+   * - *t* + 2
+     - Header grants to the bank resume
+     - SRAM reads the row
+   * - *t* + 3
+     - Write data on the bus
+     - SRAM writes the row back (``access_merge``)
+   * - *t* + 4
+     -
+     - ``write_done``
+
+A probe granted in *t* - 1 or earlier reads the old row, and any probe granted
+from *t* + 2 on reads the new row. The grant in *t* goes to the learn write
+and the grant in *t* + 1 is blocked, so every probe sees either the whole old
+row or the whole new row, and the three slots that the write does not select
+are never disturbed. The learn engine is still the only writer and has one
+operation open at a time, so no other write can change the row between the
+learn read and the write's own read. Two writes to one bank come from two
+operations, and the second operation reads its buckets only after the first
+has been answered. A cycle in which a probe waits for the write's second cycle
+counts in ``CONFLICT_COUNT``.
+
+Capacity of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The capacity model takes the bucket size as a parameter and fills the table
+by the insert rule above until the first ``FULL``, over 1,000 seeds. Figures
+are entries stored at that point, out of 8,208 (``model/results.rst`` at
+commit 9cdd055).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Keys
+     - Two entries, median
+     - Four entries, median
+     - 5th percentile
+     - Lowest
+   * - One class, 8 bytes
+     - 2,220
+     - 6,009
+     - 5,859
+     - 5,767
+   * - Four classes, 4, 8, 14 and 20 bytes
+     - 2,220
+     - 6,012
+     - 5,864
+     - 5,703
+   * - Five classes, 4, 8, 12, 16 and 20 bytes
+     - 2,218
+     - 6,010
+     - 5,853
+     - 5,663
+
+The usable capacity at five classes is therefore about 6,000 entries, 73% of
+the storage and 2.7 times that of the released table. Filling beyond about
+80% would need relocation, which the insert rule does not have. The
+testbench's fill run inserts random keys of the five classes until the first
+``FULL`` and must store at least the model's lowest figure, 5,663 entries.
+
+Learn share and rate
+~~~~~~~~~~~~~~~~~~~~
+
+An insert that writes a bucket takes four bank cycles, two reads and the
+write's read and write, against three in the released design. The router
+model runs the learn engine back to back at five classes with the pipeline
+as built (``model/results.rst`` at commit 9cdd055). Rates are in headers per
+cycle with Mpps at 1.2 GHz in parentheses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Learn
+     - Learn share of bank cycles
+     - Random flows
+     - Worst single flow
+   * - Two-entry buckets, as released
+     - 1.93%
+     - 0.486 (583)
+     - 0.480 (576)
+   * - Four-entry buckets, the released mix
+     - 2.49%
+     - 0.473 (567)
+     - 0.463 (556)
+   * - Four-entry buckets, every operation writes
+     - 2.63%
+     - 0.469 (563)
+     - 0.459 (550)
+
+Learn stays well under the 5% of bank cycles that the specification allows.
+The goal of 562.5 Mpps applies to the sustained workload of random windows,
+which the model carries at 567 Mpps. The write's second cycle costs more than
+its share suggests, because a probe that loses its bank to the write's read
+also loses the next cycle, and at five classes the bank that classes 0 and 4
+share already holds two probes of every header. The worst single flow
+therefore falls to 556 Mpps, under 562.5 Mpps but above the 450 Mpps that the
+specification accepts at five classes. A preliminary sustained workload run
+on the derivative's RTL gave 535.2 Mpps at the bench's 1,125 MHz, which is
+570.9 Mpps at 1.2 GHz. It is not recorded, and the recorded figure comes with
+the sign-off run.
+
+Timing of the derivative at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stages and the clock structure are those of B0 of the grade. Three paths
+change, and their budgets at SS are estimates until placed timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Change
+     - Budget at SS
+   * - SRAM read data to the compare register
+     - One more level in the handle select and twice the load on the key
+       register, about 20 ps
+     - The grade kept +70.8 ps after routing
+   * - SRAM read data through ``row_write`` to the same SRAM's write data
+     - New, one select and about 40 um of wire along the pin edge, launched
+       and captured by the same gated clock
+     - 833 - 27 - 240 - 55 = 511 ps
+   * - Request and result transports
+     - About 300 um to the far banks
+     - (676 - 54) x 0.95 = 591 ps, about 2.0 ps per um. The grade's
+       transports keep more than 460 ps of slack
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative cannot enter the released slot of 86.4 um by 432 um. Its SRAMs
+alone would take 60% of it, and two columns of 33.25 um would leave a spine of
+20 um. It goes into a chip whose port lane is sized to the block, so its
+outline follows the specification's floorplan rules: an aspect ratio of 5:1
+and a starting utilization of 50% for the synthesized cells, the spare groups
+and the SRAMs. The floorplan script derives it from the synthesized area:
+
+    (7,158.8 + 130 + 22,344) / 0.5 = 59,266 um2.
+
+Here 7,158.8 um2 are the 50,859 synthesized cells, 130 um2 the reserve for 51
+spare groups of about 2.5 um2 that are placed later, and 22,344 um2 the eight
+SRAMs. The width is the square root of 59,266 / 5, 108.864 um on the site
+grid, and the height five times that, 544.320 um or 2,016 rows. The outline is
+59,257 um2, and the synthesized cells and SRAMs fill 49.8% of it. The figures
+of this section are those of the floorplan script on the synthesized netlist
+and stay provisional until the recorded sign-off run, from which the outline
+is held as a goal on ``die_area_um2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Banks
+     - Columns and orientations
+     - x, um
+     - Lower edge y, um
+   * - 0 and 4
+     - West FN and east N
+     - 0 to 33.25 and 75.60 to 108.85
+     - 460.08
+   * - 1 and 5
+     - West FN and east N
+     - 0 to 33.25 and 75.60 to 108.85
+     - 373.68
+   * - 2 and 6
+     - West FN and east N
+     - 0 to 33.25 and 75.60 to 108.85
+     - 86.40
+   * - 3 and 7
+     - West FN and east N
+     - 0 to 33.25 and 75.60 to 108.85
+     - 0
+
+Two SRAMs sit north and two south of the middle band in each column, with
+their pins facing the spine. The band
+is 203.3 um high between the SRAM edges (170.40 to 373.68 um) and holds the
+input register, hash unit, router, overflow store, resolver and learn engine.
+The spine is 42.35 um wide between the pin edges (33.25 to 75.60 um), against
+53 um in the grade. Beside each SRAM it holds the access register, the four
+compares and the 256-bit write select, and 512 data pins escape into it from
+each side. Pins are placed as on the base: ``clk``, ``rst_n`` and the header on
+the west edge and the result on the east edge, both within the band, the learn
+ports on the north edge and the AHB, ``hclk``, ``hresetn`` and test ports on
+the south edge, both within the spine. The north edge is the tightest, 228
+pins within about 38 um, a pin every 0.17 um.
+
+The columns touch the core edges, so the spine cannot be widened. Its vertical
+routing demand at each SRAM row was estimated before placement by ``make
+derivative-spine-demand`` (commit 21f903c), on the power grid's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM row
+     - Bank nets
+     - Learn port nets
+     - Other nets
+     - Select wires
+     - Demand
+     - Free M5 and M7 tracks
+     - Share
+   * - Outer north
+     - 0
+     - 223
+     - 0
+     - 512
+     - 735
+     - 1,401
+     - 52%
+   * - Inner north
+     - 89
+     - 203
+     - 256
+     - 512
+     - 1,060
+     - 1,401
+     - 76%
+   * - Inner south
+     - 89
+     - 0
+     - 323
+     - 512
+     - 924
+     - 1,401
+     - 66%
+   * - Outer south
+     - 0
+     - 0
+     - 0
+     - 512
+     - 512
+     - 1,401
+     - 37%
+
+The select wires are the read-to-write wires of the two facing SRAMs, and the
+other nets include the write bus. The spine's 1,127 free M3 tracks are not counted
+in the share. The through buses therefore stay in the spine and nothing is routed
+over the SRAM columns, and global routing of the current layout shows no
+overflow at the SRAM rows (the derivative's run record).
+
+The grid's straps run on M8 and M9 with the SRAMs' own grid, as on the base.
+For IR drop each SRAM is taken at 10.8 mW: 5 mW for the 256x128 macro at
+1.125 GHz, doubled because the 256x256 macro reads and writes twice the bits,
+and scaled to 1.2 GHz. The eight draw about 137 mA at 0.63 V against 18.9 mV
+on each rail. The kit gives the two SRAMs the same timing and the same clock
+pin energy in typical-only views, so every power, IR and SRAM timing figure
+of the derivative is an estimate.
+
+Verification of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reference model takes the bucket size (``Matcher(ways=4)``), and its
+self-check covers two- and four-entry buckets. ``make derivative-bench`` runs
+the locked testbench with A1's bench patch and a patch for four-entry buckets
+at 833 ps and 889 ps. Beside every run of the base it covers an insert into
+each slot, an update and a delete in each slot, a probe of a row in both
+cycles of its write, writes to one bank back to back, the sustained workload
+and the fill run against 5,663 entries. ``make derivative-bench-selftest``
+requires the bench to fail on three faults of the bank and router:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - What the bench must see
+   * - Slot select off by one
+     - An insert lands in another slot than the one it reports, or
+       overwrites a stored entry
+   * - The write's read skipped
+     - The other three slots of the row are lost or corrupted
+   * - ``write_busy`` ignored
+     - A probe granted in the cycle after a learn write's grant is lost at
+       the bank
+
+Synthesis, the floorplan, the spine demand estimate, a first layout that is
+not yet recorded and the preliminary workload run above have been run on the
+derivative. The bench
+runs and their self-test, ``make derivative-check-floorplan`` and the sign-off
+run have not been recorded yet, and the figures that depend on them are
+given here as the plan's.
+
 Verification
 ------------
 
