@@ -9,7 +9,9 @@ AHB-Lite slave on the fabric clock. This document gives everything that is
 seen at the ports and registers, and is the reference for the testbench and
 the reference model. It describes the base design, which A0, B0 and the
 1.2 GHz grade share, and the grade's metal revision A1, which adds one
-register and whose registers B0 of the grade keeps (see `Revisions`_).
+register and whose registers B0 of the grade keeps (see `Revisions`_). The
+8k-entry derivative stores four entries in each bank row and is described in
+its own section.
 
 Parameters
 ----------
@@ -36,7 +38,9 @@ Revisions
 A1 differs from the base only in the registers. Everything that this
 document does not give for A1 alone holds for both. B0 of the grade reads
 and behaves at its ports and registers exactly as A1, so what is given for A1
-holds for it too. Its SRAM clock gates are not seen at the ports.
+holds for it too. Its SRAM clock gates are not seen at the ports. The 8k-entry
+derivative has A1's registers with an ``ID`` of its own and four-entry
+buckets, as given in `The 8k-entry derivative`_.
 
 .. list-table::
    :header-rows: 1
@@ -53,6 +57,10 @@ holds for it too. Its SRAM clock gates are not seen at the ports.
    * - B0 of the 1.2 GHz grade
      - 0x4349_4402
      - ``STORE_PEAK`` at 0x058, as A1
+   * - The 8k-entry derivative
+     - 0x4349_4403
+     - ``STORE_PEAK`` at 0x058, as A1, with four-entry buckets (see
+       `The 8k-entry derivative`_)
 
 Ports
 -----
@@ -413,8 +421,8 @@ with a two-cycle ERROR response and has no effect.
      - ``ID``
      - read
      - fabric
-     - 0x4349_4401, on A1 0x4349_4402
-     - Block identifier and version. Bits 7:0 give the revision, 1 on the base and 2 on A1.
+     - 0x4349_4401, on A1 0x4349_4402, on the 8k-entry derivative 0x4349_4403
+     - Block identifier and version. Bits 7:0 give the revision, 1 on the base, 2 on A1 and 3 on the 8k-entry derivative.
    * - 0x004
      - ``STATUS``
      - read
@@ -603,3 +611,93 @@ Where requests meet
      - ``STORE_PEAK`` restarts from the occupancy at the write, follows the
        store while the clear lets the learn operation in flight finish, and
        keeps its value when the store is emptied
+
+The 8k-entry derivative
+-----------------------
+
+The 8k-entry derivative, ``cid_matcher_8k``, stores four entries in each bank
+row where the base stores two. It reads and behaves at its ports and registers
+as B0 of the grade, and so as A1, except in what this section gives. Its
+ports, their widths and fields, the lookup rule for each class, the latency
+bound and every register other than ``ID`` are unchanged. Its core clock is
+1.2 GHz, as the grade's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base, A1 and B0 of the grade
+     - 8k-entry derivative
+   * - ``ID``
+     - 0x4349_4401 or 0x4349_4402
+     - 0x4349_4403. Bits 7:0 read 3, which means A1's registers and
+       four-entry buckets
+   * - Bank row
+     - Two entries, entry *e* in bits 64\ *e* + 63 to 64\ *e*
+     - Four entries, slot *s* in bits 64\ *s* + 63 to 64\ *s*
+   * - Entries that can be stored
+     - 4,112
+     - 8,208, of which 16 in the overflow store
+   * - Order of the first match, for the reported handle, an update and a
+       delete
+     - Bucket A entry 0, bucket A entry 1, bucket B entry 0, bucket B entry
+       1, overflow store from entry 0 upwards
+     - Bucket A slots 0 to 3, bucket B slots 0 to 3, overflow store from
+       entry 0 upwards
+   * - Place of a new key
+     - The lowest free entry of the bucket with fewer valid entries, bucket A
+       when both hold the same number, then the overflow store
+     - The same rule over four slots
+   * - ``lrsp_data.slot`` with place 0 or 1
+     - 0 or 1
+     - 0 to 3
+   * - ``CONFLICT_COUNT``
+     - Cycles in which a header probe lost its bank
+     - The same, and a probe that waits for the second cycle of a learn
+       write at its bank loses that cycle
+   * - Rate at 1.2 GHz, five classes, learn back to back
+     - 562.5 Mpps (0.469 headers per cycle) on the grade, A1 and B0 of the
+       grade
+     - 562.5 Mpps for random windows, and 450 Mpps for a burst of one
+       repeated window
+
+A class hits when one of the four entries of bucket A, one of the four of
+bucket B or an entry of the overflow store matches under rule 6 of `Lookup
+rule`_. An insert of a stored key replaces the handle of its first match
+(``UPDATED``). A new key is written into the lowest free slot of the bucket
+with fewer valid entries, which holds 0 to 3, bucket A when both hold the same
+number. When both buckets hold four it is written into the lowest free entry
+of the overflow store, and when that is full too the status is ``FULL``. A
+delete removes the first match, and its response carries that entry's handle.
+
+Software must handle ``FULL`` at any count. The usable capacity that the
+model measures is given in "Connection-ID matcher plan", section Capacity of
+the derivative.
+
+The bank writes a learned entry by reading its row and writing it back in
+the next cycle with one slot replaced. An operation that writes a bucket
+therefore answers one cycle later than on the base, and the bound of 24
+cycles from its transfer to its response holds. The response is still sent
+only after the write has been made.
+
+.. list-table:: Where requests meet in the derivative
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A header probe and a learn write to one row
+     - The header sees either the whole row before the write or the whole
+       row after it, never a mix. The three slots that the write does not
+       select are seen as stored throughout. Which of the two is free for a
+       header accepted before the learn response transfer or in its cycle.
+       A header accepted after it sees the new row
+   * - A header probe and a learn write to one bank
+     - The write holds the bank for two cycles, in which the probe waits.
+       Each cycle in which a probe waits counts in ``CONFLICT_COUNT``
+   * - Learn operations that write one row or one bank back to back
+     - Each write is complete before its response, and the next operation
+       reads the row after it, so every write keeps the slots that the
+       earlier ones wrote
+   * - ``TABLE_CLEAR`` or a core reset and a learn write
+     - As on the base. The clear waits for the learn operation, and a core
+       reset empties the whole table
