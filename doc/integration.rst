@@ -10,7 +10,9 @@ The block has five length classes (``CLASSES`` = 5) and comes in two
 steppings, A0 and B0, with the same function, pins and outline, and in a
 1.2 GHz grade for the same slot. The grade's metal revision A1 adds one
 register (see `Revisions`_), and the grade's B0 keeps A1's registers and
-gates the SRAM clocks (see `B0 of the 1.2 GHz grade`_). The behavior
+gates the SRAM clocks (see `B0 of the 1.2 GHz grade`_). The 8k-entry
+derivative has twice the entries in a larger slot of its own (see `The
+8k-entry derivative`_). The behavior
 at the ports and registers is specified in "Connection-ID matcher
 interface".
 
@@ -325,6 +327,9 @@ answers at once even while the core is down, and takes the revision from bits
      - Not present, the address answers ERROR
    * - 2
      - A1, the metal revision of the 1.2 GHz grade, and B0 of the grade
+     - Present
+   * - 3
+     - The 8k-entry derivative (see `The 8k-entry derivative`_)
      - Present
 
 On the base, software can only sample ``STORE_USED`` and misses any peak
@@ -715,6 +720,100 @@ The test modes and the tester sequence are those of the other steppings (see
 clocked on every shift edge, as on the other steppings, and its contents are
 lost in a test in the same way. In capture a bank's SRAM is clocked only when
 the shift has loaded its access register with 1.
+
+The 8k-entry derivative
+-----------------------
+
+The 8k-entry derivative, ``cid_matcher_8k``, holds 8,192 entries in
+four-entry buckets in eight ``fakeram7_256x256`` SRAMs, with the function,
+registers and clock gates of B0 of the grade otherwise. It is a new base-layer
+tape-out for a chip whose port lane is sized to the block, and it has a slot
+of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Released slot (A0 to B0 of the grade)
+     - 8k-entry derivative
+   * - Outline
+     - 86.4 um by 432.0 um, 37,325 um2
+     - 108.864 um by 544.320 um, 59,257 um2
+   * - SRAMs
+     - Eight of 16.72 um by 84 um
+     - Eight of 33.25 um by 84 um, two columns at the west and east edges
+   * - Middle band, where the west and east pins lie
+     - y 170.4 to 261.4 um
+     - y 170.4 to 373.7 um
+   * - Spine, where the north and south pins lie
+     - x 16.7 to 69.6 um
+     - x 33.25 to 75.60 um
+   * - Supply pins
+     - Straps on M8 and M9 over the whole outline
+     - Straps on M8 and M9 over the whole outline
+   * - ``ID``
+     - 0x4349_4401 or 0x4349_4402
+     - 0x4349_4403
+
+The derivative does not fit the released slot. Its SRAMs alone would take 60%
+of it, and two SRAM columns of 33.25 um would leave a spine of 20 um. Its
+outline follows the specification's floorplan rules, an aspect ratio of 5:1
+and a starting utilization of 50% of its synthesized cells, spare groups and
+SRAMs ("Connection-ID matcher plan", section Floorplan of the derivative). The
+outline and the places above are those of the floorplan script on the
+derivative's synthesized netlist. They stay provisional until the recorded
+sign-off run, whose LEF view gives the exact pin and strap shapes, and the
+outline is then held as a goal of the block's sign-off.
+
+.. list-table:: Pins of the derivative by edge
+   :header-rows: 1
+
+   * - Edge
+     - Neighbour
+     - Ports
+     - Pins
+     - Layer and span
+   * - West
+     - Header source
+     - ``clk``, ``rst_n``, ``hdr_valid``, ``hdr_data[191:0]``, ``hdr_ready``
+     - 196
+     - M4, within y 171.4 to 372.7 um
+   * - East
+     - Result sink
+     - ``res_valid``, ``res_data[39:0]``, ``res_ready``
+     - 42
+     - M4, within y 171.4 to 372.7 um
+   * - North
+     - Handshake tracker
+     - ``lrn_valid``, ``lrn_data[191:0]``, ``lrn_ready``, ``lrsp_valid``,
+       ``lrsp_data[31:0]``, ``lrsp_ready``
+     - 228
+     - M5, within x 35.25 to 73.60 um
+   * - South
+     - Fabric, port statistics block and chip test controller
+     - ``hclk``, ``hresetn``, ``ahb_*``, ``scan_en``, ``test_mode``,
+       ``scan_in``, ``scan_out``
+     - 138
+     - M5, within the spine
+
+The clocks, modes, port budgets in ps, hold uncertainty and transition limit
+are those of the 1.2 GHz grade, with the constraints in
+``constraints/cid_matcher_8k/``. ``make derivative-views`` writes the views
+into ``build/cid_matcher_8k/views/``, and a chip that uses the derivative must
+be timed with them. The test modes and the tester sequence are those of the
+other steppings.
+
+For the chip's IR drop budget each SRAM is taken at 10.8 mW at 1.2 GHz, 86.4
+mW for the eight, against the block's own 3% on each rail. The derivative has
+no recorded power or IR figure yet, and its SRAM figures rest on the kit's
+typical-only views, so they will be estimates.
+
+Software reads revision 3 in ``ID`` bits 7:0. The registers are A1's, so one
+driver serves the derivative, and the learn response's ``slot`` field runs
+from 0 to 3 within a bucket. The table holds about 6,000 entries before the
+first ``FULL`` (median of the capacity model at five classes, 5,663 at the
+lowest), against about 2,200 on the released steppings, and ``FULL`` can come
+at any count.
 
 Hand-off views
 --------------
