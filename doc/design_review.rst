@@ -9,7 +9,8 @@ the second. Case F1 comes from the change to five length classes after trial
 synthesis, and cases G1 to G4 from the review of the 1.2 GHz grade against
 the released design's measured figures. The review of the grade's spare cells
 and its metal revision A1 has cases S1 to S4 of its own, and the review of
-B0 of the grade cases P1 to P3, in the last two tables.
+B0 of the grade cases P1 to P3, and the review of the 8k-entry derivative
+cases D1 to D4, in the last three tables.
 
 .. list-table::
    :header-rows: 1
@@ -327,3 +328,83 @@ Review of B0 of the 1.2 GHz grade
      - Open. 10,289 um2 against 9,750 after three attempts, in
        ``signoff/pending`` (commit 1a1338c)
 
+Review of the 8k-entry derivative
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 30 20 12
+
+   * - Case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - D1. A learn write granted in router cycle *t* is registered at the
+       bank in *t* + 1, reads its row in *t* + 2 and writes it back in
+       *t* + 3, so the grant that collides with it is the one in *t* + 1. A
+       busy bit registered at the bank is set at the end of *t* + 1 at the
+       earliest and crosses about 300 um back, so the arbiter sees it in
+       *t* + 3. With the banks about 62% busy in sustained traffic, a probe
+       granted in *t* + 1 after most writes would be dropped or overwrite
+       the merged row, and the grant loop would span the strip.
+     - High
+     - The router keeps a busy flop for each bank (``write_busy``), set by
+       its own grant of a learn write and cleared a cycle later, and grants
+       no header to that bank while it is set. The bank keeps the access
+       register's row through the write's second cycle and sends nothing
+       back.
+     - * ``make derivative-bench``: a probe of a row in both cycles of its
+         write, writes to one bank back to back, the sustained workload
+       * ``make derivative-bench-selftest`` with ``write_busy`` ignored
+     - Open. The fix is in the derivative's RTL patch (commit a38af13). A
+       preliminary workload run, not recorded, gave 535.2 Mpps at
+       1,125 MHz (570.9 Mpps at 1.2 GHz). The bench runs and the self-test
+       are not recorded yet
+   * - D2. The grade kept the released slot of 86.4 um by 432 um. The
+       derivative's 50% start at 5:1 needs about 59,900 um2, 109 um by
+       547 um. In the released slot the SRAMs alone take 60% of the area and
+       two SRAM columns leave a spine of 20 um, so the slot and the 50%
+       start cannot both be kept.
+     - Medium
+     - The derivative goes into a chip whose port lane is sized to it. Its
+       outline follows the specification's floorplan rules, is given to
+       chip integration as its slot, and is held as a goal on
+       ``die_area_um2`` from its RTL freeze.
+     - * ``make derivative-check-floorplan``: aspect, starting utilization,
+         pin sides, SRAM places and orientations
+       * The derivative's recorded sign-off run with the outline goal
+     - Open. The floorplan script gives 108.864 um by 544.320 um
+       (59,257 um2, 49.8% start without the spares) from the synthesis of
+       50,859 cells, and the integration notes give it as the slot. The
+       floorplan check and the sign-off run are not recorded yet
+   * - D3. The insert rule with four-entry buckets, two choices over 1,024
+       buckets a side and 16 overflow entries gives in 1,000 seeds a median
+       of 6,020 entries at the first ``FULL`` (73.5%), so the plan's 6,500
+       was 8% high. Filling above 80% needs relocation.
+     - Low
+     - About 6,000 entries (73%) are expected, and the specification states
+       the median, 5th percentile and lowest that the capacity model gives.
+     - * ``make model``, capacity at four-entry buckets
+       * The bench's fill run against the model's lowest figure
+     - Model run (commit 9cdd055): median 6,010, 5th percentile 5,853 and
+       lowest 5,663 at five classes over 1,000 seeds, stated in the plan.
+       The fill run is not recorded yet
+   * - D4. The outline is about 2 x 33.25 + 43.5 = 110 um wide, so both SRAM
+       columns touch the core edges and a spine that runs short cannot be
+       widened. At the inner north SRAM row about 1,000 vertical wires cross
+       the spine against about 1,590 M5 and M7 tracks before the grid takes
+       its share.
+     - Low
+     - The through buses and the learn port's wires are routed over the SRAM
+       columns on M5 to M7, which the SRAMs leave free, where the spine's
+       demand at placement or global route calls for it.
+     - * ``make derivative-spine-demand`` before placement
+       * The congestion map and global route overflow at the SRAM rows in
+         the derivative's run record
+       * The routed DRC of the recorded sign-off run
+     - Not needed so far. At the inner north row 1,060 wires against 1,401
+       free M5 and M7 tracks (76%) and 1,127 M3 tracks (commit 21f903c), so
+       the buses stay in the spine. Global routing shows no overflow at the
+       SRAM rows (the derivative's run record). The routed DRC is not
+       recorded yet
