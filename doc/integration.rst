@@ -805,8 +805,8 @@ other steppings.
 
 For the chip's IR drop budget each SRAM is taken at 10.8 mW at 1.2 GHz, 86.4
 mW for the eight, against the block's own 3% on each rail. The derivative has
-no recorded power or IR figure yet, and its SRAM figures rest on the kit's
-typical-only views, so they will be estimates.
+no recorded power or IR figure yet. Its SRAM figures rest on the kit's
+typical-only views and are estimates.
 
 Software reads revision 3 in ``ID`` bits 7:0. The registers are A1's, so one
 driver serves the derivative, and the learn response's ``slot`` field runs

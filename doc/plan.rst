@@ -909,9 +909,9 @@ on two faults of the gate:
 The 8k-entry derivative
 -----------------------
 
-The released table stores 4,096 entries in two-entry buckets, and an insert
-without relocation fails once both of its buckets are full, so only about
-2,200 entries can be used. The 8k-entry derivative, the level
+The released table stores 4,096 entries in two-entry buckets, of which only
+about 2,200 can be used, because an insert without relocation fails once both
+of its buckets are full. The 8k-entry derivative, the level
 ``cid_matcher_8k``, replaces each bank's SRAM with the kit's
 ``fakeram7_256x256`` and stores four-entry buckets, 8,192 entries in the banks
 and 16 in the overflow store. Everything else is taken from B0 of the grade:
@@ -920,7 +920,7 @@ gates, the spare cell plan and every limit of the 1.2 GHz grade. It is a new
 base-layer tape-out in an outline of its own, laid out from synthesis in
 ``build/cid_matcher_8k``. ``make derivative-rtl`` applies three patches to a
 copy of the released RTL, A1's, the SRAM clock gates' and
-``derivative_8k/rtl.patch``, so the released steppings build as before. What
+``derivative_8k/rtl.patch``. The released steppings build as before. What
 is seen at its ports and registers is specified in "Connection-ID matcher
 interface", section The 8k-entry derivative.
 
@@ -975,7 +975,7 @@ A learn read is a probe with the learn key. The router carries the key's
 fingerprint and length to the bank with the row, and the bank registers,
 together with its compare result, the row's four valid bits, its four match
 flags and the handle of the lowest matching slot. The learn engine chooses
-the place from the two returns. A stored key is the first match in the order
+the place from the returns of both buckets. A stored key is the first match in the order
 bucket A slots 0 to 3, bucket B slots 0 to 3, overflow store. A new key goes
 into the lowest free slot of the bucket with fewer valid entries, bucket A on
 a tie, and then into the overflow store. A delete writes the matching slot
@@ -987,11 +987,11 @@ bus that all banks share. The bank executes it as two accesses. In its access
 cycle it reads the row, and in the next cycle (``access_merge``) it writes the
 row back with the selected slot taken from the bus and the other three slots
 from the SRAM's own read data, through a select beside its pins
-(``row_write``). The access register keeps its row through that cycle. The
-write bus is zero outside a write's second cycle and ``access_merge`` is low
-during a clear, so a clear still writes a zero row in one access. The SRAM
-clock gate's enable is ``access_valid``, which is high in both cycles of a
-write, and ``write_done`` follows the second cycle.
+(``row_write``). The access register keeps its row through that cycle. A
+clear still writes a zero row in one access, because the write bus is zero
+outside a write's second cycle and ``access_merge`` is low during a clear. The
+SRAM clock gate's enable is ``access_valid``, which is high in both cycles of
+a write, and ``write_done`` follows the second cycle.
 
 A busy bit sent back by the bank would reach the arbiter two cycles after the
 grant that it has to block and would put the grant loop across the strip.
@@ -1144,7 +1144,7 @@ Floorplan of the derivative
 
 The derivative cannot enter the released slot of 86.4 um by 432 um. Its SRAMs
 alone would take 60% of it, and two columns of 33.25 um would leave a spine of
-20 um. It goes into a chip whose port lane is sized to the block, so its
+20 um. It goes into a chip whose port lane is sized to the block, and its
 outline follows the specification's floorplan rules: an aspect ratio of 5:1
 and a starting utilization of 50% for the synthesized cells, the spare groups
 and the SRAMs. The floorplan script derives it from the synthesized area:
@@ -1255,8 +1255,8 @@ The grid's straps run on M8 and M9 with the SRAMs' own grid, as on the base.
 For IR drop each SRAM is taken at 10.8 mW: 5 mW for the 256x128 macro at
 1.125 GHz, doubled because the 256x256 macro reads and writes twice the bits,
 and scaled to 1.2 GHz. The eight draw about 137 mA at 0.63 V against 18.9 mV
-on each rail. The kit gives the two SRAMs the same timing and the same clock
-pin energy in typical-only views, so every power, IR and SRAM timing figure
+on each rail. The kit's views of the two SRAMs are typical only and have the
+same timing and clock pin energy, and every power, IR and SRAM timing figure
 of the derivative is an estimate.
 
 Verification of the derivative
