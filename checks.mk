@@ -21,14 +21,33 @@ CI_STEPS = function place check-floorplan check-placed equiv early check-xprop c
 CI_GRADE_STEPS = grade-place grade-check-floorplan grade-early grade-check-slot-selftest grade-check-floorplan-spares-selftest \
                  grade-b0-tb grade-b0-place grade-b0-check-floorplan grade-b0-early grade-b0-equiv
 CI_GRADE_LOG = build/ci/grade.log
+space := $() $()
+CI_DERIVATIVE_STEPS = derivative-function derivative-place derivative-check-floorplan derivative-early derivative-equiv
+CI_DERIVATIVE_LOG = build/ci/derivative.log
 
-# Every step runs, and the last line counts them. The steps of the grade and of its B0 need A0's
-# floorplan, so they start in the background once A0 is placed, and their results are counted at
-# the end.
+# steps in the background, each with its result line
+define ci_background
+	for background_step in $(1); do \
+	    echo "== $$background_step"; \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$background_step THREADS=$(CHECK_THREADS); then \
+	        echo "PASS $$background_step ($$(( $$(date +%s) - start )) s)"; \
+	    else \
+	        echo "FAIL $$background_step ($$(( $$(date +%s) - start )) s)"; \
+	    fi; \
+	done > $(2) 2>&1
+endef
+
+# Every step runs, and the last line counts them. The derivative's steps start at once in the
+# background. The steps of the grade and of its B0 need A0's floorplan, so they start in the
+# background once A0 is placed. Their results are counted at the end.
 ci:
 	@mkdir -p $(dir $(CI_GRADE_LOG)); \
 	: > $(CI_GRADE_LOG); \
+	: > $(CI_DERIVATIVE_LOG); \
 	passed=0; failed=0; grade_job=; \
+	$(call ci_background,$(CI_DERIVATIVE_STEPS),$(CI_DERIVATIVE_LOG)) & \
+	derivative_job=$$!; \
 	for step in $(CI_STEPS); do \
 	    echo "== $$step"; \
 	    start=$$(date +%s); \
@@ -38,23 +57,16 @@ ci:
 	        echo "FAIL $$step ($$(( $$(date +%s) - start )) s)"; failed=$$((failed + 1)); \
 	    fi; \
 	    if [ $$step = place ]; then \
-	        for grade_step in $(CI_GRADE_STEPS); do \
-	            echo "== $$grade_step"; \
-	            start=$$(date +%s); \
-	            if $(MAKE) --no-print-directory $$grade_step THREADS=$(CHECK_THREADS); then \
-	                echo "PASS $$grade_step ($$(( $$(date +%s) - start )) s)"; \
-	            else \
-	                echo "FAIL $$grade_step ($$(( $$(date +%s) - start )) s)"; \
-	            fi; \
-	        done > $(CI_GRADE_LOG) 2>&1 & \
+	        $(call ci_background,$(CI_GRADE_STEPS),$(CI_GRADE_LOG)) & \
 	        grade_job=$$!; \
 	    fi; \
 	done; \
 	if [ -n "$$grade_job" ]; then wait $$grade_job; fi; \
-	cat $(CI_GRADE_LOG); \
-	grade_passed=$$(grep -c '^PASS grade-' $(CI_GRADE_LOG) || true); \
-	passed=$$((passed + grade_passed)); \
-	failed=$$((failed + $(words $(CI_GRADE_STEPS)) - grade_passed)); \
+	wait $$derivative_job; \
+	cat $(CI_GRADE_LOG) $(CI_DERIVATIVE_LOG); \
+	background_passed=$$(cat $(CI_GRADE_LOG) $(CI_DERIVATIVE_LOG) | grep -cE '^PASS ($(subst $(space),|,$(strip $(CI_GRADE_STEPS) $(CI_DERIVATIVE_STEPS)))) \(' || true); \
+	passed=$$((passed + background_passed)); \
+	failed=$$((failed + $(words $(CI_GRADE_STEPS) $(CI_DERIVATIVE_STEPS)) - background_passed)); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

@@ -84,3 +84,8 @@ spine-demand:
 	    $(LAYOUT) scripts/spine_demand.tcl > $(RESULTS_DIR)/spine_demand.log 2>&1 \
 	    || { tail -n 5 $(RESULTS_DIR)/spine_demand.log; exit 1; }
 	cat $(RESULTS_DIR)/reports/spine_demand.rpt
+
+# the sign-off command's design and bench checks on the derivative, for continuous integration
+.PHONY: derivative-function
+derivative-function: derivative-rtl derivative-tb
+	signoff run signoff/$(DERIVATIVE).toml --only design,bench --out build/ci/function_$(DERIVATIVE) -j $(CHECK_THREADS)

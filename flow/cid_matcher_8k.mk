@@ -9,6 +9,9 @@ CHECKS_DIR = build/$(LEVEL)/checks
 # at the specification's 50% start.
 export SPARE_AREA = 130
 
+# the outline that these rules gave at the RTL freeze, which the sign-off's die area goal holds
+export CORE_OUTLINE = 108.864 544.320
+
 # 544 um of core less four SRAM rows and their gaps
 PLANNED_BAND_HEIGHT = 203
 

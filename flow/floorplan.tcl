@@ -50,6 +50,12 @@ if {[info exists ::env(SLOT_DEF)]} {
     set core_area [expr {$start_area * 100.0 / $::env(CORE_UTILIZATION)}]
     set width [expr {$site_width * round(sqrt($core_area / $::env(CORE_ASPECT_RATIO)) / $site_width)}]
     set height [expr {$row_height * round($width * $::env(CORE_ASPECT_RATIO) / $row_height)}]
+
+    # an outline held since the RTL freeze replaces the derived one
+    if {[info exists ::env(CORE_OUTLINE)]} {
+        puts [format "derived core %.3f x %.3f um, held %s um" $width $height $::env(CORE_OUTLINE)]
+        lassign $::env(CORE_OUTLINE) width height
+    }
 }
 puts [format "cell area %.1f um2, core %.3f x %.3f um, utilization %.1f%%" $cell_area $width $height \
           [expr {100.0 * $cell_area / ($width * $height)}]]
