@@ -181,6 +181,7 @@ include eco/a1/bench.mk
 include grade_b0/bench.mk
 include grade_b0/breakdown.mk
 include grade_b0/grade_b0.mk
+include derivative_8k/bench.mk
 include derivative_8k/derivative_8k.mk
 include tests/mutants/mutants.mk
 include tests/mutants/mutant_27.mk
