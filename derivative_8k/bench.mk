@@ -1,0 +1,36 @@
+DERIVATIVE_BENCH_DIR = build/derivative_8k_bench
+DERIVATIVE_BENCH_PATCHES = eco/a1/rtl.patch grade_b0/rtl.patch derivative_8k/rtl.patch eco/a1/tb.patch derivative_8k/tb.patch
+DERIVATIVE_BENCH_RUNS = python3 -c 'import json; print("\n".join(json.load(open("designs/cid_matcher_8k.json"))["bench"]["plusargs"]))'
+# the grade's core period, then A0's
+DERIVATIVE_BENCH_PERIODS = 0.833 0.889
+# Lowest first FULL at five classes over 1,000 seeds, from "Model results", section The 8k-entry
+# derivative. The fill run of the design description must carry the same bound.
+DERIVATIVE_FILL_FLOOR = 5663
+
+.PHONY: derivative-bench derivative-bench-selftest
+
+# Every run of the derivative's design description, on copies of rtl/ and tb/ with A1's patches,
+# the SRAM clock gates and the derivative's patches, at each period. The patches must apply
+# without fuzz, in this order.
+derivative-bench:
+	rm -rf $(DERIVATIVE_BENCH_DIR)/source && mkdir -p $(DERIVATIVE_BENCH_DIR)/source
+	cp -r rtl tb $(DERIVATIVE_BENCH_DIR)/source/
+	for patch in $(DERIVATIVE_BENCH_PATCHES); do \
+	    patch -d $(DERIVATIVE_BENCH_DIR)/source -p1 --fuzz=0 --no-backup-if-mismatch < $$patch \
+	        || { echo "FAIL $$patch does not apply"; exit 1; }; \
+	done
+	$(DERIVATIVE_BENCH_RUNS) | grep -qx '+test=fill +fill_floor=$(DERIVATIVE_FILL_FLOOR)' \
+	    || { echo "FAIL the fill run of designs/cid_matcher_8k.json is not given +fill_floor=$(DERIVATIVE_FILL_FLOOR)"; exit 1; }
+	status=0; \
+	mapfile -t runs < <($(DERIVATIVE_BENCH_RUNS)); \
+	for period in $(DERIVATIVE_BENCH_PERIODS); do \
+	    echo "== core period $$period ns"; \
+	    BUILD_DIR=$(DERIVATIVE_BENCH_DIR)/$$period SOURCE_DIR=$(DERIVATIVE_BENCH_DIR)/source PERIOD_NS=$$period \
+	        BENCH_JOBS=6 SRAM_MODELS=sim/fakeram7_256x256.v tests/run_bench.sh "$${runs[@]}" || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "PASS derivative-bench"; else echo "FAIL derivative-bench"; fi; \
+	exit $$status
+
+derivative-bench-selftest:
+	BUILD_DIR=build/derivative_8k_bench_selftest PERIOD_NS=$(firstword $(DERIVATIVE_BENCH_PERIODS)) \
+	    derivative_8k/bench_selftest.sh
