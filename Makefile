@@ -102,17 +102,17 @@ include flow/views.mk
 # B0's views read the parasitics that its ECO extracts
 $(B0_DIR)/views_inputs.stamp: $(B0_DIR)/6_final.spef
 
-# The 1.2 GHz grade, its metal revision A1, the grade's B0, A0 and B0 each through the sign-off
-# command, one at a time, each followed by the project's own checks of its routed design (a grade's
-# slot against A0's routed DEF).
+# The 1.2 GHz grade, its metal revision A1, the grade's B0, the 8k-entry derivative, A0 and B0 each
+# through the sign-off command, one at a time, each followed by the project's own checks of its
+# routed design (a grade's slot against A0's routed DEF).
 # SIGNOFF_FLAGS passes --record or --release to every run, GRADE_SIGNOFF_FLAGS to the grade's alone.
-# A release compares with the record. The timing views of all four are checked last.
+# A release compares with the record. The timing views of all six are checked last.
 SIGNOFF_FLAGS ?=
 GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 GRADE_CHECKS = check-clocks list-unscanned check-vt-routed check-floorplan check-floorplan-spares-selftest \
                check-slot-selftest check-slot-lef check-slot-lef-selftest
 signoff: $(RESULTS_DIR)/6_final.gds b0 $(B0_DIR)/6_final.gds views grade-gds grade-views a1-synth a1-tb a1-gds a1-views \
-         grade-b0-tb grade-b0-gds grade-b0-views
+         grade-b0-tb grade-b0-gds grade-b0-views derivative-tb derivative-gds derivative-views
 	status=0; \
 	signoff run signoff/$(GRADE).toml $(GRADE_SIGNOFF_FLAGS) || status=1; \
 	for check in $(GRADE_CHECKS); do \
@@ -122,6 +122,8 @@ signoff: $(RESULTS_DIR)/6_final.gds b0 $(B0_DIR)/6_final.gds views grade-gds gra
 	$(MAKE) --no-print-directory a1-checks || status=1; \
 	signoff run signoff/$(GRADE_B0).toml $(GRADE_B0_SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory grade-b0-checks || status=1; \
+	signoff run signoff/$(DERIVATIVE).toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory derivative-checks || status=1; \
 	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-clocks list-unscanned || status=1; \
 	$(B0_SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \

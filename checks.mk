@@ -119,7 +119,7 @@ check-slot-lef-selftest:
 
 # The timing views of every stepping that has them: each delay arc falls from SS to TT to FF, which
 # fails where a view was written with several corners loaded and the fast model took slow delays.
-VIEW_DIRS ?= build/$(DESIGN_NAME) $(B0_DIR) build/$(GRADE) $(A1_DIR) $(GRADE_B0_DIR)
+VIEW_DIRS ?= build/$(DESIGN_NAME) $(B0_DIR) build/$(GRADE) $(A1_DIR) $(GRADE_B0_DIR) $(DERIVATIVE_DIR)
 .PHONY: check-views check-views-selftest
 check-views:
 	@status=0; for dir in $(VIEW_DIRS); do \
