@@ -21,6 +21,9 @@ set groups [list \
     request_transport [list -from [get_cells u_router.request_*] -to [get_cells *u_controller.access_*]] \
     sram_inputs [list -to $sram_pins] \
     sram_read_data [list -from [get_cells -hierarchical *u_sram.u_macro]] \
+    compare [list -from [get_cells -hierarchical *u_sram.u_macro] -to [get_cells *u_controller.result_*]] \
+    write_back [list -from [get_cells -hierarchical *u_sram.u_macro] -to $sram_pins] \
+    write_bus [list -from [get_cells u_router.write_data*] -to $sram_pins] \
     result_transport [list -from [get_cells *u_controller.result_*] -to [get_cells u_resolver.arrived_*]] \
     input_ports [list -from [all_inputs]] \
     output_ports [list -to [all_outputs]] \
