@@ -72,8 +72,12 @@ derivative-views: derivative-rtl
 # the routed layout for its run record, committed, with the spare groups marked; drawn at the level,
 # which names its SRAM
 doc/layout_8k.png: $(DERIVATIVE_DIR)/6_final.def flow/picture.tcl flow/picture_spares.py flow/$(DERIVATIVE).mk
-	$(if $(filter $(DERIVATIVE),$(LEVEL)),,$(error doc/layout_8k.png is drawn by make derivative-doc/layout_8k.png))
+	$(if $(filter $(DERIVATIVE),$(LEVEL)),,$(error doc/layout_8k.png is drawn by make derivative-layout-picture))
 	$(call spares_picture,$(DERIVATIVE_DIR),flow/$(DERIVATIVE).mk)
+
+.PHONY: derivative-layout-picture
+derivative-layout-picture: derivative-rtl
+	$(MAKE) --no-print-directory LEVEL=$(DERIVATIVE) RTL_FILES="$(DERIVATIVE_RTL_FILES)" doc/layout_8k.png
 
 # The spine's routing demand at each SRAM row, estimated on the power grid's database before placement:
 # nets whose pins and expected cells lie on both sides of the row, and the read-to-write select wires
