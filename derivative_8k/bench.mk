@@ -1,6 +1,10 @@
 DERIVATIVE_BENCH_DIR = build/derivative_8k_bench
 DERIVATIVE_BENCH_PATCHES = eco/a1/rtl.patch grade_b0/rtl.patch derivative_8k/rtl.patch eco/a1/tb.patch derivative_8k/tb.patch
 DERIVATIVE_BENCH_RUNS = python3 -c 'import json; print("\n".join(json.load(open("designs/cid_matcher_8k.json"))["bench"]["plusargs"]))'
+# more seeds than the design description's twelve runs may hold
+DERIVATIVE_BENCH_SEEDS = +test=random +seed=2,+test=store_peak +seed=2
+# The monitor is bound into the router, so it stays out of the bench that sign-off builds.
+DERIVATIVE_BENCH_MODELS = sim/fakeram7_256x256.v tests/derivative_8k/row_write_monitor.sv
 # the grade's core period, then A0's
 DERIVATIVE_BENCH_PERIODS = 0.833 0.889
 # Lowest first FULL at five classes over 1,000 seeds, from "Model results", section The 8k-entry
@@ -9,7 +13,7 @@ DERIVATIVE_FILL_FLOOR = 5663
 
 .PHONY: derivative-bench derivative-bench-selftest
 
-# Every run of the derivative's design description, on copies of rtl/ and tb/ with A1's patches,
+# Every run of the derivative's design description and the extra seeds, on copies of rtl/ and tb/ with A1's patches,
 # the SRAM clock gates and the derivative's patches, at each period. The patches must apply
 # without fuzz, in this order.
 derivative-bench:
@@ -22,11 +26,11 @@ derivative-bench:
 	$(DERIVATIVE_BENCH_RUNS) | grep -qx '+test=fill +fill_floor=$(DERIVATIVE_FILL_FLOOR)' \
 	    || { echo "FAIL the fill run of designs/cid_matcher_8k.json is not given +fill_floor=$(DERIVATIVE_FILL_FLOOR)"; exit 1; }
 	status=0; \
-	mapfile -t runs < <($(DERIVATIVE_BENCH_RUNS)); \
+	mapfile -t runs < <($(DERIVATIVE_BENCH_RUNS); echo '$(DERIVATIVE_BENCH_SEEDS)' | tr , '\n'); \
 	for period in $(DERIVATIVE_BENCH_PERIODS); do \
 	    echo "== core period $$period ns"; \
 	    BUILD_DIR=$(DERIVATIVE_BENCH_DIR)/$$period SOURCE_DIR=$(DERIVATIVE_BENCH_DIR)/source PERIOD_NS=$$period \
-	        BENCH_JOBS=6 SRAM_MODELS=sim/fakeram7_256x256.v tests/run_bench.sh "$${runs[@]}" || status=1; \
+	        BENCH_JOBS=6 SRAM_MODELS="$(DERIVATIVE_BENCH_MODELS)" tests/run_bench.sh "$${runs[@]}" || status=1; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "PASS derivative-bench"; else echo "FAIL derivative-bench"; fi; \
 	exit $$status

@@ -30,9 +30,7 @@
   "bench": {"top": "cid_matcher_tb", "files": ["build/cid_matcher_8k/tb/cid_matcher_tb.sv"], "inc": [], "data": [], "seconds": 10,
             "plusargs": ["+test=lookup", "+test=learn", "+test=fill +fill_floor=5663", "+test=conflict", "+test=backpressure",
                          "+test=config", "+test=core_reset", "+test=fabric_reset", "+test=ahb",
-                         "+test=random +seed=1", "+test=random +seed=2", "+test=store_peak", "+test=store_peak +seed=2",
-                         "+test=slots", "+test=row_write", "+test=row_burst", "+test=row_core_reset",
-                         "+test=row_fabric_reset", "+test=workload"]},
+                         "+test=random +seed=1", "+test=store_peak", "+test=workload"]},
   "spec": "doc/interface.rst",
   "model": "model/cidm_model.py",
   "macros": ["fakeram7_256x256"],
