@@ -1,6 +1,6 @@
 #!/bin/sh
-# The bench of the 8k-entry derivative must pass its slot and row write runs on
-# the patched RTL, and fail with each fault of the bank and router in
+# The bench of the 8k-entry derivative must pass its learn and conflict runs on
+# the patched RTL, and fail with each fault of the bank, router and resolver in
 # tests/cases/, each time on the line given. Run from the repository root.
 build=${BUILD_DIR:-build/derivative_8k_bench_selftest}
 period=${PERIOD_NS:-0.833}
@@ -28,16 +28,16 @@ bench() {
   name=$1
   shift
   BUILD_DIR="$build/$name" SOURCE_DIR="$build/$name/source" PERIOD_NS=$period BENCH_JOBS=$jobs \
-    SRAM_MODELS=sim/fakeram7_256x256.v tests/run_bench.sh "$@" > "$build/$name/bench.out" 2>&1
+    SRAM_MODELS="sim/fakeram7_256x256.v tests/derivative_8k/row_write_monitor.sv" tests/run_bench.sh "$@" > "$build/$name/bench.out" 2>&1
 }
 
 # unchanged RTL
 if prepare derivative "$base"; then
-  if bench derivative "+test=slots" "+test=row_write"; then
-    echo "pass the bench passes +test=slots and +test=row_write on the derivative at $period ns"
+  if bench derivative "+test=learn" "+test=conflict"; then
+    echo "pass the bench passes +test=learn and +test=conflict on the derivative at $period ns"
   else
     tail -n 5 "$build/derivative/bench.out"
-    echo "FAIL the bench fails +test=slots or +test=row_write on the derivative at $period ns"
+    echo "FAIL the bench fails +test=learn or +test=conflict on the derivative at $period ns"
     status=1
   fi
 else
@@ -48,7 +48,8 @@ expect_failure() {
   name=$1
   run=$2
   pattern=$3
-  prepare "$name" "$base tests/cases/derivative_8k_$name.patch" || { status=1; return; }
+  fault=${4:-tests/cases/derivative_8k_$name.patch}
+  prepare "$name" "$base $fault" || { status=1; return; }
   log="$build/$name/bench/run.$(echo "$run" | tr -d '+' | tr ' ' ',').log"
   if bench "$name" "$run"; then
     echo "FAIL the bench passed $run with $name"
@@ -62,7 +63,30 @@ expect_failure() {
   fi
 }
 
-expect_failure slot_off_by_one "+test=slots" "^ERROR at cycle [0-9]*: learn response .*, expected "
-expect_failure write_read_skipped "+test=slots" "^ERROR at cycle [0-9]*: result .*, expected one of "
-expect_failure busy_ignored "+test=row_write" "^ERROR at cycle [0-9]*: probes beside a learn write: header with tag .* without a result "
+# The router monitor held to its meetings in the slots part, whose probes never wait
+# beside a learn write, with the bench built above for the unchanged RTL.
+log="$build/derivative/bench/run.test=learn,meet_part=slots.log"
+if [ ! -x "$build/derivative/bench/obj/Vcid_matcher_tb" ]; then
+  echo "FAIL no bench built for the router monitor's check"
+  status=1
+elif "$build/derivative/bench/obj/Vcid_matcher_tb" +test=learn +meet_part=slots +period_ns=$period > "$log" 2>&1 ||
+    grep -q "^BENCH FAIL" "$log"; then
+  if grep -q "^BENCH FAIL: no probe of the row met both cycles of a learn write in slots" "$log"; then
+    echo "pass the bench fails +test=learn +meet_part=slots: $(grep -m 1 '^BENCH FAIL' "$log")"
+  else
+    tail -n 5 "$log"
+    echo "FAIL the bench failed +test=learn +meet_part=slots, but not on the router monitor's check"
+    status=1
+  fi
+else
+  echo "FAIL the bench passed +test=learn +meet_part=slots"
+  status=1
+fi
+
+expect_failure slot_off_by_one "+test=learn" "^ERROR at cycle [0-9]*: learn response .*, expected "
+expect_failure write_read_skipped "+test=learn" "^ERROR at cycle [0-9]*: learn response .*, expected "
+expect_failure busy_ignored "+test=conflict" "^BENCH FAIL: the bench never ran its part row_write"
+# the released design's resolver mutant, which drops the class 3 bucket A result of entry 7
+expect_failure resolver_entry_7 "+test=conflict" "^ERROR at cycle [0-9]*: result .* handle 11000 .*, expected one of .*1300.*" \
+  tests/cases/mutant_27.patch
 exit $status
