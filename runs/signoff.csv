@@ -82,6 +82,27 @@ cid_matcher_1200_b0,setup_slack_ns,0.030358
 cid_matcher_1200_b0,synth_cells,51829
 cid_matcher_1200_b0,timed_endpoints,39562
 cid_matcher_1200_b0,wire_length_um,734229
+cid_matcher_8k,bench_burst_learn_mpps,482.1
+cid_matcher_8k,bench_burst_mpps,562.5
+cid_matcher_8k,bench_busy_learn_cycles,19
+cid_matcher_8k,bench_fill_first_fail,6043
+cid_matcher_8k,bench_latency_cycles,11
+cid_matcher_8k,bench_learn_share_pct,2.34
+cid_matcher_8k,bench_mpps,535.2
+cid_matcher_8k,cell_area_um2,10377.3
+cid_matcher_8k,core_area_um2,59256.9
+cid_matcher_8k,die_area_um2,59256.9
+cid_matcher_8k,excepted_endpoints,192
+cid_matcher_8k,exceptions,10
+cid_matcher_8k,hold_slack_ns,0.007785
+cid_matcher_8k,max_delays_ns,0.833
+cid_matcher_8k,mpps_at_1200,570.88
+cid_matcher_8k,period_ns,0.833
+cid_matcher_8k,power_mw,112.661
+cid_matcher_8k,setup_slack_ns,0.031693
+cid_matcher_8k,synth_cells,50859
+cid_matcher_8k,timed_endpoints,35934
+cid_matcher_8k,wire_length_um,855361
 cid_matcher_b0,b0_disturbed_pct,0.0175737
 cid_matcher_b0,bench_burst_learn_mpps,506.2
 cid_matcher_b0,bench_burst_mpps,562.5
