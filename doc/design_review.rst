@@ -357,10 +357,12 @@ Review of the 8k-entry derivative
      - * ``make derivative-bench``: a probe of a row in both cycles of its
          write, writes to one bank back to back, the sustained workload
        * ``make derivative-bench-selftest`` with ``write_busy`` ignored
-     - Open. The fix is in the derivative's RTL patch (commit a38af13). A
-       preliminary workload run, not recorded, gave 535.2 Mpps at
-       1,125 MHz (570.9 Mpps at 1.2 GHz). The bench runs and the self-test
-       are not recorded yet
+     - Closed. The fix is in the derivative's RTL patch (commit a38af13).
+       Every bench run passes at 0.833 and 0.889 ns; the recorded sign-off
+       run (commit 180b1be) gives 535.2 Mpps at 1,125 MHz, 570.88 Mpps at
+       1.2 GHz. The self-test fails with ``write_busy`` ignored, but only by
+       a hang that keeps the conflict run from its row-write part, not on a
+       result check
    * - D2. The grade kept the released slot of 86.4 um by 432 um. The
        derivative's 50% start at 5:1 needs about 59,900 um2, 109 um by
        547 um. In the released slot the SRAMs alone take 60% of the area and
@@ -374,10 +376,11 @@ Review of the 8k-entry derivative
      - * ``make derivative-check-floorplan``: aspect, starting utilization,
          pin sides, SRAM places and orientations
        * The derivative's recorded sign-off run with the outline goal
-     - Open. The floorplan script gives 108.864 um by 544.320 um
-       (59,257 um2, 49.8% start without the spares) from the synthesis of
-       50,859 cells, and the integration notes give it as the slot. The
-       floorplan check and the sign-off run are not recorded yet
+     - Closed. The floorplan script gives 108.864 um by 544.320 um
+       (59,257 um2) from the synthesis of 50,859 cells, held by
+       ``CORE_OUTLINE`` since; the floorplan check passes with a 50.0% start
+       including the spares, and the recorded sign-off run (commit 180b1be)
+       meets the ``die_area_um2`` goal of 59,257 um2
    * - D3. The insert rule with four-entry buckets, two choices over 1,024
        buckets a side and 16 overflow entries gives in 1,000 seeds a median
        of 6,020 entries at the first ``FULL`` (73.5%), so the plan's 6,500
@@ -389,7 +392,7 @@ Review of the 8k-entry derivative
        * The bench's fill run against the model's lowest figure
      - Model run (commit 9cdd055): median 6,010, 5th percentile 5,853 and
        lowest 5,663 at five classes over 1,000 seeds, stated in the plan.
-       The fill run is not recorded yet
+       The recorded fill run stores 6,043 entries at the first ``FULL``
    * - D4. The outline is about 2 x 33.25 + 43.5 = 110 um wide, so both SRAM
        columns touch the core edges and a spine that runs short cannot be
        widened. At the inner north SRAM row about 1,000 vertical wires cross
@@ -406,5 +409,5 @@ Review of the 8k-entry derivative
      - Not needed so far. At the inner north row 1,060 wires against 1,401
        free M5 and M7 tracks (76%) and 1,127 M3 tracks (commit 21f903c), so
        the buses stay in the spine. Global routing shows no overflow at the
-       SRAM rows (the derivative's run record). The routed DRC is not
-       recorded yet
+       SRAM rows (the derivative's run record). The recorded sign-off run
+       (commit 180b1be) finds no DRC violation

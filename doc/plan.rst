@@ -1109,10 +1109,10 @@ its share suggests, because a probe that loses its bank to the write's read
 also loses the next cycle, and at five classes the bank that classes 0 and 4
 share already holds two probes of every header. The worst single flow
 therefore falls to 556 Mpps, under 562.5 Mpps but above the 450 Mpps that the
-specification accepts at five classes. A preliminary sustained workload run
-on the derivative's RTL gave 535.2 Mpps at the bench's 1,125 MHz, which is
-570.9 Mpps at 1.2 GHz. It is not recorded, and the recorded figure comes with
-the sign-off run.
+specification accepts at five classes. The derivative's recorded sign-off
+run (commit 180b1be) measures 535.2 Mpps on the sustained workload at the
+bench's 1,125 MHz, which is 570.88 Mpps at 1.2 GHz, with learn at 2.34% of
+bank cycles.
 
 Timing of the derivative at 833 ps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1285,12 +1285,10 @@ requires the bench to fail on three faults of the bank and router:
      - A probe granted in the cycle after a learn write's grant is lost at
        the bank
 
-Synthesis, the floorplan, the spine demand estimate, a first layout that is
-not yet recorded and the preliminary workload run above have been run on the
-derivative. The bench
-runs and their self-test, ``make derivative-check-floorplan`` and the sign-off
-run have not been recorded yet, and the figures that depend on them are
-given here as the plan's.
+The bench runs, their self-test, the derivative's own checks and its
+recorded sign-off run (``SIGNOFF PASS``, commit 180b1be) are described in the
+run record of the derivative. The timing figures above are the plan's
+estimates; the measured ones are in that record.
 
 Verification
 ------------
