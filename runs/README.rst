@@ -247,6 +247,15 @@ in um2, without the 11,236 um2 of the SRAMs.
      - 0
      - 0
      - 10,270
+   * - `derivative_8k`_, the 8k-entry derivative, first routed layout
+     - 5ec2d71
+     - GDS; recorded sign-off PASS (180b1be), own checks PASS
+     - +24.5 (sign-off +31.7)
+     - 0
+     - +8.2 (sign-off +7.8, 10 ps uncertainty)
+     - 0 (518 gcell edges over the adjusted capacity, all with free tracks)
+     - 0
+     - 10,377
 
 The sign-off rows give the sign-off command's own figures (extracted afresh,
 one corner a session), and its cell area leaves out taps and fill.
@@ -281,4 +290,5 @@ The testbench and model runs at five classes are recorded in
 .. _a1_bench: a1_bench.rst
 .. _a1_eco: a1_eco.rst
 .. _grade_b0: grade_b0.rst
+.. _derivative_8k: derivative_8k.rst
 .. _releases: releases.rst
