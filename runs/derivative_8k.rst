@@ -185,8 +185,19 @@ estimates.
    * - Static IR drop (of 3%)
      - 0.70%
      - 0.84% (5.9 mV)
+   * - Power over the sustained traffic alone (own run, mW)
+     - 87.514
+     - 129.994
+   * - SRAM busy, whole run and sustained span (RTL)
+     - 28.3%, 62.7%
+     - 27.7%, 62.1%
 
-The logic draws about 1.8 mW less than in B0 of the grade, mostly in the
+The own figures come from ``make breakdown`` on the same build and recorded
+run folder (``LEVEL=cid_matcher_8k``, with the derivative's RTL, bench,
+constraints and limits): its own run of the routed netlist gives 112.696 mW
+over the whole workload, within 0.1% of the recorded figure, and 129.994 mW
+over the 4,000 cycles of sustained traffic, in which the banks are busy
+62.1% of the time. The logic draws about 1.8 mW less than in B0 of the grade, mostly in the
 flops, because the 1,024 learn read registers and the 128-bit merge are gone,
 while the four-entry compares and the write selects add combinational power.
 The block's power grows by the 43.2 mW that the limits add for the wider
