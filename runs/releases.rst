@@ -39,6 +39,33 @@ from the commit named beside it. Its runs compare their figures with
        SIGNOFF PASS, B0 of the grade SIGNOFF OPEN on ``cell_area_um2``, and
        the project's own checks (see `grade_b0`_)
 
+Release 1.4
+-----------
+
+Release 1.4 adds the 8k-entry derivative. It was made from a clean checkout
+of commit fb4c555 beside the lock: ``make signoff SIGNOFF_FLAGS="--release
+-j 14"`` rebuilt A0, B0, the grade with spares, A1, B0 of the grade and the
+derivative and wrote their views. CI ran on a clean clone of 9548376 beside
+it for its first 12 minutes. The grade ``SIGNOFF PASS`` (30 passed), A1
+(30), the derivative (29, with its record compared) and A0 (29) ran as
+release runs. B0 of the grade ran without ``--release``, since its goal
+``cell_area_um2`` is listed in ``signoff/pending``, and ended ``SIGNOFF
+OPEN`` (29 passed) as recorded. The own checks of the grade, A1, B0 of the
+grade, the derivative and A0 passed on the same build. The routed DEFs have
+the recorded MD5s: A0 68821b8c4f169491494aef930e172927, B0
+a2388cab5401c8eead7681e8b731b69e, the grade
+fde3bed5e605e58791a5e7ff22d40299, A1 35459ad9044ef2c6ebc3be521bb65317, B0
+of the grade 4bfab1bc459700323baa4520502f8589 and the derivative
+f5032eb58539cb69073bc02cf53b1a68. B0's run, its own checks and the check of
+the views were still running when this entry was written; their outcome is
+added below once the run ends. The commits after fb4c555 change only
+documents and run records.
+
+CI: on a clean clone of commit 9548376, with the derivative's design and
+bench checks, synthesis and placement, floorplan check, early sign-off run
+and equivalence, 34 passed and 0 failed in 11 minutes 53 seconds at four
+threads.
+
 Release 1.3
 -----------
 
