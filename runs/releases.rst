@@ -50,16 +50,16 @@ it for its first 12 minutes. The grade ``SIGNOFF PASS`` (30 passed), A1
 (30), the derivative (29, with its record compared) and A0 (29) ran as
 release runs. B0 of the grade ran without ``--release``, since its goal
 ``cell_area_um2`` is listed in ``signoff/pending``, and ended ``SIGNOFF
-OPEN`` (29 passed) as recorded. The own checks of the grade, A1, B0 of the
-grade, the derivative and A0 passed on the same build. The routed DEFs have
+OPEN`` (29 passed) as recorded. Every own check of the six passed on the same build. The routed DEFs have
 the recorded MD5s: A0 68821b8c4f169491494aef930e172927, B0
 a2388cab5401c8eead7681e8b731b69e, the grade
 fde3bed5e605e58791a5e7ff22d40299, A1 35459ad9044ef2c6ebc3be521bb65317, B0
 of the grade 4bfab1bc459700323baa4520502f8589 and the derivative
-f5032eb58539cb69073bc02cf53b1a68. B0's run, its own checks and the check of
-the views were still running when this entry was written; their outcome is
-added below once the run ends. The commits after fb4c555 change only
-documents and run records.
+f5032eb58539cb69073bc02cf53b1a68. B0 ``SIGNOFF PASS`` (30 passed) as a
+release run, and its disturbance, hold-buffer and equivalence checks passed.
+The check of the views passed on all six steppings (528 arcs each) with its
+self-test. The run ended without error in 103 minutes (6,201 s). The commits
+after fb4c555 change only documents and run records.
 
 CI: on a clean clone of commit 9548376, with the derivative's design and
 bench checks, synthesis and placement, floorplan check, early sign-off run
