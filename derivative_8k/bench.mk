@@ -1,5 +1,5 @@
 DERIVATIVE_BENCH_DIR = build/derivative_8k_bench
-DERIVATIVE_BENCH_PATCHES = eco/a1/rtl.patch grade_b0/rtl.patch derivative_8k/rtl.patch eco/a1/tb.patch derivative_8k/tb.patch
+DERIVATIVE_BENCH_PATCHES = $(DERIVATIVE_RTL_PATCHES) $(DERIVATIVE_TB_PATCHES)
 DERIVATIVE_BENCH_RUNS = python3 -c 'import json; print("\n".join(json.load(open("designs/cid_matcher_8k.json"))["bench"]["plusargs"]))'
 # more seeds than the design description's twelve runs may hold
 DERIVATIVE_BENCH_SEEDS = +test=random +seed=2,+test=store_peak +seed=2
@@ -30,11 +30,11 @@ derivative-bench:
 	for period in $(DERIVATIVE_BENCH_PERIODS); do \
 	    echo "== core period $$period ns"; \
 	    BUILD_DIR=$(DERIVATIVE_BENCH_DIR)/$$period SOURCE_DIR=$(DERIVATIVE_BENCH_DIR)/source PERIOD_NS=$$period \
-	        BENCH_JOBS=6 SRAM_MODELS="$(DERIVATIVE_BENCH_MODELS)" tests/run_bench.sh "$${runs[@]}" || status=1; \
+	        BENCH_JOBS=6 BENCH_MODELS="$(DERIVATIVE_BENCH_MODELS)" tests/run_bench.sh "$${runs[@]}" || status=1; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "PASS derivative-bench"; else echo "FAIL derivative-bench"; fi; \
 	exit $$status
 
 derivative-bench-selftest:
 	BUILD_DIR=build/derivative_8k_bench_selftest PERIOD_NS=$(firstword $(DERIVATIVE_BENCH_PERIODS)) \
-	    derivative_8k/bench_selftest.sh
+	    PATCHES="$(DERIVATIVE_BENCH_PATCHES)" BENCH_MODELS="$(DERIVATIVE_BENCH_MODELS)" derivative_8k/bench_selftest.sh

@@ -5,7 +5,7 @@
 build=${BUILD_DIR:-build/derivative_8k_bench_selftest}
 period=${PERIOD_NS:-0.833}
 jobs=${BENCH_JOBS:-6}
-base="eco/a1/rtl.patch grade_b0/rtl.patch derivative_8k/rtl.patch eco/a1/tb.patch derivative_8k/tb.patch"
+base=${PATCHES:?the patches of the derivative, as make derivative-bench-selftest gives them}
 
 status=0
 prepare() {
@@ -28,7 +28,7 @@ bench() {
   name=$1
   shift
   BUILD_DIR="$build/$name" SOURCE_DIR="$build/$name/source" PERIOD_NS=$period BENCH_JOBS=$jobs \
-    SRAM_MODELS="sim/fakeram7_256x256.v tests/derivative_8k/row_write_monitor.sv" tests/run_bench.sh "$@" > "$build/$name/bench.out" 2>&1
+    BENCH_MODELS=${BENCH_MODELS:?the SRAM model and router monitor} tests/run_bench.sh "$@" > "$build/$name/bench.out" 2>&1
 }
 
 # unchanged RTL

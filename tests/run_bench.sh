@@ -3,15 +3,15 @@
 # of design.json or for the runs given as arguments (each one quoted string of
 # plusargs). Run from the repository root. BUILD_DIR sets the output folder,
 # SOURCE_DIR a folder that holds patched copies of rtl/ and tb/, and PERIOD_NS
-# the core clock period, BENCH_JOBS the build's job count and SRAM_MODELS the
-# SRAM's simulation model.
+# the core clock period, BENCH_JOBS the build's job count and BENCH_MODELS the
+# SRAM's simulation model with any monitor that is compiled beside the bench.
 build=${BUILD_DIR:-build}/bench
 mkdir -p $build
 
 files=$(python3 -c 'import json, sys; d = json.load(open("design.json")); print(" ".join(sys.argv[1] + "/" + f for f in d["files"] + d["bench"]["files"]))' "${SOURCE_DIR:-.}")
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j ${BENCH_JOBS:-4} \
     --x-initial unique --x-assign unique --top-module cid_matcher_tb -Mdir $build/obj \
-    ${SRAM_MODELS:-sim/fakeram_256x128.v} tests/unit/ICGx1_ASAP7_75t_R.sv $files > $build/build.log 2>&1; then
+    ${BENCH_MODELS:-sim/fakeram_256x128.v} tests/unit/ICGx1_ASAP7_75t_R.sv $files > $build/build.log 2>&1; then
   tail -20 $build/build.log
   echo "FAIL bench build"
   exit 1
