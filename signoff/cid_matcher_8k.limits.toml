@@ -1,5 +1,5 @@
 # The 8k-entry derivative: four-entry buckets in eight 256x256 SRAMs, at every limit of the
-# 1.2 GHz grade but in an outline of its own, which joins these limits at its RTL freeze.
+# 1.2 GHz grade but in an outline of its own.
 kind = "block"
 kit = "asap7"
 cells = 110000
@@ -85,3 +85,9 @@ load_ff = 4
 figure = "mpps_at_1200"
 value = "bench_mpps * 1200 / 1125"
 min = 562.5
+
+# the outline that a 50% start of the synthesized cells, spare groups and SRAMs gives at an
+# aspect of 5, 108.864 x 544.320 um, fixed at the derivative's RTL freeze as its slot
+[[goal]]
+figure = "die_area_um2"
+max = 59257

@@ -6,11 +6,6 @@ patience = 2
 name = "fakeram7_256x256"
 model = ["sim/fakeram7_256x256.v"]
 
-# the outline given to chip integration as the derivative's slot, from its RTL freeze on
-[[goal]]
-figure = "die_area_um2"
-max = 59257
-
 [files]
 synth = "build/cid_matcher_8k/synth.v"
 def = "build/cid_matcher_8k/6_final.def"
