@@ -38,3 +38,25 @@ derivative-bench:
 derivative-bench-selftest:
 	BUILD_DIR=build/derivative_8k_bench_selftest PERIOD_NS=$(firstword $(DERIVATIVE_BENCH_PERIODS)) \
 	    PATCHES="$(DERIVATIVE_BENCH_PATCHES)" BENCH_MODELS="$(DERIVATIVE_BENCH_MODELS)" derivative_8k/bench_selftest.sh
+
+# The bank's unit bench puts one key into several slots of a row, which the block's ports never do,
+# and checks that the lowest matching slot answers. The self-test must see it fail on a bank that
+# takes the highest slot first.
+DERIVATIVE_BANK_DIR = build/derivative_8k_bank
+DERIVATIVE_BANK_FAULT = tests/cases/derivative_8k_highest_slot_first.patch
+
+.PHONY: derivative-bank-bench derivative-bank-bench-selftest
+
+derivative-bank-bench: derivative-rtl
+	if tests/derivative_8k/run_bank.sh $(DERIVATIVE_DIR)/rtl $(DERIVATIVE_BANK_DIR); then \
+	    echo "PASS derivative-bank-bench"; \
+	else \
+	    echo "FAIL derivative-bank-bench"; exit 1; \
+	fi
+
+derivative-bank-bench-selftest: derivative-rtl
+	if tests/derivative_8k/run_bank.sh --fault $(DERIVATIVE_BANK_FAULT) $(DERIVATIVE_DIR)/rtl $(DERIVATIVE_BANK_DIR)_selftest; then \
+	    echo "PASS derivative-bank-bench-selftest"; \
+	else \
+	    echo "FAIL derivative-bank-bench-selftest"; exit 1; \
+	fi
