@@ -85,7 +85,7 @@ fi
 
 expect_failure slot_off_by_one "+test=learn" "^ERROR at cycle [0-9]*: learn response .*, expected "
 expect_failure write_read_skipped "+test=learn" "^ERROR at cycle [0-9]*: learn response .*, expected "
-expect_failure busy_ignored "+test=conflict" "^BENCH FAIL: the bench never ran its part row_write"
+expect_failure busy_ignored "+test=conflict" "^ERROR at cycle [0-9]*: header with tag [0-9a-f]* without a result [0-9]* cycles after its accept, over the bound of 18 for a header held by conflicts"
 # the released design's resolver mutant, which drops the class 3 bucket A result of entry 7
 expect_failure resolver_entry_7 "+test=conflict" "^ERROR at cycle [0-9]*: result .* handle 11000 .*, expected one of .*1300.*" \
   tests/cases/mutant_27.patch

@@ -680,6 +680,22 @@ therefore answers one cycle later than on the base, and the bound of 24
 cycles from its transfer to its response holds. The response is still sent
 only after the write has been made.
 
+A header whose probes wait at the banks for probes of older headers or for
+learn accesses gets its result at most 18 cycles after its accept, provided
+that ``res_ready`` has stayed high since the oldest header still in flight was
+accepted.
+From the cycle in which the header first asks for its banks, a bank that it
+waits for serves every cycle, either an older header, the learn engine or the
+header itself, until its last probe there is granted. At most two older
+headers are in flight in the router, with at most two probes each at one bank
+(the bank that classes 0 and 4 share), so the 11 cycles of a header without
+conflict grow by at most four cycles for older probes and by the learn cycles
+at that bank. The learn engine takes a bank for at most three cycles in one
+operation, a read and the two cycles of a write, and the next operation reaches
+any bank only after the response, at least nine cycles after the write, so at
+most three learn cycles fall in that wait. A result held by ``res_ready`` low
+delays its own and later results, and the bound does not cover them.
+
 .. list-table:: Where requests meet in the derivative
    :header-rows: 1
 
