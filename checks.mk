@@ -22,7 +22,8 @@ CI_GRADE_STEPS = grade-place grade-check-floorplan grade-early grade-check-slot-
                  grade-b0-tb grade-b0-place grade-b0-check-floorplan grade-b0-early grade-b0-equiv
 CI_GRADE_LOG = build/ci/grade.log
 space := $() $()
-CI_DERIVATIVE_STEPS = derivative-function derivative-place derivative-check-floorplan derivative-early derivative-equiv
+CI_DERIVATIVE_STEPS = derivative-function derivative-bank-bench derivative-bank-bench-selftest derivative-place derivative-check-floorplan \
+                      derivative-early derivative-equiv
 CI_DERIVATIVE_LOG = build/ci/derivative.log
 
 # steps in the background, each with its result line
