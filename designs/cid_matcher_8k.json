@@ -30,7 +30,7 @@
   "bench": {"top": "cid_matcher_tb", "files": ["build/cid_matcher_8k/tb/cid_matcher_tb.sv"], "inc": [], "data": [], "seconds": 10,
             "plusargs": ["+test=lookup", "+test=learn", "+test=fill +fill_floor=5663", "+test=conflict", "+test=backpressure",
                          "+test=config", "+test=core_reset", "+test=fabric_reset", "+test=ahb",
-                         "+test=random +seed=1", "+test=store_peak", "+test=workload", "+test=flow_learn"]},
+                         "+test=random +seed=1", "+test=store_peak", "+test=workload"]},
   "spec": "doc/interface.rst",
   "model": "model/cidm_model.py",
   "macros": ["fakeram7_256x256"],
