@@ -86,6 +86,7 @@ cid_matcher_8k,bench_burst_learn_mpps,482.1
 cid_matcher_8k,bench_burst_mpps,562.5
 cid_matcher_8k,bench_busy_learn_cycles,19
 cid_matcher_8k,bench_fill_first_fail,6043
+cid_matcher_8k,bench_flow_learn_mpps,554
 cid_matcher_8k,bench_latency_cycles,11
 cid_matcher_8k,bench_learn_share_pct,2.34
 cid_matcher_8k,bench_mpps,535.2
