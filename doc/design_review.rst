@@ -355,14 +355,17 @@ Review of the 8k-entry derivative
        register's row through the write's second cycle and sends nothing
        back.
      - * ``make derivative-bench``: a probe of a row in both cycles of its
-         write, writes to one bank back to back, the sustained workload
+         write, writes to one bank back to back, the sustained workload, and
+         every result within the bound of 18 cycles for a header held by
+         conflicts
        * ``make derivative-bench-selftest`` with ``write_busy`` ignored
      - Closed. The fix is in the derivative's RTL patch (commit a38af13).
        Every bench run passes at 0.833 and 0.889 ns; the recorded sign-off
        run (commit 180b1be) gives 535.2 Mpps at 1,125 MHz, 570.88 Mpps at
-       1.2 GHz. The self-test fails with ``write_busy`` ignored, but only by
-       a hang that keeps the conflict run from its row-write part, not on a
-       result check
+       1.2 GHz. With ``write_busy`` ignored the self-test's conflict run
+       fails on the result check of the bound for a header held by
+       conflicts: a header without a result 18 cycles after its accept
+       (commit 99c60aa), where it had failed only by a hang before
    * - D2. The grade kept the released slot of 86.4 um by 432 um. The
        derivative's 50% start at 5:1 needs about 59,900 um2, 109 um by
        547 um. In the released slot the SRAMs alone take 60% of the area and
@@ -372,15 +375,16 @@ Review of the 8k-entry derivative
      - The derivative goes into a chip whose port lane is sized to it. Its
        outline follows the specification's floorplan rules, is given to
        chip integration as its slot, and is held as a goal on
-       ``die_area_um2`` from its RTL freeze.
+       ``die_area_um2`` in its locked limits from its RTL freeze.
      - * ``make derivative-check-floorplan``: aspect, starting utilization,
          pin sides, SRAM places and orientations
        * The derivative's recorded sign-off run with the outline goal
      - Closed. The floorplan script gives 108.864 um by 544.320 um
        (59,257 um2) from the synthesis of 50,859 cells, held by
        ``CORE_OUTLINE`` since; the floorplan check passes with a 50.0% start
-       including the spares, and the recorded sign-off run (commit 180b1be)
-       meets the ``die_area_um2`` goal of 59,257 um2
+       including the spares, and the recorded sign-off runs meet the
+       ``die_area_um2`` goal of 59,257 um2, at commit 180b1be from the
+       sign-off configuration and at commit 99c60aa from the locked limits
    * - D3. The insert rule with four-entry buckets, two choices over 1,024
        buckets a side and 16 overflow entries gives in 1,000 seeds a median
        of 6,020 entries at the first ``FULL`` (73.5%), so the plan's 6,500

@@ -249,7 +249,9 @@ in um2, without the 11,236 um2 of the SRAMs.
      - 10,270
    * - `derivative_8k`_, the 8k-entry derivative, first routed layout
      - 5ec2d71
-     - GDS; recorded sign-off PASS (180b1be), own checks PASS
+     - GDS; recorded sign-off PASS (180b1be, again at 99c60aa with the
+       outline in the locked limits and the bench of release 1.5), own
+       checks PASS
      - +24.5 (sign-off +31.7)
      - 0
      - +8.2 (sign-off +7.8, 10 ps uncertainty)

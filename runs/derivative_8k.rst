@@ -122,15 +122,104 @@ sign-off's timing gives +31.7 ps of setup at SS and +7.8 ps of hold at FF,
 with 10 ps of hold uncertainty, and a worst transition of 86.9 ps
 (``_070563_/A``, limit 90 ps).
 
-Recorded run
-------------
+Bench
+-----
 
-``signoff run signoff/cid_matcher_8k.toml --record --out build/signoff_8k -j 10``
-at commit 180b1be, on the build above, ended ``SIGNOFF PASS`` with 28 checks
-passed (frozen, antenna, rebuilt, levels, faults and record not applicable):
+The derivative's bench is the locked bench with A1's patch and
+``derivative_8k/tb.patch``, run by ``make derivative-bench`` at 0.833 and
+0.889 ns. Three cases that the first release left to a hang or to the model
+are checked since commit 99c60aa.
+
+Every header is held to the latency bound for a header held by conflicts,
+18 cycles from its accept, which the interface description states with its
+derivation (section The 8k-entry derivative). The bound applies while
+``res_ready`` has stayed high since the oldest header in flight was
+accepted, and a header that misses it is named with its tag. Over every run
+at both periods the longest held result took 15 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Results held to the bound
+     - Longest (cycles)
+   * - conflict, with its parts
+     - 21,663
+     - 15
+   * - core_reset
+     - 510
+     - 15
+   * - workload, store_peak, fabric_reset
+     - 2,100, 4,019, 3,156
+     - 14
+   * - fill, learn, config, ahb
+     - 6,043, 1,070, 3,260, 200
+     - 13
+   * - random (seeds 1 and 2), backpressure
+     - 704 to 710 of 1,764 and 1,818, 60 of 1,455
+     - 12
+
+The random and backpressure runs drop ``res_ready`` at random, so most of
+their headers are not held to the bound. With the router's busy flop ignored
+(``tests/cases/derivative_8k_busy_ignored.patch``) the conflict run now fails
+on this check, where it failed only by the watchdog before:
 
 .. code-block:: text
 
+   ERROR at cycle 4568: header with tag 04bf without a result 18 cycles after its accept, over the bound of 18 for a header held by conflicts
+
+The conflict run's ``flow_learn`` part offers one repeated window with all
+five classes every cycle, for each of the 16 places of its class 0 banks
+(bucket A in banks 0 to 3, bucket B in 4 to 7), beside 90 learn operations
+queued back to back. Inserts of new random keys alternate with deletes of
+the earlier ones, so that every operation writes a row. The rate is taken
+over 1,200 cycles after 100 of warm-up, in which 64 learn operations were
+answered at every place. The worst place (banks 3 and 7) carries 0.462
+headers per cycle, ``FIGURE flow_learn_mpps 554.0`` at 1.2 GHz, and the best
+0.484. The router model gives 555.6 Mpps for the worst single flow with the
+released learn mix and 550 Mpps when every operation writes
+(``model/results.rst``). Both lie under the 562.5 Mpps of random windows and
+above the 450 Mpps that the interface description accepts for a burst of
+one repeated window. The figure is printed, not held as a goal.
+
+A unit bench of the bank (``make derivative-bank-bench``,
+``tests/derivative_8k/bank_tb.sv``) loads rows into the SRAM model that hold
+one key in every subset of the four slots, five rows a subset, beside
+invalid copies of the key, entries one bit off in length or fingerprint and
+other keys, and then runs 20,000 random cycles of probes, learn reads and
+learn writes on rows drawn from a small key pool (1,762 accesses found the
+key in more than one slot). It checks a probe's hit, the lowest matching
+slot's handle, its sequence and class, and a learn read's valid bits, match
+flags and first handle, against the bench's own copy of each row. With the
+highest slot taken first (``tests/cases/derivative_8k_highest_slot_first.patch``)
+``make derivative-bank-bench-selftest`` sees it fail:
+
+.. code-block:: text
+
+   BENCH FAIL: probe of row 15 with its key in slots 0,1: result_handle 0x32c0b of slot 1, expected 0x3393b of slot 0 (1872 errors)
+
+``make derivative-bench-selftest`` still fails on each of its faults: the
+slot select off by one and the write's read skipped in the learn run, the
+router monitor's meeting count in the slots part, and the busy flop ignored
+and the resolver mutant in the conflict run.
+
+Recorded run
+------------
+
+``signoff run signoff/cid_matcher_8k.toml --record --out build/signoff_8k -j 8``
+at commit 99c60aa, on the build above (routed DEF MD5
+f5032eb58539cb69073bc02cf53b1a68), ended ``SIGNOFF PASS`` with 28 checks
+passed (frozen, antenna, rebuilt, levels, faults and record not applicable).
+It is the first run with the outline goal in the derivative's locked limits
+and with the bench above, and its figures were recorded by commit edaa698.
+The first recorded run, at commit 180b1be with the goal in the sign-off
+configuration and the bench of release 1.4, also passed with 28 checks and
+gave the same figures, so ``runs/signoff.csv`` changed only by the added
+``bench_flow_learn_mpps``.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed
    PASS  bench        16 of 16 items passed
    PASS  coverage     3 of 3 items passed
    PASS  mutants      2 of 2 items passed
@@ -143,7 +232,8 @@ passed (frozen, antenna, rebuilt, levels, faults and record not applicable):
    SIGNOFF PASS cid_matcher_8k: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The bench's workload gives 535.2 Mpps at its 1,125 MHz figure, 570.88 Mpps
-at 1.2 GHz (goal at least 562.5), with a learn share of 2.34% of bank cycles.
+at 1.2 GHz (goal at least 562.5), with a learn share of 2.34% of bank cycles,
+and the conflict run's ``flow_learn`` part 554 Mpps at 1.2 GHz.
 The fill run stored 6,043 entries at the first ``FULL``, against the capacity
 model's lowest of 5,663. The latency is 11 cycles. Mutants: 30 of 30 caught,
 20 of 20 in control logic. The die area goal holds at 59,256.9 um2 (at most
@@ -259,16 +349,19 @@ Not checked
 The spine's demand is an estimate from expected positions, not a count of
 routed wires per cut, and it was not compared with the routed layout beyond
 the global router's congestion report. Power and IR drop rest on the SRAM's
-typical-only view and on the 10.8 mW a SRAM of the limits. The worst single
-flow at five classes with learn back to back is 556 Mpps at 1.2 GHz in the
-router model (``model/results.rst``), under 562.5 Mpps but above the 450
-Mpps that the specification accepts at five classes; no bench run measures a
-single flow beside back-to-back learn at the derivative's rate. The bench
-catches the router's busy flop ignored only because the conflict run never
-reaches its row-write part (a hang ended by the watchdog), not on a result
-check. A probe that matches several slots of one row cannot be set up
-through the ports, so the lowest-slot order of hits is checked by the model
-alone. The scan chains are not reordered after the clock tree.
+typical-only view and on the 10.8 mW a SRAM of the limits. One repeated
+window at five classes beside back-to-back learn writes carries 554.0 Mpps
+at 1.2 GHz in the bench, under the 562.5 Mpps of random windows, and the
+bench's 16 places of the flow's banks are the only flows measured. The bound
+for a header held by conflicts is derived from the router's arbitration and
+the learn engine's spacing, and the bench meets it with 3 cycles to spare,
+but no bench run was built to reach it. Headers whose results wait for
+``res_ready`` are not held to a bound. The lowest-slot order is checked by the
+bank's unit bench on rows loaded into the SRAM model, never through the
+block's ports, and that bench never asserts ``clear_write`` or ``scan_en``
+and resets only at its start. Its self-test message names a slot of a higher
+handle, which a fault of the write-back can also give. The scan chains are
+not reordered after the clock tree.
 
 Commands
 --------
@@ -279,3 +372,4 @@ Commands
    make derivative-spine-demand derivative-path-groups derivative-cell-count
    signoff run signoff/cid_matcher_8k.toml --record --out build/signoff_8k -j 10
    make derivative-checks derivative-bench derivative-bench-selftest
+   make derivative-bank-bench derivative-bank-bench-selftest
