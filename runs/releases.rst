@@ -38,6 +38,52 @@ from the commit named beside it. Its runs compare their figures with
        of 6ffe47e, 93 minutes without error: the grade, A1, A0 and B0
        SIGNOFF PASS, B0 of the grade SIGNOFF OPEN on ``cell_area_um2``, and
        the project's own checks (see `grade_b0`_)
+   * - 1.4
+     - 971958e (tag ``v1.4``), built from fb4c555
+     - The five steppings of 1.3 as released, and the 8k-entry derivative
+     - ``make signoff SIGNOFF_FLAGS="--release -j 14"`` on a clean checkout
+       of fb4c555, 103 minutes without error: the grade, A1, the derivative,
+       A0 and B0 SIGNOFF PASS, B0 of the grade SIGNOFF OPEN on
+       ``cell_area_um2``, and the project's own checks (see
+       `derivative_8k`_)
+   * - 1.5
+     - The commit that adds this row (tag ``v1.5``), built from edaa698
+     - The six steppings of 1.4 as released, with the derivative's outline
+       in its locked limits and its bench's added checks
+     - ``make signoff SIGNOFF_FLAGS="--release -j 14"`` on a clean checkout
+       of edaa698, 126 minutes without error: the grade, A1, the derivative,
+       A0 and B0 SIGNOFF PASS, B0 of the grade SIGNOFF OPEN on
+       ``cell_area_um2``, and the project's own checks
+
+Release 1.5
+-----------
+
+Release 1.5 keeps the six steppings of release 1.4 and their layouts. The
+derivative's outline goal (``die_area_um2`` at most 59,257 um2) stands in its
+locked limits and no longer in its sign-off configuration. Its bench holds
+every header to the bound of 18 cycles for a header held by conflicts and
+measures one repeated window beside back-to-back learn writes (554 Mpps at
+1.2 GHz), and a unit bench of its bank checks the lowest-slot order of hits
+(``runs/derivative_8k.rst``). It was made from a clean checkout of commit
+edaa698 beside the lock: ``make signoff SIGNOFF_FLAGS="--release -j 14"``
+rebuilt the six steppings and wrote their views. The grade ``SIGNOFF PASS``
+(30 passed), A1 (30), the derivative (29, with its record compared), A0 (29)
+and B0 (30) ran as release runs. B0 of the grade ran without ``--release``,
+since its goal ``cell_area_um2`` is listed in ``signoff/pending``, and ended
+``SIGNOFF OPEN`` (29 passed) as recorded. Every own check of the six passed
+on the same build, and the check of the views passed on all six steppings
+(528 arcs each) with its self-test. The routed DEFs have the recorded MD5s:
+A0 68821b8c4f169491494aef930e172927, B0 a2388cab5401c8eead7681e8b731b69e,
+the grade fde3bed5e605e58791a5e7ff22d40299, A1
+35459ad9044ef2c6ebc3be521bb65317, B0 of the grade
+4bfab1bc459700323baa4520502f8589 and the derivative
+f5032eb58539cb69073bc02cf53b1a68. The run ended without error in 126
+minutes (7,543 s) on a machine that ran nothing else. The commits after
+edaa698 change only documents and run records.
+
+CI: on a clean clone of commit 99c60aa, with the derivative's bank unit
+bench and its self-test added, 36 passed and 0 failed in 16 minutes 9
+seconds at four threads, beside the derivative's recorded sign-off run.
 
 Release 1.4
 -----------
@@ -539,3 +585,4 @@ nothing else ran.
 .. _grade_spares: grade_spares.rst
 .. _a1_eco: a1_eco.rst
 .. _grade_b0: grade_b0.rst
+.. _derivative_8k: derivative_8k.rst
