@@ -1,7 +1,7 @@
 DERIVATIVE_BENCH_DIR = build/derivative_8k_bench
 DERIVATIVE_BENCH_PATCHES = $(DERIVATIVE_RTL_PATCHES) $(DERIVATIVE_TB_PATCHES)
 DERIVATIVE_BENCH_RUNS = python3 -c 'import json; print("\n".join(json.load(open("designs/cid_matcher_8k.json"))["bench"]["plusargs"]))'
-# more seeds than the design description's runs hold
+# more seeds than the design description's twelve runs may hold
 DERIVATIVE_BENCH_SEEDS = +test=random +seed=2,+test=store_peak +seed=2
 # The monitor is bound into the router, so it stays out of the bench that sign-off builds.
 DERIVATIVE_BENCH_MODELS = sim/fakeram7_256x256.v tests/derivative_8k/row_write_monitor.sv
