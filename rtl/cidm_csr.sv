@@ -39,9 +39,9 @@ module cidm_csr #(
     );
 
     // core status toward the fabric
-    // core_down is held 16 cycles past reset before the request is checked low. That
-    // outlasts one hclk period and both synchronizers, so a request raised just before
-    // the fabric saw core_down is always seen here, and never performed.
+    // core_down is held 16 cycles past reset before the request is checked low. With hclk at
+    // 200 MHz or more, that outlasts both synchronizers (two hclk and two clk edges), so a request
+    // raised just before the fabric saw core_down is always seen here, and never performed.
     logic [3:0] settle_count;
 
     always_ff @(posedge clk) begin

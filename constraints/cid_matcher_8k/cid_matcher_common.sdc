@@ -26,8 +26,12 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# the SRAM has a typical view only, so it carries a wider derate
+# The SRAM has a typical view only, so it carries a wider derate: 10% on its delays, and its setup
+# and hold checks raised by 10% (50 to 55 ps). -late scales the setup check and -early the hold
+# check, so both take 1.10.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x256]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram7_256x256]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram7_256x256]
 
 set_max_transition 90 [current_design]
