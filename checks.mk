@@ -121,7 +121,7 @@ check-slot-lef-selftest:
 # The timing views of every stepping that has them: each delay arc falls from SS to TT to FF, which
 # fails where a view was written with several corners loaded and the fast model took slow delays.
 VIEW_DIRS ?= build/$(DESIGN_NAME) $(B0_DIR) build/$(GRADE) $(A1_DIR) $(GRADE_B0_DIR) $(DERIVATIVE_DIR)
-.PHONY: check-views check-views-selftest
+.PHONY: check-views check-views-selftest clear-cycles
 check-views:
 	@status=0; for dir in $(VIEW_DIRS); do \
 	    echo "views of $$dir"; python3 scripts/check_view_corners.py $$dir/views || status=1; \
@@ -459,3 +459,13 @@ cell-count:
 	COUNT_DB=$(RESULTS_DIR)/$(COUNT_STAGE).odb THREADS=$(CHECK_THREADS) $(LAYOUT) scripts/cell_count.tcl \
 	    > $(RESULTS_DIR)/$(COUNT_STAGE)_cells.log 2>&1 || { tail -n 3 $(RESULTS_DIR)/$(COUNT_STAGE)_cells.log; exit 1; }
 	grep -E '^(standard cells|hold buffers|[A-Z0-9]+ +[0-9]+ cells)' $(RESULTS_DIR)/$(COUNT_STAGE)_cells.log
+
+# Cycle counts of the table clear at the ports, for the interface: ready after the core reset and
+# after a TABLE_CLEAR, with nothing in flight, a result waiting and a learn response waiting. A
+# measurement that prints FIGURE lines, not a check against a limit.
+clear-cycles:
+	@mkdir -p $(CHECKS_DIR)/clear_cycles
+	cd $(CHECKS_DIR)/clear_cycles && $(SIMULATE) --top cid_matcher_clear_cycles_tb \
+	    $(abspath sim/$(SRAM_MACRO).v tests/unit/ICGx1_ASAP7_75t_R.sv $(RTL_FILES) tests/unit/cid_matcher_clear_cycles_tb.sv) > run.log 2>&1
+	@grep '^FIGURE' $(CHECKS_DIR)/clear_cycles/run.log
+	@grep -q '^BENCH PASS' $(CHECKS_DIR)/clear_cycles/run.log || { tail -n 3 $(CHECKS_DIR)/clear_cycles/run.log; exit 1; }

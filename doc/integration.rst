@@ -166,7 +166,12 @@ crossing inside the block goes through a two-stage synchronizer or carries
 data held steady by a request and acknowledge handshake, so the chip needs no
 timing relation between them. Both clocks enter as they are, and no divided
 clock or clock phase crosses the boundary. ``clk`` must run while ``rst_n`` is
-low, and ``hclk`` while ``hresetn`` is low.
+low, and ``hclk`` while ``hresetn`` is low. In functional
+operation ``hclk`` must run at 200 MHz or more, the floor from which a core
+reset during a core-domain transfer never gives a change with an ERROR or an
+OKAY without a change ("Connection-ID matcher interface", section Resets).
+``hclk`` may start after ``clk``. The core runs without it, and the AHB slave
+is used only after a fabric reset given with ``hclk`` running.
 
 The chip's clock tree must balance the block's clock pins against the
 neighbours' flops by the latencies below. The sign-off figure is the mean
@@ -270,14 +275,16 @@ order. Neither resets the other domain.
      - Resets the whole core domain. Headers and learn requests in flight are
        dropped, results and responses not yet taken are lost, the counters,
        ``CLASS`` and ``CTRL`` return to 0. After the release the table clear
-       runs for about 260 cycles with ``hdr_ready`` and ``lrn_ready`` low.
+       runs with ``hdr_ready`` and ``lrn_ready`` low, until the 261st ``clk``
+       edge after the core reset ends.
      - The fabric domain. Accesses to fabric registers go on, and core-domain
        accesses answer ERROR while ``STATUS.CORE_DOWN`` is set.
    * - ``hresetn`` low
      - Resets the AHB slave. ``ahb_hreadyout`` stays high and ``ahb_hresp``
        low during the reset, and a transfer in the first cycle after the
        release is taken. The first core-domain transfer after it waits about
-       seven ``hclk`` cycles more.
+       seven ``hclk`` cycles more. A core-domain write that the reset cuts
+       short may or may not take effect.
      - The core domain, its table, counters and configuration
 
 ``rst_n`` may be asserted at any time without regard to ``clk``. It passes a

@@ -245,7 +245,9 @@ entry 0, bucket B entry 1, overflow store from entry 0 upwards. A learned key is
 with its length (see `Learn request`_), so when two enabled classes have the
 same length, only the lower one finds entries in the banks, and a header
 whose mask selects only the higher one finds only entries in the overflow
-store. The result reports the hit of the class with the greatest length.
+store. The one exception is at five classes: classes 0 and 4 share banks and
+rows, so a header that selects only class 4 also finds class 0's entries in
+the banks. The result reports the hit of the class with the greatest length.
 When two hitting classes have the same length, the lower class number is
 reported. The lengths, enables and offsets used for a header are those in
 force on the cycle in which the header was accepted.
@@ -261,8 +263,9 @@ Latency and rate
 
 Latency is counted from the clock edge on which a header is transferred to
 the edge on which its result is transferred. It is at most 11 cycles for a
-header whose probes meet no probe of another header and no learn access at
-the banks, while ``res_ready`` stays high. This includes, at five classes, a
+header whose probes, and those of every older header still in flight, meet no
+probe of another header and no learn access at the banks, while ``res_ready``
+stays high. This includes, at five classes, a
 header whose class 0 and class 4 probes share a bank. Each bank serves one
 probe a cycle, so such a header holds its two shared banks for two cycles.
 
@@ -270,8 +273,11 @@ With headers offered every cycle and learn requests offered back to back,
 the block must carry at least one header every two cycles (562.5 Mpps at
 1.125 GHz) at three or four classes, and one every 2.5 cycles (450 Mpps) at
 five. This holds for random windows and for a burst of one repeated window.
-The 1.2 GHz grade carries the same headers per cycle, and at five classes
-must reach 562.5 Mpps, 0.469 headers per cycle at 1.2 GHz.
+The counts are of the ``CLASSES`` parameter: the five-class block is held to
+the five-class figures whichever of its classes are enabled. The 1.2 GHz
+grade, A1 and B0 of the grade carry the same headers per cycle, and at five
+classes must reach 562.5 Mpps (0.469 headers per cycle at 1.2 GHz) for random
+windows and 450 Mpps for a burst of one repeated window.
 
 Storage
 -------
@@ -354,10 +360,10 @@ Learn response
      - See below
    * - 27:26
      - ``place``
-     - 0 bucket A, 1 bucket B, 2 overflow store, 3 none
+     - Of the entry written, updated or removed: 0 bucket A, 1 bucket B, 2 overflow store, 3 none
    * - 25:22
      - ``slot``
-     - Entry number within the bucket (0 or 1) or the overflow store (0 to 15), 0 with place 3
+     - Of the entry written, updated or removed: its number within the bucket (0 or 1) or the overflow store (0 to 15), 0 with place 3
    * - 21:18
      - reserved
      - 0
@@ -434,7 +440,7 @@ with a two-cycle ERROR response and has no effect.
      - read, write
      - core
      - 0
-     - Bit 0 ``TABLE_CLEAR``: write 1 to clear the table, reads 1 while a clear runs. Bit 1 ``COUNT_CLEAR``: write 1 to zero all counters (on A1 also ``STORE_PEAK``), reads 0.
+     - Bit 0 ``TABLE_CLEAR``: write 1 to clear the table, reads 1 while a clear runs, the one after a core reset included. A write of 1 while a clear runs joins that clear. Bit 1 ``COUNT_CLEAR``: write 1 to zero all counters (on A1 also ``STORE_PEAK``), reads 0.
    * - 0x010 + 4 *c*
      - ``CLASS`` *c*, *c* below ``CLASSES`` (0x010 to 0x020 at five classes)
      - read, write
@@ -464,7 +470,7 @@ with a two-cycle ERROR response and has no effect.
      - read
      - core
      - 0
-     - Inserts written into the overflow store
+     - New entries written into the overflow store
    * - 0x050
      - ``FAIL_COUNT``
      - read
@@ -509,7 +515,8 @@ handshake between the clocks, so such a transfer is extended by wait states
 it has 4 wait states, or 5 when its address phase falls in the last cycle of
 another core-domain transfer (the same with ``clk`` at 1.2 GHz), because a new request waits until the
 acknowledge of the previous one is seen low. These are the counts of the
-RTL, and in silicon a synchronizer that resolves late can add one. A counter
+RTL, and in silicon a synchronizer that resolves late can add one. At other
+clock ratios the number of wait states is free. A counter
 read returns the value at one core cycle during the transfer. While
 ``STATUS.CORE_DOWN`` is set, a transfer to a core-domain register answers
 ERROR without wait states for the handshake, and has no effect.
@@ -533,10 +540,16 @@ A write to ``CLASS`` *c* applies to every header and learn request accepted
 after the AHB transfer of the write completes. One accepted during the
 transfer's wait states may use either configuration. Headers already
 accepted keep the configuration that they were accepted with. A write of ``TABLE_CLEAR`` stops
-accepting headers and learn requests, lets every accepted header return its
-result and any learn operation its response, and then clears all rows and
-the overflow store. ``CTRL.TABLE_CLEAR`` reads 1 from the write, through
-the drain, until the clear ends, and ready returns when it ends.
+accepting headers and learn requests, waits until every accepted header's
+result has been made and the learn response has been taken, and then clears
+all rows and the overflow store. Results not yet taken stay valid through it.
+``CTRL.TABLE_CLEAR`` reads 1 from the write, through the drain, until the
+clear ends, and ready returns when it ends. ``hdr_ready`` and ``lrn_ready``
+are low for 263 cycles from the first cycle of a clear that waits for no
+result and no learn response. After a learn response that a clear waited for,
+the first transfer can be taken on the 262nd ``clk`` edge after the one that
+transfers the response, and after a core reset on the 261st ``clk`` edge after
+the reset ends.
 
 Resets
 ------
@@ -551,7 +564,7 @@ Resets
      - The whole core domain: headers and learn requests in flight are
        dropped, results and responses not yet taken are lost, counters,
        ``CLASS``, ``CTRL`` and on A1 ``STORE_PEAK`` return to 0. After the
-       release the table clear runs (about 260 cycles), during which
+       release the table clear runs (261 cycles, see `Registers`_), during which
        ``hdr_ready`` and ``lrn_ready`` stay low. The first transfer after ready rises is taken.
      - The fabric domain. AHB accesses to fabric registers go on.
        Core-domain accesses answer ERROR while ``STATUS.CORE_DOWN`` is set.
@@ -559,7 +572,8 @@ Resets
      - The AHB slave. ``ahb_hreadyout`` stays high and ``ahb_hresp`` low
        during the reset. A transfer whose address phase falls in the first
        cycle after ``hresetn`` rises is taken, a core-domain one with the
-       wait states of the settle count (see `Registers`_).
+       wait states of the settle count (see `Registers`_). A core-domain
+       write that the fabric reset cuts short may or may not take effect.
      - The core domain, its table, counters and configuration
 
 ``rst_n`` is taken through two synchronizing stages, so the core reset
@@ -569,12 +583,16 @@ stay low for at least two ``clk`` cycles. ``STATUS`` follows
 the core through a synchronizer that ``hresetn`` does not reset. ``hresetn`` must be
 synchronous to ``hclk``. ``STATUS.CORE_DOWN`` is set by the core reset and
 clears once the core has seen the handshake request low after the reset and
-at least 16 ``clk`` cycles have passed since the reset ended (this assumes
-that ``hclk`` runs at no less than 100 MHz while ``clk`` runs at 1.125 GHz or
-1.2 GHz, where 16 cycles are 14.2 or 13.3 ns),
-so that a core reset shorter than one ``hclk`` period during a core-domain
-transfer gives an ERROR response and no change, never a change with an
-ERROR or an OKAY without a change.
+at least 16 ``clk`` cycles have passed since the reset ended, so that a core
+reset shorter than one ``hclk`` period during a core-domain transfer gives an
+ERROR response and no change, never a change with an ERROR or an OKAY without
+a change. This holds with ``hclk`` at 200 MHz or more: the slave sees
+``CORE_DOWN`` through two ``hclk`` edges and the core sees the request through
+two ``clk`` edges, 11.7 ns at 200 MHz and 1.2 GHz, within the 17 ``clk``
+cycles (14.2 ns at 1.2 GHz) for which a two-cycle reset holds ``CORE_DOWN``.
+With no core-domain transfer under way, ``CORE_DOWN`` clears on the 16th
+``clk`` edge after the core reset ends, and a read of ``STATUS`` whose address
+phase is on the third rising ``hclk`` edge after that or later returns 0.
 
 Where requests meet
 -------------------
@@ -597,7 +615,8 @@ Where requests meet
    * - Two classes with the same length
      - Both are probed, and the lower class number is reported on a hit
    * - ``TABLE_CLEAR`` while headers or a learn operation are in flight
-     - They complete first, then the table is cleared
+     - Their results are made and the learn response is taken first, then
+       the table is cleared (see `Registers`_)
    * - An AHB transfer during a core-domain transfer's wait states
      - Not possible in AHB-Lite, since the bus is held
    * - A learn write to the overflow store during a read of ``STORE_USED`` or
@@ -656,10 +675,10 @@ bound and every register other than ``ID`` are unchanged. Its core clock is
      - The same, and a probe that waits for the second cycle of a learn
        write at its bank loses that cycle
    * - Rate at 1.2 GHz, five classes, learn back to back
-     - 562.5 Mpps (0.469 headers per cycle) on the grade, A1 and B0 of the
+     - 562.5 Mpps (0.469 headers per cycle) for random windows, and 450 Mpps
+       for a burst of one repeated window, on the grade, A1 and B0 of the
        grade
-     - 562.5 Mpps for random windows, and 450 Mpps for a burst of one
-       repeated window
+     - The same
 
 A class hits when one of the four entries of bucket A, one of the four of
 bucket B or an entry of the overflow store matches under rule 6 of `Lookup
