@@ -510,6 +510,15 @@ def main():
         free.discard(spare)
         return spare
 
+    def pair_far(point):
+        # the weak driver carries the wire to the first inverter, so on a listed net a nearer buffer
+        # wins when the free inverters lie beyond the tap reach
+        inverters = [distance(spares[n][1], point) for n in free if spares[n][0] in ('inv', 'nand', 'nor')]
+        buffers = [distance(spares[n][1], point) for n in free if spares[n][0] == 'buf']
+        if not inverters:
+            return True
+        return min(inverters) > args.tap_reach and buffers and min(buffers) < min(inverters)
+
     def inputs_of(spare):
         # an XOR inverts with its B input tied high
         if spares[spare][0] == 'xor':
@@ -520,17 +529,23 @@ def main():
 
     made = {}
 
+    def stem(net):
+        name = net if net.startswith('a1_') else 'a1_' + re.sub(r'\W', '_', net).strip('_')
+        return re.sub(r'_b\d+$', '', name)
+
     def buffer_net(net):
-        stem = net if net.startswith('a1_') else 'a1_' + re.sub(r'\W', '_', net).strip('_')
-        stem = re.sub(r'_b\d+$', '', stem)
-        made[stem] = made.get(stem, 0) + 1
-        return f'{stem}_b{made[stem]}'
+        name = stem(net)
+        made[name] = made.get(name, 0) + 1
+        return f'{name}_b{made[name]}'
 
     forced = set()
     if args.force:
         forced = set(line.split('#')[0].strip() for line in open(args.force)) - {''}
+    # a listed copy that a pair of inverters drove sends its whole net's far loads through buffers
+    forced_stems = {stem(net) for net in forced}
+    # listed nets come first, so that they take the buffers nearest to them
     work = sorted((n for n in pin_list if not re.match(r'spare_g\d+_(high|low)$', n)),
-                  key=lambda n: (n in forced, n not in register_nets, n not in nets, n))
+                  key=lambda n: (n not in forced, n not in register_nets, n not in nets, n))
     while work:
         net = work.pop(0)
         loads = [p for p in pin_list[net] if not p[3]]
@@ -560,7 +575,7 @@ def main():
                 # a weak driver of the base takes its new loads through a buffer at its nearest pin
                 centre = (sum(p[2][0] for p in loads) / len(loads), sum(p[2][1] for p in loads) / len(loads))
                 tap = min(base, key=lambda q: distance(q, centre))
-                if load(tap, loads) <= args.gate_load:
+                if load(tap, loads) <= args.gate_load and not (stem(net) in forced_stems and pair_far(tap)):
                     # loads near the tap take two spare inverters, which leaves the drive-4 buffers
                     # for long nets
                     first = nearest_inverter(tap)
@@ -593,7 +608,8 @@ def main():
             far = [p for p in far if p not in cluster]
             target = (sum(p[2][0] for p in cluster) / len(cluster), sum(p[2][1] for p in cluster) / len(cluster))
             outside = not driver and drivers[net][0] == 'PIN'
-            if distance(source, target) <= args.reach + 10 and len(cluster) <= 3 and not outside:
+            if distance(source, target) <= args.reach + 10 and len(cluster) <= 3 and not outside \
+                    and stem(net) not in forced_stems:
                 # a few loads just past the reach take two spare inverters at the source
                 for p in cluster:
                     pin_list[net].remove(p)
