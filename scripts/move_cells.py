@@ -3,7 +3,7 @@ import argparse
 import re
 import sys
 
-PLACED = re.compile(r"^(\s*-\s+\S+\s+(\S+)\s+\+ PLACED \( )(-?\d+)( -?\d+ \).*)$")
+PLACED = re.compile(r"^(\s*-\s+\S+\s+(\S+)\s+(?:\+ SOURCE \S+\s+)?\+ PLACED \( )(-?\d+)( -?\d+ \).*)$")
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP", "fakeram")
 
 
