@@ -158,15 +158,16 @@ equiv-a1-base:
 	if [ $$status -eq 0 ]; then echo "PASS equiv-a1-base: $(A1_ROUTED_NETLIST) equal to the grade's final netlist but for the cut registers"; \
 	else echo "FAIL equiv-a1-base: exit $$status, see $(A1_CHECKS_DIR)/equiv_base/run.log"; exit 1; fi
 
-# the same gate swap as in equiv-selftest, here in the cut copy of A1's netlist
+# In the cut copy of A1's netlist an AND-OR gate that feeds a learn response flop becomes an
+# OR-AND, since the grade's routed netlist has no AND2 on those flops' data inputs.
 equiv-a1-base-selftest:
 	$(call equiv_a1_run,equiv_base_broken,300)
 	python3 scripts/break_netlist.py $(A1_CHECKS_DIR)/equiv_base_broken/in/a1.v $(A1_CHECKS_DIR)/equiv_base_broken/in/a1.v \
-	    --swap AND2x2_ASAP7_75t_R OR2x2_ASAP7_75t_R --feeding 'u_learn\.response'
+	    --swap AO22x1_ASAP7_75t_R OA22x2_ASAP7_75t_R --feeding 'u_learn\.response'
 	@cd $$(realpath $(A1_CHECKS_DIR)/equiv_base_broken) && status=0 && { $(EQUIV) job.yaml > run.log 2>&1 || status=$$?; }; \
 	tail -n 1 run.log; \
-	if [ $$status -eq 1 ]; then echo "PASS equiv-a1-base finds the difference of an OR for an AND"; \
-	else echo "FAIL equiv-a1-base gave exit $$status on a netlist with an OR for an AND"; exit 1; fi
+	if [ $$status -eq 1 ]; then echo "PASS equiv-a1-base finds the difference of an OR-AND for an AND-OR"; \
+	else echo "FAIL equiv-a1-base gave exit $$status on a netlist with an OR-AND for an AND-OR"; exit 1; fi
 
 # A1's masks against the grade's, layer by layer on the flattened GDS. Only metal and via layers from
 # M1 and V1 up may differ, because the cells and every layer below them stay on the base masks.
