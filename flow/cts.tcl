@@ -44,6 +44,7 @@ if {[info exists ::env(SRAM_GATE_NETS_KEPT)]} {
 # launch registers' chain gives. A level may clock each gate from the tree so many levels above its
 # leaf buffer, which takes about one buffer's delay per level out of the SRAM branch.
 if {[info exists ::env(SRAM_GATE_TAP_UP)]} {
+    set tapped {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $::env(SRAM_MACRO)} continue
         foreach pin [[[$inst findITerm clk] getNet] getITerms] {
@@ -58,6 +59,16 @@ if {[info exists ::env(SRAM_GATE_TAP_UP)]} {
                 $gate_clock connect $upper
             }
             puts "[[$pin getInst] getName] clocked from [$upper getName]"
+            dict set tapped [$upper getName] $upper
+        }
+    }
+    # The gates' clock pins are far from the branch that they join, so a level may size up its driver.
+    if {[info exists ::env(SRAM_GATE_TAP_DRIVER)]} {
+        foreach upper [dict values $tapped] {
+            set driver [$upper getFirstOutput]
+            if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} continue
+            [$driver getInst] swapMaster [[ord::get_db] findMaster $::env(SRAM_GATE_TAP_DRIVER)]
+            puts "[[$driver getInst] getName] sized to $::env(SRAM_GATE_TAP_DRIVER)"
         }
     }
 }
