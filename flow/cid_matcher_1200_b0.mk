@@ -16,9 +16,9 @@ PLACE_SCRIPTS = flow/scan_enable_tree.tcl
 # the grade's two buffers and stay within the port registers' skew bound.
 export SRAM_GATE_CELL = ICGx4_ASAP7_75t_L
 export SRAM_GATE_TAP_UP = 1
-# Three gates may join one branch 60 um from its buffer, which left their clock pins at 94 ps
-# at SS, so the branch's buffer is sized up.
-export SRAM_GATE_TAP_DRIVER = BUFx24_ASAP7_75t_L
+# Three gates may join one branch some 60 um from its buffer, which left their clock pins at 94 ps
+# at SS, so gates that share a branch get a buffer of their own beside its buffer.
+export SRAM_GATE_TAP_DRIVER = BUFx12f_ASAP7_75t_L
 SRAM_GATES = 8
 
 # repair after the tree and after global routing

@@ -59,16 +59,26 @@ if {[info exists ::env(SRAM_GATE_TAP_UP)]} {
                 $gate_clock connect $upper
             }
             puts "[[$pin getInst] getName] clocked from [$upper getName]"
-            dict set tapped [$upper getName] $upper
+            dict lappend tapped [$upper getName] $gate_clock
         }
     }
-    # The gates' clock pins are far from the branch that they join, so a level may size up its driver.
+    # Where several gates join one branch, their clock pins lie far apart and load its buffer, so a
+    # level may give them a buffer of their own beside it, fed from the same net.
     if {[info exists ::env(SRAM_GATE_TAP_DRIVER)]} {
-        foreach upper [dict values $tapped] {
-            set driver [$upper getFirstOutput]
+        set dbu [$block getDefUnits]
+        dict for {name pins} $tapped {
+            if {[llength $pins] < 2} continue
+            set driver [[[lindex $pins 0] getNet] getFirstOutput]
             if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} continue
-            [$driver getInst] swapMaster [[ord::get_db] findMaster $::env(SRAM_GATE_TAP_DRIVER)]
-            puts "[[$driver getInst] getName] sized to $::env(SRAM_GATE_TAP_DRIVER)"
+            set source [[[$driver getInst] findITerm A] getNet]
+            lassign [[$driver getInst] getLocation] x y
+            insert_buffer -buffer_cell $::env(SRAM_GATE_TAP_DRIVER) -load_pins [lmap pin $pins { sta::db_to_sta_pin $pin }] \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name sram_gate_clkbuf -net_name sram_gate_clk
+            set buffer [[[[lindex $pins 0] getNet] getFirstOutput] getInst]
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect $source
+            puts "[llength $pins] gates of $name clocked through [$buffer getName] from [$source getName]"
         }
     }
 }
