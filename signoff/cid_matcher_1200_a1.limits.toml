@@ -22,7 +22,7 @@ max = 0
 #   tie nets of the spare groups whose inputs change: at most 2 a group, about 35 groups, 70
 #   held nets released where held wires shut in a spare pin or left a router violation: up to
 #     3 rounds of about 30, 90
-# 250 + 70 + 90 = 410. The run of the recorded layout routed 318 (260 changed, 58 released).
+# 250 + 70 + 90 = 410. The recorded layout routed 272, all of them changed nets, none released.
 [[goal]]
 figure = "nets_rerouted"
 max = 410

@@ -1,8 +1,3 @@
-// Cycle counts of the table clear at the ports: ready after the core reset, and ready after a
-// TABLE_CLEAR with nothing in flight, with a result waiting for res_ready (which must stay valid
-// and unchanged) and with a learn response waiting for lrsp_ready. Edges are rising clk edges; a level is sampled 3 ns after the
-// falling edge before the rising edge that it counts at. Prints FIGURE lines and ends with
-// BENCH PASS, or BENCH FAIL if a count is not seen within 2,000 cycles.
 module cid_matcher_clear_cycles_tb;
 
   parameter int CLASSES = 5;
@@ -116,7 +111,6 @@ module cid_matcher_clear_cycles_tb;
   endtask
 
   // the edge count at which a condition is first true, sampled before that edge
-  int ready_edge;
   task automatic wait_ready(input bit level, output int edge_count);
     int waited = 0;
     forever begin
