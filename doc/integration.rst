@@ -19,20 +19,25 @@ interface".
 Source of the figures
 ---------------------
 
-Every figure of A0 in these notes comes from one build of commit 859ec5e.
-A clean checkout of that commit was built to GDS and its views, and the whole
-sign-off run recorded on it passed with 28 checks (``SIGNOFF PASS``, figures
-in ``runs/signoff.csv``). The run record "A0 at five length classes", section
-"Recorded sign-off run", describes it. Slack, clock arrival, port register
-skew, power and IR drop are taken from that run's report. The clock tree
-paths are read from the Liberty views of the same build, and the pins and
-supply straps from its LEF view. The scan figures come from the project's
-scan checks on the same build (see `Scan runs`_).
+Every figure of a layout, view or sign-off run in these notes comes from a
+clean clone of commit 5dbb015, on which ``make signoff SIGNOFF_FLAGS="--record
+-j 14"`` built all six steppings and their views and recorded the whole
+sign-off run of each (figures in ``runs/signoff.csv``), except those of B0 of
+the 1.2 GHz grade, which come from its recorded sign-off run on a clean clone
+of commit e8d611c. The run record "SRAM setup and hold at 55 ps" describes
+both. A0 (28 checks), B0 (29), the grade (29), A1 (29) and the 8k-entry
+derivative (28) give ``SIGNOFF PASS``, and B0 of the grade
+``SIGNOFF OPEN`` (28), open only on its area goal.
+Slack, clock arrival, port register skew, power
+and IR drop are taken from the sign-off reports. The clock tree paths are read
+from the Liberty views of the same build, and the pins and supply straps from
+its LEF view. The scan figures come from the project's scan checks on the same
+build (see `Scan runs`_).
 
 Ports by edge
 -------------
 
-.. list-table:: Pins, 859ec5e, LEF view of the routed A0
+.. list-table:: Pins, 5dbb015, LEF view of the routed A0
    :header-rows: 1
 
    * - Edge
@@ -79,7 +84,7 @@ with them. Each is the share of the cycle left to the outside, counted from
 the mean clock arrival at the block's port registers (see `Clocks`_). The
 reverse signal of a handshake takes the budget of its interface.
 
-.. list-table:: Port delays, constraints/func.sdc at 859ec5e
+.. list-table:: Port delays, constraints/func.sdc at 5dbb015
    :header-rows: 1
 
    * - Interface
@@ -123,7 +128,7 @@ every input, clocks included, with a ``BUFx2_ASAP7_75t_R`` and loads every
 output with 4 fF. The port registers of each clock lie close to their mean
 arrival, so one latency per clock describes them.
 
-.. list-table:: Port register skew at SS, 859ec5e, recorded sign-off run
+.. list-table:: Port register skew at SS, 5dbb015, recorded sign-off run
    :header-rows: 1
 
    * - Clock
@@ -132,7 +137,7 @@ arrival, so one latency per clock describes them.
      - Bound
    * - ``clk``
      - 594
-     - 14.2 ps
+     - 12.1 ps
      - 44.5 ps
    * - ``hclk``
      - 52
@@ -142,7 +147,7 @@ arrival, so one latency per clock describes them.
 Clocks
 ------
 
-.. list-table:: Clocks, constraints/func.sdc at 859ec5e, and B0 hold from eco/func.sdc
+.. list-table:: Clocks, constraints/func.sdc at 5dbb015, and B0 hold from eco/func.sdc
    :header-rows: 1
 
    * - Clock
@@ -179,7 +184,7 @@ arrival at the registers and counts the input buffer of the block's own
 sign-off. The Liberty figures are the shortest and longest clock tree paths of
 the timing views, from the pin with a 0 ps transition, for a rising edge.
 
-.. list-table:: Clock latency, 859ec5e, recorded sign-off run and the Liberty views of the same build
+.. list-table:: Clock latency, 5dbb015, recorded sign-off run and the Liberty views of the same build
    :header-rows: 1
 
    * - Clock
@@ -188,33 +193,33 @@ the timing views, from the pin with a 0 ps transition, for a rising edge.
      - Liberty clock tree path, shortest and longest
    * - ``clk``
      - SS
-     - 258.4 ps
-     - 210.9 ps, 283.8 ps
+     - 258.3 ps
+     - 222.5 ps, 291.9 ps
    * - ``clk``
      - TT
-     - 190.8 ps
-     - 158.5 ps, 210.7 ps
+     - 189.9 ps
+     - 164.8 ps, 216.1 ps
    * - ``clk``
      - FF
-     - 153.1 ps
-     - 129.3 ps, 169.9 ps
+     - 151.9 ps
+     - 132.3 ps, 174.2 ps
    * - ``hclk``
      - SS
-     - 74.0 ps
-     - 43.2 ps, 46.3 ps
+     - 73.5 ps
+     - 44.7 ps, 48.0 ps
    * - ``hclk``
      - TT
-     - 52.2 ps
-     - 33.0 ps, 35.3 ps
+     - 52.1 ps
+     - 34.4 ps, 37.0 ps
    * - ``hclk``
      - FF
-     - 40.3 ps
-     - 27.3 ps, 29.2 ps
+     - 40.4 ps
+     - 28.6 ps, 30.7 ps
 
 Constraints by mode
 ~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Modes, constraints/ at 859ec5e
+.. list-table:: Modes, constraints/ at 5dbb015
    :header-rows: 1
 
    * - Mode
@@ -235,9 +240,12 @@ In both modes a path between the two clocks is bounded to one core period
 steady by the handshake. ``rst_n`` is bounded in the same way, because it is
 asserted without regard to ``clk`` and its only load is the reset
 synchronizer. Both modes are met at SS (0.63 V, 100 C) for setup and at SS
-and FF for hold, with 5% OCV and a 10% derate on the SRAMs.
+and FF for hold, with 5% OCV and a 10% derate on the SRAMs, which covers their
+delays and their setup and hold checks (55 ps). The SRAM has only a
+typical-corner view, so the slack of the paths into and out of the SRAMs is
+an estimate.
 
-.. list-table:: Slack, 859ec5e, recorded sign-off run
+.. list-table:: Slack, 5dbb015, recorded sign-off run
    :header-rows: 1
 
    * - Mode
@@ -245,19 +253,19 @@ and FF for hold, with 5% OCV and a 10% derate on the SRAMs.
      - Hold, FF
      - Hold, SS
    * - ``func``
-     - +48.9 ps
-     - +9.5 ps
-     - +24.5 ps
+     - +23.0 ps
+     - +5.6 ps
+     - +19.3 ps
    * - ``scan_shift``
-     - +602.9 ps
-     - +9.5 ps
-     - +24.5 ps
+     - +606.5 ps
+     - +5.6 ps
+     - +19.3 ps
 
-The worst setup path at SS runs from ``u_input.header_window`` into the first
-stage of the hash unit, and the worst hold path at FF from
-``u_resolver.arrived_handle`` into the scan input of ``u_router.write_data``,
-both between registers inside the block. The worst path to an output port
-leaves +108.3 ps of setup at SS and +59.4 ps of hold at FF.
+The worst setup path at SS runs from ``u_hash.out_probe`` into
+``u_router.request_fingerprint``, between registers inside the block. The
+worst hold path at FF runs from the input ``hdr_data[20]``, with its minimum
+input delay of 0, into ``u_input.header_mask``. The worst path to an output
+port leaves +66.6 ps of setup at SS and +60.2 ps of hold at FF.
 
 Resets
 ------
@@ -349,27 +357,28 @@ Power
 -----
 
 The supply pins are the straps of the block's grid, four on M9 and twenty on
-M8 for each of ``VDD`` and ``VSS``, over the whole outline (859ec5e, LEF
+M8 for each of ``VDD`` and ``VSS``, over the whole outline (5dbb015, LEF
 view). Signal routing inside the block uses M2 to M7.
 
 Static IR drop inside the block is held to 3% of 0.63 V on each rail (18.9
 mV), counted from the M9 straps with ideal supplies. The drops of the levels
 add, so the chip's grid must deliver the straps within the chip's own budget
 less the block's share. The SRAMs are taken at 5 mW each, and their figures
-rest on the SRAM's typical-only view, so the drops below are estimates.
+rest on the SRAM's typical-only view, so the power and the drops below are
+estimates.
 
-.. list-table:: Power and IR drop, 859ec5e, recorded sign-off run
+.. list-table:: Power and IR drop, 5dbb015, recorded sign-off run
    :header-rows: 1
 
    * - Figure
      - Value
    * - Power, sustained workload (``+test=workload``) at TT
-     - 84.6 mW, of which 66.2 mW in the SRAMs
+     - 84.4 mW, of which 66.2 mW in the SRAMs
    * - IR drop on ``VDD``
-     - 6.38 mV (0.91% of the 0.70 V that the sign-off takes), at the clock
-       buffer ``clkbuf_leaf_0_clk`` beside the SRAM of bank 1
+     - 5.18 mV (0.74% of the 0.70 V that the sign-off takes), at the SRAM of
+       bank 4 (``u_bank[4].u_controller.u_sram.u_macro``)
    * - IR drop on ``VSS``
-     - 6.31 mV (0.90%), at the same buffer
+     - 6.24 mV (0.89%), at the same SRAM
 
 Test
 ----
@@ -384,7 +393,7 @@ reset synchronizer's second stage, which is on a chain.
 Each chain runs from ``scan_in[n]`` to ``scan_out[n]`` and lies within one
 clock domain. A load takes as many shift cycles as the longest chain, 398.
 
-.. list-table:: Scan chains, 859ec5e, routed netlist, ``make check-capture``
+.. list-table:: Scan chains, 5dbb015, routed netlist, ``make check-capture``
    :header-rows: 1
 
    * - Chains
@@ -444,7 +453,7 @@ The first stage of every synchronizer is left off the chains, so that no chain
 passes through a flop that samples another domain or ``rst_n``. Each is seen
 through its second stage in capture.
 
-.. list-table:: Flops off the chains, ``make list-unscanned`` on 859ec5e, routed
+.. list-table:: Flops off the chains, ``make list-unscanned`` on 5dbb015, routed
    :header-rows: 1
 
    * - Instance
@@ -488,7 +497,7 @@ the three clock-domain synchronizers, the core status, handshake, counter and
 class registers beside them, every fabric flop, and every flop of the domain
 that is not clocked.
 
-.. list-table:: Scan runs on the build of 859ec5e
+.. list-table:: Scan runs on the build of 5dbb015
    :header-rows: 1
 
    * - Command
@@ -545,32 +554,32 @@ places or connects.
 A floorplan made with A0's LEF therefore serves B0. The timing views,
 netlist and parasitics differ, so a chip built with B0 must be timed with
 B0's views. The results elsewhere in these notes are A0's. B0's recorded
-sign-off run (a clean checkout of commit 3230dac, SIGNOFF PASS) gives:
+sign-off run on the same build (SIGNOFF PASS) gives:
 
-.. list-table:: B0 against A0, recorded sign-off runs of 3230dac and 859ec5e
+.. list-table:: B0 against A0, recorded sign-off runs of 5dbb015 (power and IR drop are estimates)
    :header-rows: 1
 
    * - Figure
      - A0
      - B0
    * - Setup slack at SS
-     - +48.9 ps
-     - +48.9 ps
+     - +23.0 ps
+     - +22.8 ps
    * - Hold slack at FF, with the stepping's own uncertainty
-     - +9.5 ps (5 ps)
-     - +4.5 ps (10 ps)
+     - +5.6 ps (5 ps)
+     - +2.3 ps (10 ps)
    * - Worst transition on data nets at SS
-     - 89.6 ps
-     - 84.7 ps
+     - 115.0 ps
+     - 84.8 ps
    * - Standard cells changed against A0
      -
-     - 10 added, 2 resized, 0 moved (0.018%)
+     - 20 added, 3 resized, 0 moved (0.033%)
    * - Clock latency at the registers (mean at SS), port register skew
-     - 258.4 ps, 14.2 ps
-     - 258.4 ps, 14.2 ps
+     - 258.3 ps, 12.1 ps
+     - 258.3 ps, 12.1 ps
    * - Power, static IR drop
-     - 84.6 mW, 0.91%
-     - 84.6 mW, 0.91%
+     - 84.4 mW, 0.89%
+     - 84.4 mW, 0.89%
 
 The 1.2 GHz grade
 -----------------
@@ -614,38 +623,38 @@ chip that uses the grade must be timed with them.
      - ``build/cid_matcher/``
      - ``build/cid_matcher_1200/``, written by ``make grade-views``
 
-Every figure of the grade below comes from the whole sign-off run recorded on
-a clean checkout of commit ac8a229 (``SIGNOFF PASS``, 28 checks, figures in
-``runs/signoff.csv``), and the SRAM clock advance from ``make
-grade-check-clocks`` on the same build.
+Every figure of the grade below comes from its whole sign-off run recorded on
+the build of commit 5dbb015 (``SIGNOFF PASS``, 29 checks, figures in
+``runs/signoff.csv``), and the SRAM clock advance from the grade's clock check
+(``make grade-check-clocks``) on the same build.
 
-.. list-table:: The grade against A0, recorded sign-off runs of ac8a229 and 859ec5e
+.. list-table:: The grade against A0, recorded sign-off runs of 5dbb015 (power and IR drop are estimates)
    :header-rows: 1
 
    * - Figure
      - A0
      - 1.2 GHz grade
    * - Setup slack at SS
-     - +48.9 ps
-     - +29.5 ps
+     - +23.0 ps
+     - +25.6 ps
    * - Hold slack at FF, with the design's own uncertainty
-     - +9.5 ps (5 ps)
-     - +6.2 ps (10 ps)
-   * - Worst transition on data nets at SS
-     - 89.6 ps
-     - 80.0 ps
+     - +5.6 ps (5 ps)
+     - +8.7 ps (10 ps)
+   * - Worst transition at SS
+     - 115.0 ps, on a data net
+     - 73.8 ps, on a gated clock net
    * - Clock latency at the registers (mean at SS), port register skew
-     - 258.4 ps, 14.2 ps
-     - 269.9 ps, 9.8 ps
+     - 258.3 ps, 12.1 ps
+     - 260.5 ps, 36.2 ps
    * - SRAM clock pins ahead of their launch registers
-     - 18.5 to 28.4 ps at FF, 43.4 to 64.6 ps at SS
-     - 21.0 to 23.1 ps at FF, 46.3 to 55.5 ps at SS
+     - 22.0 to 25.0 ps at FF, 46.6 to 55.3 ps at SS
+     - 18.1 to 23.2 ps at FF, 44.1 to 53.4 ps at SS
    * - Standard cells, SLVT share
-     - 68,284, 8.7%
-     - 74,463, 9.7%
+     - 69,093, 7.9%
+     - 76,835, 11.4%
    * - Power, static IR drop
-     - 84.6 mW, 0.91%
-     - 90.6 mW, 0.97% with 5.4 mW taken for each SRAM
+     - 84.4 mW, 0.89%
+     - 91.1 mW, 0.97% with 5.4 mW taken for each SRAM
    * - Rate at five classes
      - 545.6 Mpps
      - 582.0 Mpps (0.485 headers per cycle)
@@ -661,11 +670,12 @@ outline, the SRAM places and every pin's place, layer and order are those of
 A0 and the grade, and a floorplan made with A0's LEF serves it. Its timing
 views, netlist, parasitics and GDS are its own, built in
 ``build/cid_matcher_1200_b0/``, and a chip that uses it must be timed with
-them. Its recorded sign-off run (commit 1a1338c, layout of commit f771d44)
-meets every limit of the grade but leaves its own area goal open, so it is
-not signed off (see the README). The power that the chip's budget needs
-is that over the sustained traffic, which the project's own run gives as an
-estimate, since the SRAM has a typical view only:
+them. Its recorded sign-off run (commit e8d611c) meets every limit of the
+grade and leaves its own area goal open, so it is not signed off (see the
+README). The grade's figures below come from the build of commit 5dbb015.
+The power that the chip's budget needs is that over the sustained traffic,
+which the project's own run (``make breakdown-power`` on the same builds)
+gives as an estimate, since the SRAM has a typical view only:
 
 .. list-table::
    :header-rows: 1
@@ -674,11 +684,11 @@ estimate, since the SRAM has a typical view only:
      - Grade with spares
      - B0 of the grade
    * - Whole workload run, as the sign-off measures it
-     - 90.7 mW
-     - 71.5 mW
+     - 91.1 mW
+     - 72.9 mW
    * - Sustained traffic alone, 0.49 headers a cycle at 1.2 GHz
-     - 99.9 mW
-     - 87.5 mW
+     - 100.1 mW
+     - 88.7 mW
    * - Static IR drop
      - 0.97%
      - 0.70%
@@ -720,7 +730,9 @@ SRAM's clock is enabled by the bank's own access register, which also drives
 the SRAM's ``ce_in``, and the read data held between accesses is never used.
 The design keeps the SRAM clock ahead of the registers that launch into the
 SRAM within the same bounds as the grade (see "Connection-ID matcher plan",
-section B0 of the 1.2 GHz grade).
+section B0 of the 1.2 GHz grade). The project's clock check on the build of
+e8d611c reads the SRAM clocks 20.1 to 36.9 ps ahead at FF and 54.3 to
+73.1 ps ahead at SS.
 
 The test modes and the tester sequence are those of the other steppings (see
 `Test`_). The gates take ``scan_en`` as their test enable, so every SRAM is
@@ -767,10 +779,9 @@ of it, and two SRAM columns of 33.25 um would leave a spine of 20 um. Its
 outline follows the specification's floorplan rules, an aspect ratio of 5:1
 and a starting utilization of 50% of its synthesized cells, spare groups and
 SRAMs ("Connection-ID matcher plan", section Floorplan of the derivative). The
-outline and the places above are those of the floorplan script on the
-derivative's synthesized netlist. They stay provisional until the recorded
-sign-off run, whose LEF view gives the exact pin and strap shapes, and the
-outline is then held as a goal of the block's sign-off.
+outline and the places above are read from the derivative's layout and LEF
+view on the build of 5dbb015, and the outline is held as a goal of the
+block's sign-off.
 
 .. list-table:: Pins of the derivative by edge
    :header-rows: 1
@@ -784,24 +795,24 @@ outline is then held as a goal of the block's sign-off.
      - Header source
      - ``clk``, ``rst_n``, ``hdr_valid``, ``hdr_data[191:0]``, ``hdr_ready``
      - 196
-     - M4, within y 171.4 to 372.7 um
+     - M4, y 171.5 to 272.9 um
    * - East
      - Result sink
      - ``res_valid``, ``res_data[39:0]``, ``res_ready``
      - 42
-     - M4, within y 171.4 to 372.7 um
+     - M4, y 218.4 to 259.3 um
    * - North
      - Handshake tracker
      - ``lrn_valid``, ``lrn_data[191:0]``, ``lrn_ready``, ``lrsp_valid``,
        ``lrsp_data[31:0]``, ``lrsp_ready``
      - 228
-     - M5, within x 35.25 to 73.60 um
+     - M5, x 35.3 to 73.6 um
    * - South
      - Fabric, port statistics block and chip test controller
      - ``hclk``, ``hresetn``, ``ahb_*``, ``scan_en``, ``test_mode``,
        ``scan_in``, ``scan_out``
      - 138
-     - M5, within the spine
+     - M5, x 33.3 to 73.6 um
 
 The clocks, modes, port budgets in ps, hold uncertainty and transition limit
 are those of the 1.2 GHz grade, with the constraints in
@@ -811,9 +822,10 @@ be timed with them. The test modes and the tester sequence are those of the
 other steppings.
 
 For the chip's IR drop budget each SRAM is taken at 10.8 mW at 1.2 GHz, 86.4
-mW for the eight, against the block's own 3% on each rail. The derivative has
-no recorded power or IR figure yet. Its SRAM figures rest on the kit's
-typical-only views and are estimates.
+mW for the eight, against the block's own 3% on each rail. Its recorded
+sign-off run on the build of 5dbb015 gives 112.1 mW over the workload at TT
+and a static IR drop of 0.84%. These figures rest on the kit's typical-only
+SRAM views and are estimates.
 
 Software reads revision 3 in ``ID`` bits 7:0. The registers are A1's, so one
 driver serves the derivative, and the learn response's ``slot`` field runs
@@ -836,9 +848,9 @@ Each Liberty corner is written in a session of its own, from constraints
 without the input driving cell, which would otherwise count into every arc.
 With several corners loaded, the fast model would take the slow corner's
 clock-to-output delays and hide hold misses at the chip, so every build of
-the views, and ``make check-views`` for all four steppings, checks that each
-delay arc falls from SS to TT to FF. On the views of release 1.2 each model
-has 528 delay arcs, and the FF delay is 0.49 to 0.65 of the SS one.
+the views, and ``make check-views`` for all six steppings, checks that each
+delay arc falls from SS to TT to FF. On the views of the build of 5dbb015
+each model has 528 delay arcs, and the FF delay is 0.49 to 0.64 of the SS one.
 
 .. list-table::
    :header-rows: 1
@@ -863,8 +875,8 @@ has 528 delay arcs, and the FF delay is 0.49 to 0.65 of the SS one.
 
 Setup at the chip is checked with the SS view and hold with the SS and FF
 views. The
-SRAM paths in the Liberty views rest on the SRAM's typical-only view, derated
-by 10%, and are estimates.
+SRAM paths in the Liberty views rest on the SRAM's typical-only view, with
+its delays and checks derated by 10%, and are estimates.
 
 Known limitations
 -----------------

@@ -581,8 +581,9 @@ address-phase flops in reset on that cycle while the master's address phase
 completes.
 
 After every core reset each bank controller writes zeros to all 256 rows, the
-eight banks in parallel, and the overflow store is cleared. The clear takes
-about 260 cycles, during which the header and learn ports stay not ready.
+eight banks in parallel, and the overflow store is cleared. The header and
+learn ports stay not ready through the clear, until the 261st cycle after the
+core reset ends ("Connection-ID matcher interface", section Registers).
 Without the clear, gate simulation's all-ones start would make every bucket
 hold two valid entries. ``CTRL.TABLE_CLEAR`` runs the same clear without a
 reset, after the block has drained.
@@ -640,36 +641,43 @@ A0's repair margins are set from B0's limits rather than A0's own.
 
    * - Margin
      - Choice in A0
-     - Measured on the routed A0 (859ec5e)
+     - Measured on the routed A0 (5dbb015)
    * - Hold
      - Repair to 10 ps above A0's 5 ps uncertainty, so that B0's extra 5 ps
        leaves every endpoint at about +5 ps
-     - +10.3 ps at FF by the flow's timing, +9.5 ps by sign-off; with 10 ps
-       of uncertainty no endpoint is negative at SS or FF
+     - +5.2 ps at FF by the flow's timing and +5.6 ps by sign-off, both from
+       the input ``hdr_data[20]`` into ``u_input.header_mask[4]``. With 10
+       ps of uncertainty no endpoint is negative at SS or FF, and the worst
+       is +0.8 ps at FF
    * - Transition
      - Repair with a slew margin of 25%, which aims at 90 ps against A0's
        120 ps
-     - No data net over 90 ps, 11 between 85 and 90 ps, the worst 89.6 ps
+     - 6 data nets over 90 ps and 13 between 85 and 90 ps, the worst 115.1
+       ps (``net1982``, 61.7 um in the middle band)
    * - Setup at SS
      - At least +20 ps left for B0's buffers and resized cells
-     - +48.9 ps by sign-off
+     - +23.0 ps by sign-off
    * - SRAM input hold
      - SRAM clock advance of at least 15 ps at FF (see Clocking)
-     - +15.3 ps of hold at FF with 5 ps of uncertainty, so +10.3 ps in B0
+     - +17.9 ps of hold at FF with 5 ps of uncertainty (``addr_in[1]`` of
+       bank 7), so +12.9 ps in B0
    * - Instances changed
-     - At most 5% of the 68,284 standard cells, 3,414
-     - B0's needs above take well under 100
+     - At most 5% of A0's standard cells
+     - 3,454 of A0's 69,093 standard cells. B0's needs above take well
+       under 100
    * - Hold buffer area
-     - Under 8% of the 9,557 um2 of standard-cell area, 765 um2
-     - A0's own hold buffers take 61 um2 (0.64%)
+     - Under 8% of the standard-cell area
+     - 770 um2 of A0's 9,631 um2. A0's own hold buffers take 104 um2, 1.08%
    * - Room for cells
      - A 1 um halo and a 4 um soft placement blockage beside each SRAM pin
        edge keep sites free there for delay cells
      - 288 to 321 um2 of the 420 um2 within 5 um of each SRAM pin edge are
-       fill, and 234 to 350 um2 at the west, north and south pin edges
+       fill, and 233 to 344 um2 at the west, north and south pin edges
 
-The figures of the last column are those of ``make b0-needs`` and the
-recorded sign-off run of A0 (layout run record at five classes).
+The figures of the last column come from the flow's final report, ``make
+b0-needs``, the hold buffer check on A0's routed DEF and the recorded sign-off
+run of A0, all on the build of commit 5dbb015. The SRAM input hold rests on
+the SRAM's typical-only view and is an estimate.
 
 The 1.2 GHz grade
 -----------------
@@ -709,7 +717,10 @@ other targets are those of A0.
    * - SRAM power for IR
      - 5 mW at 1.125 GHz scaled to 1.2 GHz, taken as 5.4 mW
    * - Throughput
-     - The bench's headers per cycle times 1,200 at least 562.5 Mpps
+     - The bench's headers per cycle times 1,200 at least 562.5 Mpps on the
+       workload run, and at least 450 Mpps for one repeated window, which the
+       conflict run carries at 539.9 Mpps (506.2 at the bench's 1,125 MHz,
+       recorded run of the grade at commit 5dbb015)
    * - Outline
      - The released outline, 37,325 um2. The starting utilization of the
        grade's synthesized cells and SRAMs is at most 52%
@@ -872,7 +883,10 @@ is therefore an x4 cell, chosen in the layout to drive its one SRAM pin
 within the transition limit, because the tree builder leaves a net with a
 single sink unbuffered. It is clocked from the tree one level above its leaf
 buffer, which takes about one buffer's delay out of the SRAM branch and so
-makes up for the gate's own. A third buffer in the launch registers' branch
+makes up for the gate's own. Gates that join one branch, up to three of
+them some 60 um apart, get an x12 buffer of their own beside the branch's
+buffer and fed from the same net, so that their clock pins stay within the
+transition limit. A third buffer in the launch registers' branch
 would do the same, but the learn write data registers also take the learn
 port's data, and one more buffer puts them beyond the port registers' skew
 bound of 5% of the period. The gate is LVT while the launch buffers are
@@ -1338,8 +1352,9 @@ interface" against the reference model. Its runs are selected with
        of bank cycles) at the required rate, which follows ``CLASSES``,
        prints ``FIGURE mpps`` and gives the activity for power
 
-Every run asserts the latency bound on each header that meets no other
-header or learn access at the banks. The
+Every run asserts the latency bound on each header that, like every older
+header in flight, meets no probe of another header and no learn access at the
+banks. The
 required rate is 562.5 Mpps at three or four classes and 450 Mpps at five, so
 the bench holds the rate itself as well as the sign-off's goal.
 ``tests/bench_selftest.sh`` requires the bench to fail when the rate is

@@ -258,6 +258,60 @@ in um2, without the 11,236 um2 of the SRAMs.
      - 0 (518 gcell edges over the adjusted capacity, all with free tracks)
      - 0
      - 10,377
+   * - `sram_checks`_, A0, SRAM checks at 55 ps
+     - 5dbb015
+     - GDS; recorded sign-off PASS, own checks PASS
+     - +9.5 (sign-off +23.0)
+     - 0
+     - +5.2 (sign-off +5.6)
+     - 0 (3,600 gcell edges over the adjusted capacity, all with free tracks)
+     - 0
+     - 9,631
+   * - `sram_checks`_, B0 on that A0
+     - 5dbb015
+     - GDS; recorded sign-off PASS, own checks PASS
+     - +22.8 (sign-off +22.8)
+     - 0
+     - +2.3 (sign-off +2.3, 10 ps uncertainty)
+     - n/a (ECO routing)
+     - 0
+     - 9,633
+   * - `sram_checks`_, grade with spares, SRAM checks at 55 ps
+     - 5dbb015
+     - GDS; recorded sign-off PASS, own checks PASS
+     - +30.7 (sign-off +25.6)
+     - 0
+     - +9.5 (sign-off +8.7, 10 ps uncertainty)
+     - 0 (2,294 gcell edges over the adjusted capacity, all with free tracks)
+     - 0
+     - 10,272
+   * - `sram_checks`_, A1 on that grade
+     - 5dbb015
+     - GDS; recorded sign-off PASS, own checks PASS at 2399a02
+     - +26.7 (sign-off +26.1)
+     - 0
+     - +9.0 (sign-off +8.8, 10 ps uncertainty)
+     - n/a (metal-only routing)
+     - 0
+     - 10,272
+   * - `sram_checks`_, B0 of the grade, SRAM checks at 55 ps, own buffer for shared SRAM gates
+     - e8d611c
+     - GDS; recorded sign-off OPEN, area goal, own checks PASS
+     - +18.3 (sign-off +20.2)
+     - 0
+     - +8.1 (sign-off +8.6, 10 ps uncertainty)
+     - 0 (1,736 gcell edges over the adjusted capacity, all with free tracks)
+     - 0
+     - 10,364
+   * - `sram_checks`_, the 8k-entry derivative, SRAM checks at 55 ps
+     - 5dbb015
+     - GDS; recorded sign-off PASS, own checks PASS
+     - +21.5 (sign-off +25.8)
+     - 0
+     - +9.5 (sign-off +9.2, 10 ps uncertainty)
+     - 0 (1,748 gcell edges over the adjusted capacity, all with free tracks)
+     - 0
+     - 10,421
 
 The sign-off rows give the sign-off command's own figures (extracted afresh,
 one corner a session), and its cell area leaves out taps and fill.
@@ -293,4 +347,5 @@ The testbench and model runs at five classes are recorded in
 .. _a1_eco: a1_eco.rst
 .. _grade_b0: grade_b0.rst
 .. _derivative_8k: derivative_8k.rst
+.. _sram_checks: sram_checks.rst
 .. _releases: releases.rst

@@ -9,7 +9,10 @@ fde3bed5e605e58791a5e7ff22d40299 (``make a1-base-check``). The figures below
 are from the layout mapped at commit 6307b45, routed DEF MD5
 35459ad9044ef2c6ebc3be521bb65317, and its recorded sign-off run
 (``SIGNOFF PASS``, 29 passed, commit f8b3ce7 records it), unless a line
-names another source.
+names another source. They are those of A1 on the grade's layout up
+to release 1.5. From commit 5dbb015 A1 is mapped on the grade's layout with
+the SRAM checks at 55 ps, and the run record "SRAM setup and hold at 55 ps",
+section A1 on the new grade, gives that layout and its figures.
 
 Method
 ------

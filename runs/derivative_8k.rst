@@ -18,7 +18,10 @@ sign-off command at once, in a partial run (``--only`` the logic, layout,
 timing and deck checks, 19 passed). Later commits changed only the bench and
 the records, and the same DEF was rebuilt at commit 5ec2d71 and later with
 the same MD5. The whole recorded run on it is described in the section
-"Recorded run".
+"Recorded run". From commit 5dbb015, with the SRAM's setup and
+hold checks at 55 ps, the derivative is built again from synthesis, and the
+run record "SRAM setup and hold at 55 ps" gives that layout and its
+figures.
 
 Floorplan
 ---------

@@ -8,6 +8,11 @@ to recover power and area at the grade's targets, as the plan's section
 the grade with spare cells of release 1.2, whose power and area are broken
 down first.
 
+The layouts below are those up to release 1.5. From commit e8d611c, with the
+SRAM's setup and hold checks at 55 ps, B0 of the grade is laid out again and
+the gates that share a branch of the tree get a buffer of their own; the run
+record "SRAM setup and hold at 55 ps" gives that layout and its figures.
+
 Where the grade's power and area go
 -----------------------------------
 
@@ -100,8 +105,9 @@ project's own checks (``make grade-b0-checks``) all passed.
             setup_slack_ns=0.030358 hold_slack_ns=0.008953 ...
    SIGNOFF OPEN cid_matcher_1200_b0 (not signed off): 28 passed; open: goals
 
-The routed DEF's MD5 is 4bfab1bc459700323baa4520502f8589, and the picture is
-made from it by ``make doc/layout_1200_b0.png``.
+The routed DEF's MD5 is 4bfab1bc459700323baa4520502f8589. The picture below,
+made by ``make doc/layout_1200_b0.png``, is drawn from the layout of commit
+e8d611c (routed DEF MD5 cf05acbea254f69b66e22626b9bdcd02).
 
 .. image:: ../doc/layout_1200_b0.png
    :width: 120

@@ -56,7 +56,9 @@ Flow figures
    :alt: routed layout of the grade with spares, the 49 spare groups marked in white and the 25 um reach around the used register in yellow
 
 The picture marks the spare groups (``flow/picture_spares.py`` over the
-routed picture, commit 2dc4ff5).
+routed picture, commit 2dc4ff5). It is drawn from the grade's layout of
+commit 5dbb015 (routed DEF MD5 25294bbfc1f8190c7d417604dc971533), not from
+this run's.
 
 The sign-off run's last line and the frozen run's:
 
