@@ -54,6 +54,37 @@ from the commit named beside it. Its runs compare their figures with
        of edaa698, 126 minutes without error: the grade, A1, the derivative,
        A0 and B0 SIGNOFF PASS, B0 of the grade SIGNOFF OPEN on
        ``cell_area_um2``, and the project's own checks
+   * - 1.6
+     - The commit that adds this row (tag ``v1.6``), built from 7b62d62
+     - The six steppings with the SRAM's setup and hold checks at 55 ps, all
+       built again, A1 on the new grade and B0 of the grade with its own
+       buffer for shared SRAM clock gates
+     - ``make signoff SIGNOFF_FLAGS="--release -j 14"`` on a clean checkout
+       of 7b62d62, 125 minutes without error: the grade, A1, the
+       derivative, A0 and B0 SIGNOFF PASS, B0 of the grade SIGNOFF OPEN on
+       ``cell_area_um2``, and the project's own checks (see `sram_checks`_)
+
+Release 1.6
+-----------
+
+Release 1.6 times the SRAM's setup and hold checks at 55 ps in the
+constraints of every stepping. Every stepping was built again, A1 is mapped
+on the grade's new layout, and B0 of the grade gives SRAM clock gates that
+share a branch of the tree a buffer of their own (run record "SRAM setup and
+hold at 55 ps"). It was made from a clean checkout of commit 7b62d62 beside
+the lock: ``make signoff SIGNOFF_FLAGS="--release -j 14"`` rebuilt the six
+steppings and wrote their views. The grade (30 passed), A1 (30), the
+derivative (29), A0 (29) and B0 (30) ran as release runs and ended
+``SIGNOFF PASS``. B0 of the grade ran without ``--release``, since its goal
+``cell_area_um2`` is listed in ``signoff/pending``, and ended ``SIGNOFF
+OPEN`` (29 passed). Every own check of the six passed on the same build, and
+the check of the views passed on all six steppings. The routed DEFs have the
+recorded MD5s: A0 037771f2dea5b7a8c0174dc21cd701e5, B0 c6ced7bd3d8d8cceac720a13d5397d65, the grade 25294bbfc1f8190c7d417604dc971533, A1 14e44d04ed8e3e48b326a6a6f8bb73df, B0 of the grade cf05acbea254f69b66e22626b9bdcd02 and the derivative 45f8af0cead11dd12832f964186c35a5. The run ended without error in 125 minutes
+(7,524 s), beside the CI run below. The commits after 7b62d62 change only
+documents and run records.
+
+CI: on a clean clone of commit 7b62d62, 36 passed and 0 failed in 15 minutes
+10 seconds at four threads, beside the release run.
 
 Release 1.5
 -----------
@@ -586,3 +617,4 @@ nothing else ran.
 .. _a1_eco: a1_eco.rst
 .. _grade_b0: grade_b0.rst
 .. _derivative_8k: derivative_8k.rst
+.. _sram_checks: sram_checks.rst
