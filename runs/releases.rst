@@ -67,19 +67,22 @@ from the commit named beside it. Its runs compare their figures with
 Release 1.6
 -----------
 
-Release 1.6 times the SRAM's setup and hold checks at 55 ps in the
-constraints of every stepping. Every stepping was built again, A1 is mapped
-on the grade's new layout, and B0 of the grade gives SRAM clock gates that
-share a branch of the tree a buffer of their own (run record "SRAM setup and
-hold at 55 ps"). It was made from a clean checkout of commit 7b62d62 beside
-the lock: ``make signoff SIGNOFF_FLAGS="--release -j 14"`` rebuilt the six
-steppings and wrote their views. The grade (30 passed), A1 (30), the
-derivative (29), A0 (29) and B0 (30) ran as release runs and ended
-``SIGNOFF PASS``. B0 of the grade ran without ``--release``, since its goal
-``cell_area_um2`` is listed in ``signoff/pending``, and ended ``SIGNOFF
-OPEN`` (29 passed). Every own check of the six passed on the same build, and
-the check of the views passed on all six steppings. The routed DEFs have the
-recorded MD5s: A0 037771f2dea5b7a8c0174dc21cd701e5, B0 c6ced7bd3d8d8cceac720a13d5397d65, the grade 25294bbfc1f8190c7d417604dc971533, A1 14e44d04ed8e3e48b326a6a6f8bb73df, B0 of the grade cf05acbea254f69b66e22626b9bdcd02 and the derivative 45f8af0cead11dd12832f964186c35a5. The run ended without error in 125 minutes
+Release 1.6 times the SRAM's setup and hold checks at 55 ps in the constraints
+of every stepping. Every stepping was built again, A1 is mapped on the grade's
+new layout, and B0 of the grade gives SRAM clock gates that share a branch of
+the tree a buffer of their own (run record "SRAM setup and hold at 55 ps"). It
+was made from a clean checkout of commit 7b62d62 beside the lock: ``make
+signoff SIGNOFF_FLAGS="--release -j 14"`` rebuilt the six steppings and wrote
+their views. The grade (30 passed), A1 (30), the derivative (29), A0 (29) and
+B0 (30) ran as release runs and ended ``SIGNOFF PASS``. B0 of the grade ran
+without ``--release``, since its goal ``cell_area_um2`` is listed in
+``signoff/pending``, and ended ``SIGNOFF OPEN`` (29 passed). Every own check
+of the six passed on the same build, and the check of the views passed on all
+six steppings. The routed DEFs have the recorded MD5s: A0
+037771f2dea5b7a8c0174dc21cd701e5, B0 c6ced7bd3d8d8cceac720a13d5397d65, the
+grade 25294bbfc1f8190c7d417604dc971533, A1 14e44d04ed8e3e48b326a6a6f8bb73df,
+B0 of the grade cf05acbea254f69b66e22626b9bdcd02 and the derivative
+45f8af0cead11dd12832f964186c35a5. The run ended without error in 125 minutes
 (7,524 s), beside the CI run below. The commits after 7b62d62 change only
 documents and run records.
 
