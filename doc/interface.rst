@@ -539,10 +539,15 @@ next such read.
 A write to ``CLASS`` *c* applies to every header and learn request accepted
 after the AHB transfer of the write completes. One accepted during the
 transfer's wait states may use either configuration. Headers already
-accepted keep the configuration that they were accepted with. A write of ``TABLE_CLEAR`` stops
-accepting headers and learn requests, waits until every accepted header's
-result has been made and the learn response has been taken, and then clears
-all rows and the overflow store. Results not yet taken stay valid through it.
+accepted keep the configuration that they were accepted with.
+
+A write of ``TABLE_CLEAR`` stops accepting headers and learn requests and
+waits until every accepted header's result has been made, no more than two
+results wait for ``res_ready`` (the two that the result port holds), and the
+learn response has been taken. It then clears all rows and the overflow
+store. Results not yet taken stay valid through it. With three or more
+results waiting, the clear therefore waits for ``res_ready`` to take all but
+two.
 ``CTRL.TABLE_CLEAR`` reads 1 from the write, through the drain, until the
 clear ends, and ready returns when it ends. ``hdr_ready`` and ``lrn_ready``
 are low for 263 cycles from the first cycle of a clear that waits for no
@@ -614,9 +619,9 @@ Where requests meet
      - Each header uses the configuration of its accept cycle
    * - Two classes with the same length
      - Both are probed, and the lower class number is reported on a hit
-   * - ``TABLE_CLEAR`` while headers or a learn operation are in flight
-     - Their results are made and the learn response is taken first, then
-       the table is cleared (see `Registers`_)
+   * - ``TABLE_CLEAR`` while headers or a learn operation are in flight, or
+       results wait for ``res_ready``
+     - The clear waits as `Registers`_ gives, then the table is cleared
    * - An AHB transfer during a core-domain transfer's wait states
      - Not possible in AHB-Lite, since the bus is held
    * - A learn write to the overflow store during a read of ``STORE_USED`` or
