@@ -545,9 +545,7 @@ A write of ``TABLE_CLEAR`` stops accepting headers and learn requests and
 waits until every accepted header's result has been made, no more than two
 results wait for ``res_ready`` (the two that the result port holds), and the
 learn response has been taken. It then clears all rows and the overflow
-store. Results not yet taken stay valid through it. With three or more
-results waiting, the clear therefore waits for ``res_ready`` to take all but
-two.
+store. Results not yet taken stay valid through it.
 ``CTRL.TABLE_CLEAR`` reads 1 from the write, through the drain, until the
 clear ends, and ready returns when it ends. ``hdr_ready`` and ``lrn_ready``
 are low for 263 cycles from the first cycle of a clear that waits for no
