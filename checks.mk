@@ -17,7 +17,8 @@ FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
 CI_STEPS = function place check-floorplan check-placed equiv early check-xprop check-scan check-capture check-vt \
            check-floorplan-selftest check-placed-selftest equiv-selftest check-xprop-selftest \
-           check-scan-selftest check-capture-selftest check-vt-selftest test-mutants test-mutant-27
+           check-scan-selftest check-capture-selftest check-vt-selftest test-mutants test-mutant-27 \
+           clear-cycles clear-cycles-selftest
 CI_GRADE_STEPS = grade-place grade-check-floorplan grade-early grade-check-slot-selftest grade-check-floorplan-spares-selftest \
                  grade-b0-tb grade-b0-place grade-b0-check-floorplan grade-b0-early grade-b0-equiv
 CI_GRADE_LOG = build/ci/grade.log
@@ -121,7 +122,7 @@ check-slot-lef-selftest:
 # The timing views of every stepping that has them: each delay arc falls from SS to TT to FF, which
 # fails where a view was written with several corners loaded and the fast model took slow delays.
 VIEW_DIRS ?= build/$(DESIGN_NAME) $(B0_DIR) build/$(GRADE) $(A1_DIR) $(GRADE_B0_DIR) $(DERIVATIVE_DIR)
-.PHONY: check-views check-views-selftest clear-cycles
+.PHONY: check-views check-views-selftest clear-cycles clear-cycles-selftest
 check-views:
 	@status=0; for dir in $(VIEW_DIRS); do \
 	    echo "views of $$dir"; python3 scripts/check_view_corners.py $$dir/views || status=1; \
@@ -460,12 +461,43 @@ cell-count:
 	    > $(RESULTS_DIR)/$(COUNT_STAGE)_cells.log 2>&1 || { tail -n 3 $(RESULTS_DIR)/$(COUNT_STAGE)_cells.log; exit 1; }
 	grep -E '^(standard cells|hold buffers|[A-Z0-9]+ +[0-9]+ cells)' $(RESULTS_DIR)/$(COUNT_STAGE)_cells.log
 
-# Cycle counts of the table clear at the ports, for the interface: ready after the core reset and
-# after a TABLE_CLEAR, with nothing in flight, a result waiting and a learn response waiting. A
-# measurement that prints FIGURE lines, not a check against a limit.
+# Cycle counts of the table clear at the ports, checked against the interface (section Registers):
+# ready after the core reset and after a TABLE_CLEAR, with nothing in flight, a result waiting and a
+# learn response waiting. Each count is printed as a FIGURE line, and one that differs from the
+# interface's is a BENCH FAIL.
+CLEAR_BENCH = tests/unit/cid_matcher_clear_cycles_tb.sv
+CLEAR_BENCH_MODELS = sim/$(SRAM_MACRO).v tests/unit/ICGx1_ASAP7_75t_R.sv
+CLEAR_CASE = tests/cases/clear_settle_skipped.patch
+CLEAR_CASE_FAILURE = BENCH FAIL idle_clear_low_edges 261, the interface gives 263
+
+define clear_bench_run
+	@mkdir -p $(1)
+	cd $(1) && { $(SIMULATE) --top cid_matcher_clear_cycles_tb $(abspath $(CLEAR_BENCH_MODELS) $(2) $(CLEAR_BENCH)) > run.log 2>&1 || true; }; \
+	grep -E '^(FIGURE|BENCH)' run.log
+endef
+
 clear-cycles:
-	@mkdir -p $(CHECKS_DIR)/clear_cycles
-	cd $(CHECKS_DIR)/clear_cycles && $(SIMULATE) --top cid_matcher_clear_cycles_tb \
-	    $(abspath sim/$(SRAM_MACRO).v tests/unit/ICGx1_ASAP7_75t_R.sv $(RTL_FILES) tests/unit/cid_matcher_clear_cycles_tb.sv) > run.log 2>&1
-	@grep '^FIGURE' $(CHECKS_DIR)/clear_cycles/run.log
-	@grep -q '^BENCH PASS' $(CHECKS_DIR)/clear_cycles/run.log || { tail -n 3 $(CHECKS_DIR)/clear_cycles/run.log; exit 1; }
+	$(call clear_bench_run,$(CHECKS_DIR)/clear_cycles,$(RTL_FILES))
+	@if tail -n 1 $(CHECKS_DIR)/clear_cycles/run.log | grep -q '^BENCH PASS' && \
+	    ! grep -q '^BENCH FAIL' $(CHECKS_DIR)/clear_cycles/run.log; then \
+	    echo "PASS clear-cycles: the table clear's counts are the interface's"; \
+	else \
+	    echo "FAIL clear-cycles, see $(CHECKS_DIR)/clear_cycles/run.log"; exit 1; \
+	fi
+
+# The bench on a clear that starts without its two settle cycles must fail on the count of a
+# clear that waits for nothing.
+clear-cycles-selftest:
+	rm -rf $(CHECKS_DIR)/clear_cycles_selftest && mkdir -p $(CHECKS_DIR)/clear_cycles_selftest/copy
+	cp --parents $(RTL_FILES) $(CHECKS_DIR)/clear_cycles_selftest/copy/
+	patch -d $(CHECKS_DIR)/clear_cycles_selftest/copy -p1 --fuzz=0 --no-backup-if-mismatch < $(CLEAR_CASE) \
+	    > $(CHECKS_DIR)/clear_cycles_selftest/patch.log 2>&1 \
+	    || { cat $(CHECKS_DIR)/clear_cycles_selftest/patch.log; echo "FAIL $(CLEAR_CASE) does not apply"; exit 1; }
+	@! diff -rq rtl $(CHECKS_DIR)/clear_cycles_selftest/copy/rtl > /dev/null || { echo "FAIL $(CLEAR_CASE) leaves the RTL unchanged"; exit 1; }
+	$(call clear_bench_run,$(CHECKS_DIR)/clear_cycles_selftest/run,$(addprefix $(CHECKS_DIR)/clear_cycles_selftest/copy/,$(RTL_FILES)))
+	@if grep -qF '$(CLEAR_CASE_FAILURE)' $(CHECKS_DIR)/clear_cycles_selftest/run/run.log && \
+	    ! tail -n 1 $(CHECKS_DIR)/clear_cycles_selftest/run/run.log | grep -q '^BENCH PASS'; then \
+	    echo "PASS clear-cycles fails on $(CLEAR_CASE)"; \
+	else \
+	    echo "FAIL clear-cycles took $(CLEAR_CASE), see $(CHECKS_DIR)/clear_cycles_selftest/run/run.log"; exit 1; \
+	fi

@@ -73,9 +73,11 @@ module cid_matcher_clear_cycles_tb;
     cycle <= cycle + 1;
   end
 
-  task automatic check(input string what, input logic [63:0] value, input logic [63:0] expected);
-    if (value !== expected) begin
-      $display("BENCH FAIL %s: %h, expected %h", what, value, expected);
+  // a cycle count at the ports against the count that the interface gives
+  task automatic check_figure(input string name, input int value, input int expected);
+    $display("FIGURE %s %0d", name, value);
+    if (value != expected) begin
+      $display("BENCH FAIL %s %0d, the interface gives %0d", name, value, expected);
       errors++;
     end
   endtask
@@ -160,7 +162,9 @@ module cid_matcher_clear_cycles_tb;
     rst_n <= 1'b1;
     rise_edge = cycle + 1;
     wait_ready(1'b1, high_edge);
-    $display("FIGURE reset_ready_edges %0d", high_edge - rise_edge + 1);
+    // the core reset ends two edges after the first that samples rst_n high, and the first
+    // transfer is taken on the 261st edge after it ends
+    check_figure("reset_ready_edges", high_edge - rise_edge + 1, 263);
 
     // class 0 of 8 bytes, so that a learn request is taken
     ahb_access(1'b1, 12'h010, 32'h0000_0108, read_value, error);
@@ -174,7 +178,7 @@ module cid_matcher_clear_cycles_tb;
         wait_ready(1'b1, high_edge);
       end
     join
-    $display("FIGURE idle_clear_low_edges %0d", high_edge - low_edge);
+    check_figure("idle_clear_low_edges", high_edge - low_edge, 263);
     repeat (10) @(negedge clk);
 
     // one header whose result waits for res_ready through a TABLE_CLEAR
@@ -198,7 +202,8 @@ module cid_matcher_clear_cycles_tb;
         wait_ready(1'b1, high_edge);
       end
     join
-    $display("FIGURE held_result_clear_low_edges %0d", high_edge - low_edge);
+    // one waiting result is within the two that the result port holds, so the clear waits for none
+    check_figure("held_result_clear_low_edges", high_edge - low_edge, 263);
     if (!res_valid || res_data !== held_result) begin
       $display("BENCH FAIL the waiting result changed through the clear");
       $finish;
@@ -229,8 +234,12 @@ module cid_matcher_clear_cycles_tb;
       end
     join
     $display("response status %0h", lrsp_data[31:28]);
-    $display("FIGURE held_response_clear_edges %0d", high_edge - taken_edge);
-    $display("BENCH PASS");
+    check_figure("held_response_clear_edges", high_edge - taken_edge, 262);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
     $finish;
   end
 
