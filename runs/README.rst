@@ -318,8 +318,9 @@ one corner a session), and its cell area leaves out taps and fill.
 
 Records without a layout run of their own: `placement_growth`_ (the cells
 that A0's placement adds and why), `learn_window_path`_ (the learn window
-paths of the four- and five-class layouts) and `mutant_proofs`_ (the
-equivalence proofs of mutants 29, 98 and 109).
+paths of the four- and five-class layouts), `mutant_proofs`_ (the
+equivalence proofs of mutants 29, 98 and 109) and `clear_settle`_ (the table
+clear's settle count and the clear bench's check of its counts).
 
 Releases
 --------
@@ -343,6 +344,7 @@ The testbench and model runs at five classes are recorded in
 .. _placement_growth: placement_growth.rst
 .. _learn_window_path: learn_window_path.rst
 .. _mutant_proofs: mutant_proofs.rst
+.. _clear_settle: clear_settle.rst
 .. _a1_bench: a1_bench.rst
 .. _a1_eco: a1_eco.rst
 .. _grade_b0: grade_b0.rst
