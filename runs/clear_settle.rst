@@ -149,8 +149,11 @@ What failed or went unchecked
   it is, because no RTL was changed.
 - The bench does not read ``CTRL.TABLE_CLEAR`` through the clear, so the
   fault's effect on that bit is known only by reading.
-- The bench was run in the simulator only. It was not run on the patched
-  RTL of A1, of B0 of the grade or of the derivative.
+- The bench was run in the simulator only. It was run outside ``make`` on
+  the patched RTL of A1, of B0 of the grade and of the derivative (with the
+  derivative's SRAM model), and gave the same four counts and ``BENCH PASS``
+  on each. The fault was not applied to them, and ``make ci`` runs the bench
+  on the base RTL alone.
 - It is not among the runs of ``design.json``. The sign-off's mutants check
   runs only the top-level testbench, so a mutant of the settle count that
   the sign-off draws would still survive there.
