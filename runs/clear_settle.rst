@@ -28,13 +28,13 @@ What else the fault changes
 ---------------------------
 
 Nothing else was found, by reading and by one sweep. ``cidm_clear``,
-``cidm_input`` and ``cidm_learn`` were read. A header taken on the edge that raises
-``block`` sets ``header_valid``, so ``header_idle`` is low from the next
-edge. A learn request taken on that edge moves the learn engine out of
-``IDLE``, so ``learn_idle`` is low from the next edge. That next edge is the
-first at which the clear tests the two signals. The clear therefore waits for
-such a request with or without the settle count, and the fault only moves the
-clear's start and end two cycles earlier.
+``cidm_input`` and ``cidm_learn`` were read. A header taken on the edge that
+raises ``block`` sets ``header_valid`` on that edge, and a learn request
+taken on it moves the learn engine out of ``IDLE``. Either one holds
+``header_idle`` or ``learn_idle`` low when the next edge samples it, and that
+edge is the first at which the clear tests the two signals. The clear
+therefore waits for such a request with or without the settle count, and the
+fault only moves the clear's start and end two cycles earlier.
 
 The sweep was a bench that was not committed. It ran 40 trials on the RTL
 and on the RTL with the fault. Each trial did the following:
