@@ -470,6 +470,15 @@ CLEAR_BENCH_MODELS = sim/$(SRAM_MACRO).v tests/unit/ICGx1_ASAP7_75t_R.sv
 CLEAR_CASE = tests/cases/clear_settle_skipped.patch
 CLEAR_CASE_FAILURE = BENCH FAIL idle_clear_low_edges 261, the interface gives 263
 
+# copy of the RTL with a case's patch, which must apply without fuzz and change the RTL
+define case_copy
+	rm -rf $(1) && mkdir -p $(1)
+	cp --parents $(RTL_FILES) $(1)/
+	patch -d $(1) -p1 --fuzz=0 --no-backup-if-mismatch < $(2) > $(1)/patch.log 2>&1 \
+	    || { cat $(1)/patch.log; echo "FAIL $(2) does not apply"; exit 1; }
+	@! diff -rq rtl $(1)/rtl > /dev/null || { echo "FAIL $(2) leaves the RTL unchanged"; exit 1; }
+endef
+
 define clear_bench_run
 	@mkdir -p $(1)
 	cd $(1) && { $(SIMULATE) --top cid_matcher_clear_cycles_tb $(abspath $(CLEAR_BENCH_MODELS) $(2) $(CLEAR_BENCH)) > run.log 2>&1 || true; }; \
@@ -488,12 +497,7 @@ clear-cycles:
 # The bench on a clear that starts without its two settle cycles must fail on the count of a
 # clear that waits for nothing.
 clear-cycles-selftest:
-	rm -rf $(CHECKS_DIR)/clear_cycles_selftest && mkdir -p $(CHECKS_DIR)/clear_cycles_selftest/copy
-	cp --parents $(RTL_FILES) $(CHECKS_DIR)/clear_cycles_selftest/copy/
-	patch -d $(CHECKS_DIR)/clear_cycles_selftest/copy -p1 --fuzz=0 --no-backup-if-mismatch < $(CLEAR_CASE) \
-	    > $(CHECKS_DIR)/clear_cycles_selftest/patch.log 2>&1 \
-	    || { cat $(CHECKS_DIR)/clear_cycles_selftest/patch.log; echo "FAIL $(CLEAR_CASE) does not apply"; exit 1; }
-	@! diff -rq rtl $(CHECKS_DIR)/clear_cycles_selftest/copy/rtl > /dev/null || { echo "FAIL $(CLEAR_CASE) leaves the RTL unchanged"; exit 1; }
+	$(call case_copy,$(CHECKS_DIR)/clear_cycles_selftest/copy,$(CLEAR_CASE))
 	$(call clear_bench_run,$(CHECKS_DIR)/clear_cycles_selftest/run,$(addprefix $(CHECKS_DIR)/clear_cycles_selftest/copy/,$(RTL_FILES)))
 	@if grep -qF '$(CLEAR_CASE_FAILURE)' $(CHECKS_DIR)/clear_cycles_selftest/run/run.log && \
 	    ! tail -n 1 $(CHECKS_DIR)/clear_cycles_selftest/run/run.log | grep -q '^BENCH PASS'; then \

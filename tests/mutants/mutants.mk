@@ -20,13 +20,9 @@ equiv-released:
 	if [ $$status -eq 0 ]; then echo "PASS equiv-released: synthesized netlist equal to the RTL"; \
 	else echo "FAIL equiv-released: exit $$status, see $(MUTANTS_DIR)/released/run.log"; exit 1; fi
 
-# copy of the RTL with one mutant's patch, which must apply without fuzz
+# copy of the RTL with one mutant's patch
 define mutant_copy
-	rm -rf $(1) && mkdir -p $(1)
-	cp --parents $(RTL_FILES) $(1)/
-	patch -d $(1) -p1 --fuzz=0 --no-backup-if-mismatch < tests/cases/mutant_$(2).patch > $(1)/patch.log 2>&1 \
-	    || { cat $(1)/patch.log; echo "FAIL mutant $(2) does not apply"; exit 1; }
-	@! diff -rq rtl $(1)/rtl > /dev/null || { echo "FAIL mutant $(2) leaves the RTL unchanged"; exit 1; }
+	$(call case_copy,$(1),tests/cases/mutant_$(2).patch)
 endef
 
 # The status and the seconds of the proof are left in the mutant's folder for the summary.
